@@ -1,0 +1,381 @@
+Amboseli-RIC specification
+==========================
+
+Amboseli-RIC cancels remote interference on the uplink of eight
+time-interleaved antennas. Atmospheric ducting brings a distant base station's
+downlink into our uplink with a delay of up to one period of its reference
+sequence. The block captures the sum of the antennas, finds which of eight
+known aggressor sequences is present and at what delay, copies that sequence,
+aligned to the delay, into a reference buffer, and then fits and subtracts it
+on each antenna with a complex NLMS filter. The chip carries eight instances,
+one for each group of eight antennas.
+
+The block is one flat level ``ric`` in ASAP7 with 23 SRAM macros. The core
+clock ``clk`` runs at 983.04 MHz, eight times the 122.88 Msps antenna rate, so
+one instance serves eight antennas with one sample per cycle. Ports and
+registers are specified in the interface document; this document is the plan
+behind them. Every formula here is bit-exact, and the Python model in
+``model/`` implements it.
+
+Time base
+---------
+
+A free-running slot counter (0 to 7) names the antenna of each cycle, and the
+time index n (11 bits) advances when the slot wraps from 7 to 0. One time step
+is eight cycles, and one period of the aggressor sequence is 2,048 steps, or
+16,384 cycles. The first sample that the input register takes after the core
+reset has slot 0 and n = 0 and lies in period 0. A period counter bit, which
+toggles whenever n wraps, selects the capture window.
+
+All timing below is counted in the frame of the input register: cycle t is
+the cycle in which the sample that was on ``in_*`` at the previous edge sits in
+the input register, and slot(t) and n(t) are the counters' values in that
+cycle.
+
+The engine has four states:
+
+=============  ==========================================================
+state          meaning
+=============  ==========================================================
+disabled       ``CTRL.ENABLE`` is 0. Samples pass through unchanged.
+waiting        enabled, no valid sample seen since the enable
+aligning       the slot counter has been aligned; waiting for a step boundary
+running        samples are accepted, cancelled and used for updates
+=============  ==========================================================
+
+In the waiting state, the first cycle with a valid sample aligns the time
+base: the slot counter takes ``in_ant`` of that sample in that cycle, and n is
+left as it was. The counter then counts on from there, so n advances at the
+next wrap from 7 to 0. The engine enters the running state at the first cycle
+with slot 0 that comes at least eight cycles after the aligning sample. We wait
+that long because the loop starts its work on a sample two cycles before the
+sample reaches the input register, and every step that begins eight cycles
+after the alignment has been predicted with the aligned counter. Clearing
+``CTRL.ENABLE`` returns the engine to the disabled state in the next cycle.
+
+A sample is accepted in cycle t when the engine is running, the sample is
+valid and its antenna equals slot(t). A valid sample whose antenna differs from
+the slot while the engine is running is passed through uncancelled, does not
+update weights, and sets the sticky ``ERRORS.ANTENNA_ORDER`` bit. An invalid
+cycle still advances the slot and updates nothing.
+
+Units and data flow
+-------------------
+
+========== ========================= ===================================== ==========================
+unit       module                    contents                              macros
+========== ========================= ===================================== ==========================
+capture    ``ric_capture``           antenna sum, scaling, window packing  2 x 256x128 (ping-pong)
+correlator ``ric_correlator``,       32 lanes of sign-bit correlation      none
+           ``ric_correlator_lane``
+tracker    ``ric_peak_tracker``      peaks, sweeps, history, detection     1 x 256x32
+store      ``ric_replica_store``     candidate slices, handoff copy,       16 x 256x64 data,
+                                     reference feed to the engine          4 x 256x64 ping-pong
+engine     ``ric_nlms``              weight loop, error, output            none
+registers  ``ric_ahb_bridge``,       AHB-Lite slave, handshake into
+           ``ric_registers``         ``clk``, control and status           none
+========== ========================= ===================================== ==========================
+
+The time base, the engine state and the input register sit in
+``ric_time_base``. Macros sit behind the wrappers ``ric_sram_256x128``,
+``ric_sram_256x64`` and ``ric_sram_256x32``, clock gates behind
+``ric_clock_gate`` and two-flop synchronizers behind ``ric_synchronizer``.
+
+Capture
+~~~~~~~
+
+Capture adds the accepted samples of each time step. For step n,
+
+.. code-block:: text
+
+   S_I(n) = sum of in_i over the accepted samples of step n     (19-bit signed)
+   s_I(n) = clamp((S_I(n) + 2^(c-1)) >> c, -127, 127)   for c = CAPTURE_SHIFT > 0
+   s_I(n) = clamp(S_I(n), -127, 127)                    for c = 0
+
+and likewise for Q. Shifts are arithmetic, so rounding is half up. The clamp is
+symmetric so that a correlator sum can never overflow its 20 bits. A step with
+no accepted sample stores zero.
+
+Eight consecutive samples form one 128-bit window word. Word w (0 to 255) of
+period p holds steps 8w to 8w + 7, with step 8w + j in bits 16j + 15 to 16j:
+I in the low byte and Q in the high byte. The window of period p is written
+into macro p mod 2 while macro (p + 1) mod 2 is replayed, so each macro is
+written during one period and replayed during the next.
+
+Correlator
+~~~~~~~~~~
+
+A replay reads the 2,048 samples of the previous period's window, one per
+cycle. A period holds exactly eight replays, back to back. Lane (c, d), for
+candidate c = 0 to 7 and lag offset d = 0 to 3, computes in replay j
+
+.. code-block:: text
+
+   L      = (lag_base + 4j + d) mod 2048
+   b_c[i] = (sgn(r_c,I[i]), sgn(r_c,Q[i])),  sgn(v) = +1 for v >= 0, else -1
+   R_I    = sum over m of  s_I[m] * b_I[(m - L) mod 2048] + s_Q[m] * b_Q[(m - L) mod 2048]
+   R_Q    = sum over m of  s_Q[m] * b_I[(m - L) mod 2048] - s_I[m] * b_Q[(m - L) mod 2048]
+
+where r_c[i] is sample i of candidate c in the store. This is the correlation
+of the window with the conjugate of the candidate's sign sequence at delay L.
+Each sum fits 20 bits signed because every term is at most 254 in magnitude.
+The lanes copy their accumulators into result registers at the last sample of
+a replay and clear them, and the 32 results drain to the tracker during the
+following replay. The sign bits for the next replay are preloaded while the
+current one runs, so there is no idle cycle.
+
+The replays of the first period after ``rst_n`` read a window that was never
+written, and the tracker ignores them.
+
+Sweeps and detection
+~~~~~~~~~~~~~~~~~~~~
+
+A sweep covers the lags ``LAG_START`` to ``LAG_START + 32 * P - 1`` (modulo
+2,048) in P periods, where P is ``SWEEP_PERIODS`` (1 to 64). Sweep k, counted
+from zero after ``rst_n``, uses periods 1 + kP to kP + P. Period q of the sweep
+(q = 0 to P - 1) replays with lag_base = ``LAG_START`` + 32q. ``LAG_START`` and
+``SWEEP_PERIODS`` are sampled when a sweep begins, so a write takes effect with
+the next sweep.
+
+For each lane result the tracker computes the magnitude M = |R_I| + |R_Q|
+(20 bits unsigned). It keeps, for each candidate, the best magnitude of the
+sweep and its lag. Results are taken in the order of the sweep (period, then
+replay, then d), the first result starts the best, and a later one replaces it
+only when strictly larger.
+
+At the end of a sweep the tracker writes each candidate's best into the
+history macro, at row k mod 32 and address 8 * row + c, as
+{1'b0, lag[10:0], magnitude[19:0]}. It then decides. Only rows written since
+``rst_n`` count: a saturating count K of sweeps since reset (0 to 32) limits
+the rows to the newest min(K, 32), because the history macro is not cleared.
+For each candidate,
+
+.. code-block:: text
+
+   newest      = its entry in the row just written
+   hits        = number of counted rows whose magnitude > DETECT_THRESHOLD
+                 and whose lag is within one sample of newest.lag (circular)
+   qualified   = newest.magnitude > DETECT_THRESHOLD and hits >= DETECT_HITS
+
+The qualified candidate with the largest newest magnitude is detected, the
+lowest index winning a tie. The decision of a sweep takes effect in the first
+cycle of step 512 of the period that follows the sweep's last period, when
+``DETECTION`` is updated and a handoff may start. The drain of the last replay,
+the history write and the 256 history reads fit well inside those 4,096
+cycles.
+
+Handoff
+~~~~~~~
+
+The target is the candidate and lag of the newest handoff request since
+``rst_n``. A request is made
+
+* by a detection, when there is no target yet, or the detected candidate
+  differs from the target's, or the detected lag is more than one sample from
+  the target's lag;
+* by a detection at exactly one sample from the target's lag, on the same side,
+  in ``MOVE_HITS`` consecutive decisions (0 turns this off);
+* by a write of ``FORCE`` with ``GO`` set, whatever the target.
+
+A decision without detection, a detection at the target's lag, or one on the
+other side restarts the count of consecutive moves. The move rule exists
+because the taps span lag - LEAD to lag + TAPS - 1 - LEAD. A path that drifts
+by a sample for good leaves one tap uncovered, while a peak that alternates
+between two neighbouring lags must not restart the filter every sweep.
+
+Only one handoff runs at a time. A request that arrives while a copy runs or a
+switch is pending is held, and a newer request replaces a held one. A held
+request starts its copy eight cycles after the pending switch. A request that
+arrives with nothing pending starts its copy in the cycle it arrives.
+
+The copy writes candidate c into the inactive ping-pong half so that entry n
+holds r_c[(n - lag + LEAD) mod 2048], with LEAD = floor((TAPS - 1) / 2). Because
+even and odd words sit in different macros, each destination word is built
+from the previous source word and one new one, read from alternate macros. The
+copy takes the slots that the correlator leaves free and ends within 720
+cycles.
+
+The engine switches halves in the first cycle with slot 0 and n = 0 that comes
+at least 1,024 cycles after the copy started. The switch rule is stated from
+the start of the copy, not from its end, so the switch time at the ports does
+not depend on slot contention, and 1,024 cycles leave more than one step after
+the copy's last write. At the switch the active half flips, the
+reference-valid bit is set, and ``STATUS`` shows the new candidate and lag.
+
+Examples: a handoff forced at n = 1,900 starts its copy at cycle 15,200 of the
+period and switches at the next n = 0, 1,184 cycles later. One forced at
+n = 2,000 is 384 cycles from the next n = 0, so it switches one period later.
+
+NLMS engine
+~~~~~~~~~~~
+
+For antenna a at step n, with reference taps x[n - k] (k = 0 to TAPS - 1)
+from the active half, read circularly within that half so that the taps of
+step 0 come from the end of the same half:
+
+.. code-block:: text
+
+   w_hi   = W[a][k] >> 8                                     (18 of 26 bits)
+   y_I    = sum over k of w_hi,I * x_I[n-k] - w_hi,Q * x_Q[n-k]
+   y_Q    = sum over k of w_hi,I * x_Q[n-k] + w_hi,Q * x_I[n-k]
+   e      = clamp(d - ((y + 128) >> 8), -32768, 32767)       (each component)
+   p_k    = e * conj(x[n-k]):  p_I = e_I x_I + e_Q x_Q,  p_Q = e_Q x_I - e_I x_Q
+   P      = sum over k of x_I[n-k]^2 + x_Q[n-k]^2
+   NORM   = 0 for P <= 1, else ceil(log2(P))                 (0 to 18)
+   r      = MU_SHIFT + NORM - 16
+   delta  = p_k << -r                     for r <= 0
+   delta  = (p_k + 2^(r-1)) >> r          for r > 0
+   W[a][k] = clamp(W[a][k] + delta, -2^25, 2^25 - 1)
+
+The update normalises the step by the reference power over the taps, so
+``MU_SHIFT`` = 0 removes the whole error in one step. Weights hold 26 bits per
+component. The filter product uses the upper 18, and the 8 bits below them let
+errors well under 128 LSB still move the weights. A delta beyond 27 bits
+saturates the sum in any case, so the hardware may clamp it to 27 bits first.
+
+The weights of the eight antennas travel in a ring of eight register stages,
+each antenna's weights with its own computation, and come back to the first
+stage exactly eight cycles later, when that antenna's next sample arrives.
+
+==== ================================================================ ==========
+stage work                                                            budget
+==== ================================================================ ==========
+L1    w x x partial products, first cross-tap 3:2 level, carry-save   750 ps
+L2    remaining compression, carry-propagate add, y                   700 ps
+L3    e = d - y, rounding, saturation; output copy and update copy    450 ps
+L4    e x conj(x) partial products, carry-save                        650 ps
+L5    carry-propagate add of the update products                      600 ps
+L6    shift by MU_SHIFT + NORM with rounding                          400 ps
+L7    w + delta with saturation                                       500 ps
+L8    ring register, clear multiplexer                                100 ps
+==== ================================================================ ==========
+
+A sample that sits in the input register in cycle t has its L1 work done in
+cycle t - 2 and its error registered at the end of cycle t, and its output
+register loads at the end of cycle t + 1. The latency from ``in_*`` to
+``out_*`` is therefore three clock edges.
+
+Clears and holds
+^^^^^^^^^^^^^^^^
+
+In cycle t with slot s, the weights W[s] are handled in this order:
+
+1. When the engine is not running or the reference-valid bit is clear, W[s]
+   is held at zero and the sample passes through.
+2. Otherwise, when the half of step n differs from the half that W[s] was
+   trained on, W[s] is cleared first. The clear takes effect on each antenna's
+   first sample of the new half, valid or not.
+3. An accepted sample is then cancelled and updates W[s]. Any other sample
+   leaves W[s] as it is and passes through.
+
+Holding the ring from the disable until the engine runs again means that a
+front end which restarts on another antenna phase never inherits another
+antenna's weights, including on the first samples after the enable.
+
+Output
+^^^^^^
+
+``out_valid`` is ``in_valid`` delayed by three edges. A cancelled sample
+leaves as e, any other valid sample leaves unchanged, and ``out_ant`` and
+``out_clip`` are the sample's own. While ``out_valid`` is low, ``out_i``,
+``out_q``, ``out_ant`` and ``out_clip`` are zero.
+
+The clip flag travels with each sample and passes L3, where the update copy of
+e is registered. The base revision ignores it. The clip ECO sets the update
+copy of e to zero for a sample that carries the flag, which leaves that
+antenna's weights unchanged for that step.
+
+Memories and time slots
+-----------------------
+
+Candidate c's sample i is stored in word i >> 2 at lane i mod 4, as 16 bits
+{Q, I} at bits 16(i mod 4) + 15 to 16(i mod 4). Even words are in the slice's
+even macro at address w >> 1 and odd words in its odd macro. The ping-pong
+halves use the same layout for entry n.
+
+Single-port macros are shared by time slot, not by arbitration. In each data
+macro the correlator owns one cycle in eight, the copy takes the others while
+it runs, and AHB accesses take a free slot and wait at most eight cycles. The
+macros have no write mask, so each 32-bit AHB write to the store is a
+read-merge-write of its 64-bit entry in two free slots, and every 32-bit write
+stands on its own. The ping-pong macros serve the engine's reference reads,
+one word per four steps with read-ahead, the copy's writes into the inactive
+half, and AHB reads.
+
+Resets
+------
+
+A reset of one domain clears only that domain, and only control state is
+reset. Every flop uses a synchronous reset.
+
+``rst_n`` passes through a two-flop synchronizer in ``clk`` on both edges,
+and only the synchronizer's output drives the core's synchronous resets and
+the macro controls. The reset acts at every edge from the second edge after
+``rst_n`` is first sampled low to the first edge after it is first sampled
+high. The first normal edge is therefore the second edge after the one that
+first samples ``rst_n`` high, and the input register takes its first sample
+there. A fall of ``rst_n`` close to a clock edge therefore
+reaches every core flop in the same cycle, so an interrupted read-merge-write
+either completes or never writes. The core reset clears the time base, the
+engine state, the reference-valid bit, the active half (half 0 becomes
+active), the copy, the held request, the target, the sweeps, the sweep count
+and every register field. It does not clear the macros. While ``rst_n`` is
+low the input bus is ignored and ``out_valid`` is low.
+
+``hresetn`` resets the AHB bridge directly, as a synchronous reset timed like
+the other AHB inputs. While it is low, ``hreadyout`` is high, ``hresp`` is
+OKAY and no transfer is accepted, and the first transfer after its release is
+taken.
+
+The bridge sees the core reset through a synchronizer into ``hclk``. While it
+sees the core in reset, it answers every access with ERROR. It drops a pending
+request when it sees the core reset, and the core side accepts a request only
+after it has seen the request line low once since its own reset, so a request
+raised before the reset is never executed twice.
+
+======== =================================== ===========================================
+reset    minimum length                       what sets it
+======== =================================== ===========================================
+rst_n    64 ``clk`` cycles and 8 ``hclk``     synchronizer (2), copy and read-merge-write
+         cycles                              drain (16), bridge sees it (3 ``hclk``) and
+                                             drops its request
+hresetn  8 ``hclk`` cycles and 8 ``clk``      bridge registers and synchronizers (2 +
+         cycles                              2), core's handshake sees the request fall
+======== =================================== ===========================================
+
+Floorplan and clocking
+----------------------
+
+The core is about four times as long as wide. With about 8,000 um2 of cells
+after scan, 17,200 um2 of macros and 52% starting utilization it is near
+440 x 110 um. x runs west to east along the long edges. The input bus is on
+the south edge and the output bus on the north edge, over the engine zone.
+AHB, clocks, resets and scan are on the east short edge.
+
+========== ============= =========================================================
+zone       x (um)        contents
+========== ============= =========================================================
+engine     0 to 130      NLMS engine in the middle band, capture beside it; at the
+                         east end the four ping-pong macros in two columns of two,
+                         mirrored about one shared pin channel (west column MY,
+                         east column R0)
+detection  130 to 400    the two window macros, then eight candidate slices, each
+                         with one macro on the north edge and one on the south
+                         edge and its four lanes between them, mirrored in pairs
+                         about shared channels; the history macro at the east end
+control    400 to 440    AHB bridge, registers, reset synchronizers, clock entry
+========== ============= =========================================================
+
+``clk`` drives every core register and all 23 macros. The SRAM clock pins
+hang on the register tree. The bridge is the only ``hclk`` logic.
+
+Scan and clock gating
+---------------------
+
+Every flop is scanned. The flow swaps each flop for its SDFH twin by script
+and stitches chains by location, one clock domain per chain and about 1,000
+flops each: nine chains in ``clk`` and one in ``hclk``. SDFH has only QN, so
+chains invert. Clock gates sit on registers that load once per step or less:
+the reference taps, the capture word, result registers, tracker state, the
+register file and the store's staging. The weight ring and the loop pipeline
+run ungated.
