@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below came with a
+failing case worked through the plan step by step. A second reading of the
+plan against the requirements added R13 to R16. The last column names the
+test or run in this repository that shows the case, by its bench run name
+(``+test=NAME``), model evaluation or flow step.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A path at 100.5 samples peaks equally at lags 100 and 101. With taps
+       from the lag to lag + 3, a copy at 101 keeps under half the energy in
+       the taps, and a peak that flips between the two lags restarts the
+       filter every sweep.
+     - The copy is offset by LEAD = floor((TAPS - 1) / 2) so that the taps
+       straddle the lag. A handoff starts only for a new candidate, a lag
+       that moves by more than one sample, or a force.
+     - model evaluation (doc/algorithm.rst, fractional delay at both
+       neighbouring lags); bench run ``alternate``
+   * - R2
+     - medium
+     - With x = 64 on four taps, NORM = 14, and an error of 100 gives an
+       update of 0.39 of a product LSB, which rounds to zero. Errors under
+       128 LSB never move the weights.
+     - Weights are 26 bits per component. The product uses the upper 18 and
+       the update keeps 8 more fraction bits.
+     - model evaluation (weak aggressor below 128 LSB); bench run
+       ``small_error``
+   * - R3
+     - low
+     - A clear applied at the ring during cycles 0 to 7 of step 0 hits the
+       last antennas of step 2047 and misses the first ones of step 0, and
+       the early taps of step 0 still come from the old half.
+     - Each sample carries its step and half. The clear and the switch act
+       on each antenna's first sample of the new half, and its early taps
+       are read from the end of the new half.
+     - bench run ``detect`` (every output compared with the model across the
+       switch)
+   * - R4
+     - medium
+     - Without a write mask, a low-half write followed by a high-half write
+       to another entry merges the wrong halves, a lone high-half write
+       commits a stale low half, and a lone low-half write is lost.
+     - Every 32-bit store write is a read-merge-write of its 64-bit entry in
+       two free slots.
+     - bench run ``ahb`` (lone, reversed and interleaved half writes read
+       back)
+   * - R5
+     - medium
+     - A handoff forced at n = 2,000 needs about 684 cycles to copy, but the
+       engine would switch at n = 0 with 290 of 512 words written.
+     - The switch waits for the first n = 0 at least 1,024 cycles after the
+       copy started, and the copy ends within 720 cycles.
+     - bench run ``forced`` (forces at n = 1,900 and n = 2,000, bit-exact
+       across each switch)
+   * - R6
+     - high
+     - With a synchronized bridge reset, a NONSEQ write driven in the first
+       ``hclk`` cycle after ``hresetn`` is released is missed while
+       ``hreadyout`` is high, and completes OKAY without effect.
+     - The bridge resets directly from ``hresetn``, which the fabric releases
+       synchronously to ``hclk``, timed under the AHB port budget.
+     - bench run ``resets`` (access in the first ``hclk`` cycle after
+       ``hresetn``, written and read back)
+   * - R7
+     - high
+     - (a) After a re-enable on another antenna phase the ring keeps its old
+       order, so every antenna runs on another antenna's weights. (b) A core
+       reset in mid-copy can leave the engine on a half-written half with old
+       weights.
+     - A reference-valid bit, cleared by ``rst_n`` and set at the first switch
+       after a complete copy, passes samples through and holds the ring at
+       zero while clear. The ring is also held at zero until the engine runs
+       again after an enable (R16).
+     - bench runs ``antenna`` and ``reset_core``
+   * - R8
+     - medium
+     - The history macro is not cleared by ``rst_n``. From an all-ones start
+       every stale row reads full magnitude, so a detection comes sweeps
+       early, and from random starts a false candidate can win.
+     - A saturating count of sweeps since ``rst_n`` limits the history rows
+       that a decision reads.
+     - bench run ``detect`` (first detection after ``rst_n``), repeated from
+       random and all-ones starts by gate-level simulation
+   * - R9
+     - medium
+     - The clip ECO makes the patched engine differ from the unpatched
+       reference, so the loop proof fails, and gating the weights at L7
+       would break the register-by-register sign-off equivalence.
+     - The ECO gates the L3 update copy of e, in copies of both the engine
+       and its reference, and the pair is proved again. The netlist ECO
+       gates the same register's input.
+     - ``make sec`` on the patched pair; sign-off equivalence of the ECO
+       revision
+   * - R10
+     - medium
+     - After uncertainty, setup, clock-to-output and 5% OCV a stage has
+       about 813 ps at SS, and 782 ps where a weight flop drives the Booth
+       selects, against the 870 ps first assumed.
+     - Stage budgets restated at 810 and 780 ps, with L2 held to 700 ps.
+     - placed timing at SS with scan flops, clock gates, OCV and uncertainty,
+       reported per loop stage (runs/)
+   * - R11
+     - high
+     - The unit estimates sum to 43,500 cells at TAPS = 4, so the size target
+       picks TAPS = 5, where L2 must reduce 10 rows in five 3:2 levels.
+     - The L1 and L2 split is sized for 10 rows, with the first cross-tap
+       3:2 level in L1.
+     - cell count at the first synthesis and the TAPS choice (runs/); placed
+       slack of L1 and L2 at that TAPS
+   * - R12
+     - low
+     - Four ping-pong macros of 42 um cannot stack in a 110 um core, and a
+       second column in R0 would face its pins into the back of the first.
+     - Two columns of two, mirrored about one shared channel (west column MY,
+       east column R0).
+     - floorplan check in CI (scripts/check_floorplan.py); congestion map at
+       global route
+   * - R13
+     - high
+     - A handoff to A starts at cycle 2,000 and its switch waits for n = 0.
+       A force of B at cycle 16,000 is copied into the same half, so the
+       engine switches to a half holding parts of both, then switches back
+       to an incomplete half while the tracker takes B as active.
+     - One handoff at a time. A request that arrives during a copy or a
+       pending switch is held, the newest replacing older ones, and starts
+       eight cycles after the switch.
+     - bench run ``forced`` (a second force while a switch is pending)
+   * - R14
+     - high
+     - Only the release of ``rst_n`` was synchronized. An assertion close to
+       an edge can reset the address-select flop of a read-merge-write but
+       not its write enable, so the merged word lands on an unrelated entry
+       of the store, which no reset repairs.
+     - Both edges of ``rst_n`` pass the two-flop synchronizer, and only its
+       output drives resets and macro controls.
+     - sign-off crossings (the raw ``rst_n`` reaches only the synchronizer);
+       bench run ``reset_core``
+   * - R15
+     - medium
+     - At TAPS = 4 a reference copied at lag 100 covers 99 to 102. A path
+       that drifts to 98.6 samples peaks at 99, one sample away, so no
+       handoff starts and the taps miss delay 98 for as long as the path
+       stays there.
+     - A detection at exactly one sample from the target, on the same side,
+       in ``MOVE_HITS`` consecutive decisions starts a handoff, while an
+       alternating peak does not.
+     - model evaluation (doc/algorithm.rst); bench runs ``drift`` and
+       ``alternate``
+   * - R16
+     - medium
+     - The ring clear at slot alignment comes after the first three samples
+       of a re-enabled engine have used and updated another antenna's
+       weights, because the loop starts a sample two cycles before it is
+       registered.
+     - The ring is held at zero from the disable until the engine runs, and
+       the engine runs only from the first step that begins at least eight
+       cycles after the aligning sample.
+     - bench run ``antenna``
