@@ -264,6 +264,48 @@ def test_alignment_and_running():
     assert running == [146]
 
 
+def test_block_matches_engine_across_period_wrap():
+    rng = np.random.RandomState(9)
+    ref_i = rng.randint(-100, 101, m.SAMPLES)
+    ref_q = rng.randint(-100, 101, m.SAMPLES)
+    taps, lag, candidate = 4, 37, 6
+    lead = (taps - 1) // 2
+
+    first = m.PERIOD_CYCLES + 8 * 2030 + 1
+    last = 2 * m.PERIOD_CYCLES + 8 * 20
+    cycles = last + 200
+    stream = {name: np.zeros(cycles, np.int64) for name in ('valid', 'clip', 'ant', 'i', 'q')}
+    for t in range(first, last):
+        stream['valid'][t] = 1
+        stream['ant'][t] = t % 8
+        stream['i'][t] = rng.randint(-3000, 3001)
+        stream['q'][t] = rng.randint(-3000, 3001)
+    ops = [m.Op(100, m.OP_WRITE, m.CTRL, 1),
+           m.Op(200, m.OP_WRITE, m.FORCE, 1 << 31 | lag << 16 | candidate),
+           m.Op(cycles - 1, m.OP_END)]
+    block = m.Block(taps=taps)
+    block.store_i[candidate] = ref_i
+    block.store_q[candidate] = ref_q
+    block.store_known[candidate] = True
+    result = block.run(stream, ops)
+
+    # running starts on the first slot 0 at least eight cycles after the aligning sample
+    running = first + 15
+    weights = [[(0, 0)] * taps for _ in range(8)]
+    for t in range(first, last):
+        d_i, d_q = int(stream['i'][t]), int(stream['q'][t])
+        expected = (d_i, d_q)
+        if t >= running:
+            n = (t // 8) % m.SAMPLES
+            x = [(int(ref_i[(n - k - lag + lead) % m.SAMPLES]),
+                  int(ref_q[(n - k - lag + lead) % m.SAMPLES])) for k in range(taps)]
+            e_i, e_q, weights[t % 8] = m.nlms_sample(weights[t % 8], x, m.reference_norm(x), 2,
+                                                     d_i, d_q)
+            expected = (e_i, e_q)
+        got = result.expect[t + 2]
+        assert (m.to_signed(got[3], 16), m.to_signed(got[4], 16)) == expected
+
+
 def test_deliberately_wrong_value_fails():
     if not WRONG:
         pytest.skip('set RIC_MODEL_WRONG=1 to see a wrong expected value fail')
