@@ -1,1 +1,18 @@
-# placeholder
+# NLMS engine: unit test and the equivalence proof of the loop
+
+NLMS_RTL ?= rtl/ric_nlms.sv
+NLMS_BUILD := $(BUILD)/nlms
+
+# Unit test against the formulas, at every tap count the plan allows
+.PHONY: test-nlms
+test-nlms:
+	@set -e; for taps in 3 4 5; do \
+	  out=$(NLMS_BUILD)/unit/taps$$taps; \
+	  rm -rf $$out; \
+	  python3 tests/nlms/nlms_cases.py --taps $$taps --cycles 20000 --seed $$taps --out $$out; \
+	  verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -GTAPS=$$taps \
+	    --top-module ric_nlms_tb -Mdir $$out/obj $(NLMS_RTL) tests/nlms/ric_nlms_tb.sv > $$out/build.log 2>&1 \
+	    || { tail -20 $$out/build.log; exit 1; }; \
+	  $$out/obj/Vric_nlms_tb +vectors=$$out | tee $$out/run.log | grep -E "NLMS UNIT|cycle"; \
+	  grep -q "NLMS UNIT PASS" $$out/run.log; \
+	done
