@@ -302,6 +302,7 @@ class Block:
         self.decided = False
         self.sweeps_shown = 0
         self.tracker_busy = None
+        self.last_decision = -(1 << 40)
         self.step_total = [0, 0]
         self.taps_cache = {}
         self.select_change = -(1 << 40)
@@ -334,7 +335,6 @@ class Block:
             for t in range(first, min(last + 1, cycles + 4)):
                 in_reset[t] = 1
         self.in_reset = in_reset
-        self.resets = resets
 
         landings = {}
         reads = []
@@ -393,9 +393,9 @@ class Block:
                     self.sample_read(op, t, read_state)
 
         for op in reads:
-            state = read_state[id(op)]
-            value, unknown = state
-            op.data = value & op.mask
+            if read_state[id(op)] is None:
+                raise ModelError(f'read at {op.cycle} ends after the case')
+            op.data = read_state[id(op)][0] & op.mask
 
         expect = np.zeros((cycles, 5), np.int64)
         for t in range(2, cycles):
@@ -448,15 +448,15 @@ class Block:
                 value = data & WRITABLE[address]
                 self.registers[address] = value
                 if address == FORCE and data >> 31:
-                    self.force = ((data & 7), (data >> 16) & 0x7FF, op)
+                    self.force = (data & 7, (data >> 16) & 0x7FF)
                 if address == WEIGHT_SELECT:
                     self.select_change = t
             elif address == ERRORS and data & 1:
                 self.errors = 0
         elif address < HALF_BASE:
             entry = (address - HISTORY_BASE) >> 2
-            if self.tracker_busy is not None and self.tracker_busy[1] == entry >> 3:
-                raise ModelError(f'history write at {op.cycle} meets the tracker on its row')
+            if self.tracker_busy is not None or self.last_decision >= op.cycle:
+                raise ModelError(f'history write at {op.cycle} meets the tracker reading rows')
             self.history[entry] = data
             self.history_known[entry] = True
         else:
@@ -598,6 +598,7 @@ class Block:
         sweep = self.decision['sweep']
         self.decision = None
         self.tracker_busy = None
+        self.last_decision = t
         row = sweep['index'] % 32
         threshold = self.field(DETECT, 0, 20)
         for c in range(CANDIDATES):
