@@ -9,7 +9,7 @@ the reference power over the taps, and the weights keep 8 bits below the 18
 that the filter uses. The specification, section NLMS engine, gives the
 arithmetic.
 
-The figures below come from ``model/evaluate.py``, which feeds synthetic
+We take the figures below from ``model/evaluate.py``, which feeds synthetic
 antenna samples through ``nlms_sample`` of the bit-exact model, so they carry
 every rounding and saturation of the hardware. They are taken on a fixed
 reference half, without the capture, correlator and handoff around it.
@@ -76,9 +76,9 @@ lag delays in taps captured bound dB engine dB
 99  98 to 101      0.984    17.9     17.3
 === ============== ======== ======== =========
 
-Staying at lag 100 costs almost 9 dB. This is why a detection one sample from
-the target, on the same side in ``MOVE_HITS`` consecutive decisions, starts a
-handoff to the new lag.
+Staying at lag 100 costs almost 9 dB. This is why we let a detection one
+sample from the target, on the same side in ``MOVE_HITS`` consecutive
+decisions, start a handoff to the new lag.
 
 Weak aggressor
 --------------
