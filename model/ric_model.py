@@ -54,7 +54,7 @@ DISABLED, WAITING, ALIGNING, RUNNING = range(4)
 
 @dataclass(frozen=True)
 class Readings:
-    """Choices where the specification leaves room, kept together."""
+    """Readings of the open points, kept together so that each can be changed."""
 
     # n at the aligning cycle includes a wrap of the free-running slot in that cycle
     align_keeps_wrap: bool = True
@@ -64,7 +64,7 @@ class Readings:
     sweeps_at_decision: bool = True
     # DETECTION.CANDIDATE and LAG while DETECTED is 0 (None keeps the last detection)
     idle_detection_value: int = 0
-    # cycles from the copy start to its last write, the specification's bound
+    # cycles from the copy start to its last write, at most
     copy_cycles: int = 720
     # delay from the start of a switch to the start of a held copy
     held_start_delay: int = 8
