@@ -1,0 +1,23 @@
+// Model of the fakeram_256x64 macro in which a write replaces the word
+module fakeram_256x64 (
+  output reg [63:0]    rd_out,
+  input      [7:0]     addr_in,
+  input                we_in,
+  input      [63:0]    wd_in,
+  input                clk,
+  input                ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // Read data is registered on an enabled edge and holds otherwise. A read in
+  // a write cycle returns the old word.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
