@@ -25,10 +25,10 @@ module ric_correlator (
   logic signed [8:0] root_difference;
   logic root_last;
   logic [3:0] root_select [4];
-  logic signed [8:0] middle_sum [8];
-  logic signed [8:0] middle_difference [8];
-  logic middle_last [8];
-  logic [3:0] middle_select [8][4];
+  logic signed [8:0] middle_sum [4];
+  logic signed [8:0] middle_difference [4];
+  logic middle_last [4];
+  logic [3:0] middle_select [4][4];
   logic signed [8:0] slice_sum [8];
   logic signed [8:0] slice_difference [8];
   logic slice_last [8];
@@ -70,30 +70,50 @@ module ric_correlator (
     end
   end
 
+  // Middle of the sample bus, one stage for each pair of slices
+  // The copies are kept, because synthesis would merge these equal registers
+  // into one that drives all 32 lanes along the detection zone.
+  for (genvar g = 0; g < 4; g++) begin : g_pair
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      middle_sum[g] <= root_sum;
+      middle_difference[g] <= root_difference;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        middle_last[g] <= 1'b0;
+        for (int d = 0; d < 4; d++) begin
+          middle_select[g][d] <= '0;
+        end
+      end else begin
+        middle_last[g] <= root_last;
+        for (int d = 0; d < 4; d++) begin
+          middle_select[g][d] <= root_select[d];
+        end
+      end
+    end
+
+  end
+
   // Slices
   for (genvar c = 0; c < 8; c++) begin : g_slice
 
-    // Bus registers of the slice
+    // Last stage of the sample bus
+    (* keep *)
     always_ff @(posedge clk) begin
-      middle_sum[c] <= root_sum;
-      middle_difference[c] <= root_difference;
-      slice_sum[c] <= middle_sum[c];
-      slice_difference[c] <= middle_difference[c];
+      slice_sum[c] <= middle_sum[c / 2];
+      slice_difference[c] <= middle_difference[c / 2];
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        middle_last[c] <= 1'b0;
         slice_last[c] <= 1'b0;
-        for (int d = 0; d < 4; d++) begin
-          middle_select[c][d] <= '0;
-        end
       end else begin
-        middle_last[c] <= root_last;
-        slice_last[c] <= middle_last[c];
-        for (int d = 0; d < 4; d++) begin
-          middle_select[c][d] <= root_select[d];
-        end
+        slice_last[c] <= middle_last[c / 2];
       end
     end
 
@@ -109,7 +129,7 @@ module ric_correlator (
 
     always_ff @(posedge clk) begin
       for (int d = 0; d < 4; d++) begin
-        lane_sign[c][d] <= sign_line[c][middle_select[c][d] + 4'd1];
+        lane_sign[c][d] <= sign_line[c][middle_select[c / 2][d] + 4'd1];
       end
     end
 

@@ -321,8 +321,8 @@ module ric_peak_tracker (
             phase <= READY;
             row <= row + 5'd1;
             decision_detected <= winner_found;
-            decision_candidate <= winner;
-            decision_lag <= best_lag[winner];
+            decision_candidate <= winner_found ? winner : 3'd0;
+            decision_lag <= winner_found ? best_lag[winner] : 11'd0;
           end
         end
         default: begin

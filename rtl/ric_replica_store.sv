@@ -96,6 +96,7 @@ module ric_replica_store #(
   logic [3:0] restart_count;
   logic handoff_busy;
   logic start_held;
+  logic start_new;
   logic start;
   logic [2:0] held_candidate;
   logic [10:0] held_lag;
@@ -276,10 +277,12 @@ module ric_replica_store #(
   // One handoff at a time
   // A request that finds a copy, a pending switch or a held request waiting
   // to start is held, and replaces any held one. The held request starts
-  // eight cycles after the switch.
+  // eight cycles after the switch, and a request in that same cycle is held
+  // behind it.
   assign handoff_busy = copy_active || switch_pending || restart_count != 4'd0;
   assign start_held = restart_count == 4'd1;
-  assign start = request && !handoff_busy || start_held;
+  assign start_new = request && !handoff_busy;
+  assign start = start_new || start_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -288,12 +291,12 @@ module ric_replica_store #(
       held_lag <= '0;
       restart_count <= '0;
     end else begin
-      if (start) begin
-        request_held <= 1'b0;
-      end else if (request) begin
+      if (request && !start_new) begin
         request_held <= 1'b1;
         held_candidate <= request_candidate;
         held_lag <= request_lag;
+      end else if (start_held) begin
+        request_held <= 1'b0;
       end
       if (switch_now && request_held) begin
         restart_count <= 4'd8;
@@ -375,9 +378,9 @@ module ric_replica_store #(
     end else if (start) begin
       copy_active <= 1'b1;
       copy_count <= '0;
-      copy_source <= request ? request_candidate : held_candidate;
-      copy_lag <= request ? request_lag : held_lag;
-      copy_offset <= 11'(LEAD) - (request ? request_lag : held_lag);
+      copy_source <= start_held ? held_candidate : request_candidate;
+      copy_lag <= start_held ? held_lag : request_lag;
+      copy_offset <= 11'(LEAD) - (start_held ? held_lag : request_lag);
       copy_half <= !active_half;
     end else begin
       if (copy_read) begin
