@@ -343,6 +343,12 @@ module ric_peak_tracker (
   assign decision = phase == READY && n == 11'd512;
 
   always_ff @(posedge clk) begin
+    if (!rst && n == 11'd512) begin
+      assert (phase == IDLE || phase == READY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       detected <= 1'b0;
       detection_candidate <= '0;

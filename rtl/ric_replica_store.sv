@@ -109,7 +109,8 @@ module ric_replica_store #(
   logic [9:0] copy_count;
   logic [2:0] copy_source;
   logic [10:0] copy_lag;
-  logic [10:0] copy_offset;
+  logic [1:0] copy_shift;
+  logic [10:0] start_offset;
   logic copy_half;
   logic [8:0] copy_word;
   logic copy_parity;
@@ -362,29 +363,32 @@ module ric_replica_store #(
   // Destination word w is built from source words w + offset / 4 and the
   // next one, so the copy reads 513 words in turn from the two macros and
   // skips a cycle when the correlator owns the macro it needs.
-  assign copy_word = copy_offset[10:2] + copy_count[8:0];
   assign copy_parity = copy_word[0];
   assign copy_read = copy_active && copy_count <= 10'd512 && slot != (copy_parity ? 3'd2 : 3'd6);
   assign copy_end = dest_valid && dest_word == 9'd511;
+  assign start_offset = 11'(LEAD) - (start_held ? held_lag : request_lag);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_active <= 1'b0;
       copy_count <= '0;
+      copy_word <= '0;
       copy_source <= '0;
       copy_lag <= '0;
-      copy_offset <= '0;
+      copy_shift <= '0;
       copy_half <= 1'b0;
     end else if (start) begin
       copy_active <= 1'b1;
       copy_count <= '0;
       copy_source <= start_held ? held_candidate : request_candidate;
       copy_lag <= start_held ? held_lag : request_lag;
-      copy_offset <= 11'(LEAD) - (start_held ? held_lag : request_lag);
+      copy_shift <= start_offset[1:0];
+      copy_word <= start_offset[10:2];
       copy_half <= !active_half;
     end else begin
       if (copy_read) begin
         copy_count <= copy_count + 10'd1;
+        copy_word <= copy_word + 9'd1;
       end
       if (copy_end) begin
         copy_active <= 1'b0;
@@ -410,7 +414,7 @@ module ric_replica_store #(
     if (arrive_valid) begin
       previous_word <= read_data;
       dest_word <= 9'(arrive_index - 10'd1);
-      dest_data <= 64'({read_data, previous_word} >> (16 * copy_offset[1:0]));
+      dest_data <= 64'({read_data, previous_word} >> (16 * copy_shift));
     end
   end
 

@@ -334,6 +334,20 @@ module detect_tb;
     // Forced handoff with a misaligned lag into half 0, switching at the
     // start of period 10
     write_word(16'h0014, {1'b1, 4'd0, 11'(FORCED_LAG), 13'd0, 3'(FORCED_CANDIDATE)});
+
+    // Store traffic while the copy runs: rewrite the copied candidate with
+    // its own contents, and read another candidate and the active half
+    for (int w = 0; w < 16; w++) begin
+      write_word(16'h8000 + 16'(16'h1000 * FORCED_CANDIDATE + 8 * w + 4),
+                 {packed_sample(FORCED_CANDIDATE, 4 * w + 3), packed_sample(FORCED_CANDIDATE, 4 * w + 2)});
+      read_word(16'h8000 + 16'(16'h1000 * 2 + 8 * w), data);
+      check($sformatf("candidate 2 word %0d during the copy", w), data,
+            {packed_sample(2, 4 * w + 1), packed_sample(2, 4 * w)});
+      read_word(16'h5000 + 16'(8 * w + 4), data);
+      check($sformatf("half 1 word %0d during the copy", w), data,
+            {packed_sample(TRUE_CANDIDATE, wrap(4 * w + 3 - TRUE_LAG + LEAD)),
+             packed_sample(TRUE_CANDIDATE, wrap(4 * w + 2 - TRUE_LAG + LEAD))});
+    end
     wait_cycle(10 * 16384 + 1000);
     read_word(16'h0018, data);
     check("STATUS after the forced switch", data & 32'h07FF_072F,
