@@ -152,6 +152,7 @@ module ric_replica_store #(
   logic [63:0] half_rdata [2][2];
 
   // Engine feed
+  logic switch_near;
   logic engine_half;
   logic [10:0] feed_step;
   logic [8:0] feed_word;
@@ -591,8 +592,11 @@ module ric_replica_store #(
 
   // Engine reads
   // In slot 0 of step n we read the two words that hold the taps of step
-  // n + 1, one from each macro, from the half that step n + 1 will use.
-  assign engine_half = n == 11'd2047 && armed ? !active_half : active_half;
+  // n + 1, one from each macro, from the half that step n + 1 will use. The
+  // new half is already read in step 2047 before the switch, and in step 0,
+  // the switch cycle itself, where active_half has not flipped yet.
+  assign switch_near = armed && (n == 11'd2047 || n == 11'd0);
+  assign engine_half = switch_near ? !active_half : active_half;
   assign feed_step = n + 11'd1;
   assign feed_word = feed_step[10:2];
   assign engine_addr[0] = feed_word[8:1];
@@ -604,7 +608,7 @@ module ric_replica_store #(
       feed_valid <= 1'b0;
     end else if (slot == 3'd0) begin
       feed_half <= engine_half;
-      feed_valid <= ref_valid || n == 11'd2047 && armed;
+      feed_valid <= ref_valid || switch_near;
     end
   end
 

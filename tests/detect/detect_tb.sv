@@ -122,6 +122,64 @@ module detect_tb;
     end
   end
 
+  // Engine feed
+  // In slot 6 the feed holds the taps and NORM of the next step, from the
+  // half that the test's handoffs make active in that step: half 1 with the
+  // detected candidate from period 3, half 0 with the forced one in periods
+  // 10 to 12, half 1 again after the detection hands back, and zeros before
+  // the first switch.
+  int period_count = 0;
+  int feed_checks = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      period_count <= 0;
+    end else if (dut.n == 11'd2047 && dut.slot == 3'd7) begin
+      period_count <= period_count + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    int step;
+    int period;
+    bit forced;
+    int c;
+    int lag;
+    int index;
+    longint power;
+    int norm;
+    logic [TAPS*16-1:0] taps;
+    if (rst_n && stream_on && dut.slot == 3'd6) begin
+      step = (int'(dut.n) + 1) % 2048;
+      period = step == 0 ? period_count + 1 : period_count;
+      forced = period >= 10 && period < 13;
+      c = forced ? FORCED_CANDIDATE : TRUE_CANDIDATE;
+      lag = forced ? FORCED_LAG : TRUE_LAG;
+      taps = '0;
+      power = 0;
+      for (int k = 0; k < TAPS; k++) begin
+        index = wrap(step - k - lag + LEAD);
+        taps[16 * k +: 16] = packed_sample(c, index);
+        power += candidate_i[c][index] ** 2 + candidate_q[c][index] ** 2;
+      end
+      norm = 0;
+      while (power > 1 && (64'd1 << norm) < power) begin
+        norm++;
+      end
+      if (period < 3) begin
+        taps = '0;
+        norm = 0;
+      end
+      feed_checks++;
+      if (dut.la_ref_valid !== (period >= 3) || (period >= 3 && dut.la_half !== !forced)
+          || dut.la_x !== taps || dut.la_norm !== 5'(norm)) begin
+        $display("ERROR feed for step %0d of period %0d: valid %b half %b taps %h norm %0d, expected taps %h norm %0d",
+                 step, period, dut.la_ref_valid, dut.la_half, dut.la_x, dut.la_norm, taps, norm);
+        errors++;
+      end
+    end
+  end
+
   // AHB-Lite single transfers
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] rdata, output logic error);
@@ -359,6 +417,10 @@ module detect_tb;
     check_history_row(7, 2030, 64);
     $display("wrapping sweep checked at cycle %0d", cycle);
 
+    if (feed_checks < 14 * 2048) begin
+      $display("ERROR only %0d feed checks", feed_checks);
+      errors++;
+    end
     if (errors == 0) begin
       $display("DETECT PASS");
     end else begin
