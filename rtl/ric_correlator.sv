@@ -1,10 +1,11 @@
 // Bank of 32 correlator lanes, candidate c and lag offset d = 0 to 3.
 // Every lane adds the same window sample, which reaches all slices through
-// registers of equal depth. The lag offset is applied to the sign bits: each
-// candidate keeps its last 16 sign pairs, and lane d takes the pair from
-// delay + d cycles ago, or four more near the start of a replay, where the
-// earlier pairs belong to the previous replay. Results are copied at the last
-// sample and shift out over the next 32 cycles, slice 7 and d = 0 first.
+// registers of equal depth, while the lag offset is applied to the sign bits.
+// Each candidate keeps its last 16 sign pairs, and lane d takes the pair from
+// delay + d cycles ago, or four more in the first positions of a replay,
+// where the earlier pairs belong to the previous replay. Results are copied
+// at the last sample and shift out over the next 32 cycles, slice 7 and
+// d = 0 first.
 module ric_correlator (
   input  logic        clk,
   input  logic        rst,
@@ -48,10 +49,8 @@ module ric_correlator (
     root_difference <= 9'(sample_i) - 9'(sample_q);
   end
 
-  // Sign delays
-  // Lane d uses the pair from delay + d cycles ago. In the first delay + d
-  // positions of a replay that pair belongs to the previous replay, whose
-  // sign sequence runs one word ahead, so we reach four pairs further back.
+  // Sign delays of the four lane offsets
+  // The previous replay's sign sequence runs one word ahead of this one's.
   always_ff @(posedge clk) begin
     if (rst) begin
       root_last <= 1'b0;

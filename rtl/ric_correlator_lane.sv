@@ -1,4 +1,4 @@
-// One correlator lane: I and Q accumulators and a result register in the drain chain
+// One correlator lane with its I and Q accumulators and its result register in the drain chain
 module ric_correlator_lane (
   input  logic              clk,
   input  logic              result_clk,

@@ -242,8 +242,6 @@ module ric_peak_tracker (
   end
 
   // Best of the sweep
-  // The first result of a sweep starts the best, and a later one replaces
-  // it only when strictly larger, so ties keep the earlier lag.
   ric_clock_gate u_best_gate (
     .clk(clk),
     .enable(peak_valid),

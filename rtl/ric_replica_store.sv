@@ -2,10 +2,9 @@
 // The correlator reads every slice's even macro in slot 6 and its odd macro
 // in slot 2, and we turn those words into one sign pair per candidate and
 // cycle. A handoff copies a candidate, aligned to its lag, into the inactive
-// half in the other slots, and the engine switches to that half at a period
-// start. Every step we read the taps of the next step from the active half
-// and hand them to the engine with their NORM. AHB accesses take the slots
-// that nobody else uses, and a 32-bit write is a read-merge-write.
+// half in the free slots, and the engine switches to that half at a period
+// start. Each step we also read the next step's taps for the engine, and AHB
+// accesses take whatever slots are left.
 module ric_replica_store #(
   parameter int TAPS = 4
 ) (
@@ -362,8 +361,8 @@ module ric_replica_store #(
 
   // Copy
   // Destination word w is built from source words w + offset / 4 and the
-  // next one, so the copy reads 513 words in turn from the two macros and
-  // skips a cycle when the correlator owns the macro it needs.
+  // next one, so the copy reads 513 words, alternating between the macros,
+  // and waits a cycle when the correlator owns the macro it needs.
   assign copy_parity = copy_word[0];
   assign copy_read = copy_active && copy_count <= 10'd512 && slot != (copy_parity ? 3'd2 : 3'd6);
   assign copy_end = dest_valid && dest_word == 9'd511;
@@ -429,9 +428,7 @@ module ric_replica_store #(
   end
 
   // AHB access
-  // A read takes a cycle in which its macro and the read data path are
-  // free, and a write one in which its macro is free. Copy, correlator and
-  // engine own their cycles, and each macro has a free one within eight.
+  // A read also needs the read data path, which the copy uses whenever it reads.
   always_comb begin
     if (access_reference) begin
       access_free = !(slot == 3'd0 && engine_half == access_select[0])
