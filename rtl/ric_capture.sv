@@ -61,7 +61,7 @@ module ric_capture (
 
   // Scaling with round half up
   // In slot 0 the sums hold the whole previous step.
-  assign rounding = capture_shift == 4'd0 ? '0 : 20'sd1 <<< (capture_shift - 4'd1);
+  assign rounding = signed'((20'd1 << capture_shift) >> 1);
 
   always_ff @(posedge clk) begin
     if (slot == 3'd0) begin
@@ -116,9 +116,7 @@ module ric_capture (
   assign read_address = read_offset + replay_round;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      offset <= '0;
-    end else if (read_step && n == 11'd1) begin
+    if (read_step && n == 11'd1) begin
       offset <= replay_offset;
     end
   end
@@ -173,19 +171,18 @@ module ric_capture (
   // it changes with the first sample of a period.
   always_ff @(posedge clk) begin
     replay_sample <= replay_word[16 * slot +: 16];
+    if (n == 11'd2 && slot == 3'd0) begin
+      replay_delay <= offset[2:0];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       replay_last <= 1'b0;
       replay_position <= '0;
-      replay_delay <= '0;
     end else begin
       replay_last <= n[7:0] == 8'd1 && slot == 3'd7;
       replay_position <= n[7:0] == 8'd2 ? {1'b0, slot} : n[7:0] == 8'd3 ? {1'b1, slot} : 4'd15;
-      if (n == 11'd2 && slot == 3'd0) begin
-        replay_delay <= offset[2:0];
-      end
     end
   end
 

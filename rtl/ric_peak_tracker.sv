@@ -151,27 +151,29 @@ module ric_peak_tracker (
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_begins <= 1'b1;
-      sweep_start <= '0;
       sweep_length <= 7'd1;
       sweep_step <= '0;
       current_counted <= 1'b0;
       current_first <= 1'b0;
       current_last <= 1'b0;
-      current_base <= '0;
       previous_counted <= 1'b0;
       previous_last <= 1'b0;
-      previous_base <= '0;
     end else if (period_start) begin
       sweep_begins <= last_next;
-      sweep_start <= start_next;
       sweep_length <= length_next;
       sweep_step <= step_next;
       current_counted <= 1'b1;
       current_first <= sweep_begins;
       current_last <= last_next;
-      current_base <= start_next + {step_next[5:0], 5'd0};
       previous_counted <= current_counted;
       previous_last <= current_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (period_start) begin
+      sweep_start <= start_next;
+      current_base <= start_next + {step_next[5:0], 5'd0};
       previous_base <= current_base;
     end
   end
@@ -180,11 +182,7 @@ module ric_peak_tracker (
   // The sign sequence moves back one word with every replay since reset, so
   // the window offset makes up 32 samples per period.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      replay_offset <= '0;
-    end else begin
-      replay_offset <= current_base - {period_index, 5'd0};
-    end
+    replay_offset <= current_base - {period_index, 5'd0};
   end
 
   // Bursts
@@ -200,7 +198,6 @@ module ric_peak_tracker (
       burst_counted <= 1'b0;
       burst_first <= 1'b0;
       burst_last <= 1'b0;
-      burst_base <= '0;
     end else begin
       if (result_valid) begin
         burst_count <= burst_count + 5'd1;
@@ -209,8 +206,13 @@ module ric_peak_tracker (
         burst_counted <= from_previous ? previous_counted : current_counted;
         burst_first <= !from_previous && current_first && burst_replay == 3'd0;
         burst_last <= from_previous && previous_last;
-        burst_base <= (from_previous ? previous_base : current_base) + {6'd0, burst_replay, 2'd0};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_start) begin
+      burst_base <= (from_previous ? previous_base : current_base) + {6'd0, burst_replay, 2'd0};
     end
   end
 
@@ -261,7 +263,7 @@ module ric_peak_tracker (
   // History and decision
   // Our own accesses use slots 0 to 6, and slot 7 is left to AHB.
   assign own_slot = slot != 3'd7;
-  assign count_next = count == 6'd32 ? count : count + 6'd1;
+  assign count_next = count + 6'(count != 6'd32);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -272,8 +274,6 @@ module ric_peak_tracker (
       winner_found <= 1'b0;
       winner <= '0;
       decision_detected <= 1'b0;
-      decision_candidate <= '0;
-      decision_lag <= '0;
     end else begin
       case (phase)
         IDLE: begin
@@ -319,8 +319,6 @@ module ric_peak_tracker (
             phase <= READY;
             row <= row + 5'd1;
             decision_detected <= winner_found;
-            decision_candidate <= winner_found ? winner : 3'd0;
-            decision_lag <= winner_found ? best_lag[winner] : 11'd0;
           end
         end
         default: begin
@@ -329,6 +327,13 @@ module ric_peak_tracker (
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == SELECT && step_count == 8'd8) begin
+      decision_candidate <= winner_found ? winner : 3'd0;
+      decision_lag <= winner_found ? best_lag[winner] : 11'd0;
     end
   end
 

@@ -288,14 +288,10 @@ module ric_replica_store #(
   always_ff @(posedge clk) begin
     if (rst) begin
       request_held <= 1'b0;
-      held_candidate <= '0;
-      held_lag <= '0;
       restart_count <= '0;
     end else begin
       if (request && !start_new) begin
         request_held <= 1'b1;
-        held_candidate <= request_candidate;
-        held_lag <= request_lag;
       end else if (start_held) begin
         request_held <= 1'b0;
       end
@@ -304,6 +300,13 @@ module ric_replica_store #(
       end else if (restart_count != 4'd0) begin
         restart_count <= restart_count - 4'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request && !start_new) begin
+      held_candidate <= request_candidate;
+      held_lag <= request_lag;
     end
   end
 
@@ -372,27 +375,29 @@ module ric_replica_store #(
     if (rst) begin
       copy_active <= 1'b0;
       copy_count <= '0;
-      copy_word <= '0;
-      copy_source <= '0;
-      copy_lag <= '0;
-      copy_shift <= '0;
       copy_half <= 1'b0;
     end else if (start) begin
       copy_active <= 1'b1;
       copy_count <= '0;
-      copy_source <= start_held ? held_candidate : request_candidate;
-      copy_lag <= start_held ? held_lag : request_lag;
-      copy_shift <= start_offset[1:0];
-      copy_word <= start_offset[10:2];
       copy_half <= !active_half;
     end else begin
       if (copy_read) begin
         copy_count <= copy_count + 10'd1;
-        copy_word <= copy_word + 9'd1;
       end
       if (copy_end) begin
         copy_active <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      copy_source <= start_held ? held_candidate : request_candidate;
+      copy_lag <= start_held ? held_lag : request_lag;
+      copy_shift <= start_offset[1:0];
+      copy_word <= start_offset[10:2];
+    end else if (copy_read) begin
+      copy_word <= copy_word + 9'd1;
     end
   end
 
