@@ -1,0 +1,51 @@
+# ASAP7 views shared by the OpenROAD stages
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+
+set_thread_count 8
+suppress_message STA 1212
+
+proc read_views {} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+# Slow corner for LVT and SLVT. The macros have only a typical view.
+proc read_slow_liberty {} {
+  global lib_dir macro_masters
+  foreach flavour {LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+}
+
+# Reads the constraints and stops on any warning from the timer, above all a
+# name that matches nothing.
+proc read_constraints {} {
+  global constraints_log
+  set sdc $::env(ROOT)/constraints/ric.sdc
+  tee -variable constraints_log -quiet [list read_sdc $sdc]
+  set log $constraints_log
+  puts -nonewline $log
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
+  if {[llength $warnings]} {
+    error "[llength $warnings] warnings reading [file tail $sdc]:\n[join $warnings \n]"
+  }
+}
+
+# Cells that repair may not use: the platform's congestion list, scan-less
+# flops and the clock gates, which come only from the RTL.
+proc set_dont_use_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+}
