@@ -43,3 +43,69 @@ test-periph:
 	  grep -qE '^(CELLS|TIME BASE|PERIPH) PASS$$' $(PERIPH_BUILD)/$$bench.log; \
 	done
 	ROOT=$(ROOT) PERIPH_BUILD=$(PERIPH_BUILD) yosys -q -c tests/periph/synth.tcl
+
+# top-level testbench: every run, one run, and a corrupted case that must fail
+BENCH_BUILD := $(BUILD)/tb
+BENCH_PERIOD := 1.01725
+BENCH_RUNS := workload detect alternate drift forced small_error antenna reset_core \
+  ahb resets reset_sweep handoff
+BENCH_SOURCES := tb/ric_tb_pkg.sv tb/ric_tb_ahb.sv tb/ric_tb.sv
+BENCH_PROGRAM := $(BENCH_BUILD)/obj/ric_tb
+BENCH_VERDICT = log=$(BENCH_BUILD)/$$run.log; \
+  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $$log | tail -n 1); \
+  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+    && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; then verdict=PASS; else verdict=FAIL; fi
+
+.PHONY: bench bench-build bench-one bench-selftest
+bench-build:
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -j 2 --build-jobs 2 --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module ric_tb +incdir+tb \
+	  -Mdir $(BENCH_BUILD)/obj -o ric_tb \
+	  $$(cat rtl/files.f) $$(ls sim/*.v 2>/dev/null) $(BENCH_SOURCES) \
+	  > $(BENCH_BUILD)/build.log 2>&1 || { tail -n 30 $(BENCH_BUILD)/build.log; exit 1; }
+
+bench: bench-build
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(BENCH_PROGRAM) +test=$$run +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_BUILD)/$$run.log 2>&1; code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(BENCH_VERDICT); \
+	  printf '%-12s %s %6.2f s  %s\n' $$run $$verdict $$seconds \
+	    "$$(grep -m 1 'BENCH FAIL' $$log | cut -c 1-160)"; \
+	  grep '^FIGURE' $$log | sed 's/^/             /'; \
+	  if [ $$verdict = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+bench-one: bench-build
+	@run=$(TEST); timeout 300 $(BENCH_PROGRAM) +test=$$run +period_ns=$(BENCH_PERIOD) $(PLUSARGS) \
+	  > $(BENCH_BUILD)/$$run.log 2>&1; code=$$?; \
+	grep -v '^- ' $(BENCH_BUILD)/$$run.log | tail -n 40; \
+	$(BENCH_VERDICT); echo "$$run $$verdict"; [ $$verdict = PASS ]
+
+# One flipped bit in an expected output, and one in an expected read, must
+# each make the run fail at the place of the flip.
+SELFTEST_CASE := small_error
+bench-selftest: bench-build
+	@rm -rf $(BENCH_BUILD)/selftest; \
+	status=0; \
+	for target in expect ops; do \
+	  mkdir -p $(BENCH_BUILD)/selftest/$$target; \
+	  cp -r tests/cases/$(SELFTEST_CASE) $(BENCH_BUILD)/selftest/$$target/; \
+	  place=$$(python3 tb/corrupt_case.py $$target $(BENCH_BUILD)/selftest/$$target/$(SELFTEST_CASE)); \
+	  run=selftest_$$target; \
+	  timeout 300 $(BENCH_PROGRAM) +test=$(SELFTEST_CASE) +cases=$(BENCH_BUILD)/selftest/$$target \
+	    +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$run.log 2>&1; code=$$?; \
+	  $(BENCH_VERDICT); \
+	  if [ $$verdict = FAIL ] && grep 'BENCH FAIL' $$log | grep -q -F "$$place"; then \
+	    echo "$$target flipped at $$place: caught"; \
+	    grep -m 1 'BENCH FAIL' $$log | cut -c 1-200; \
+	  else \
+	    echo "$$target flipped at $$place: not caught"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
