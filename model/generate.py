@@ -29,7 +29,7 @@ OP_SPACING = 96
 ERROR_SPACING = 32
 LOAD_MARGIN = 1500
 ALTERNATE_LANDING = 24
-OTHER_READINGS = Readings(align_keeps_wrap=False, other_side_count=0, sweeps_at_decision=False,
+OTHER_READINGS = Readings(align_keeps_wrap=True, other_side_count=0, sweeps_at_decision=False,
                           idle_detection_value=None, copy_cycles=600, status_lag=8)
 NO_DETECTION = 0xFFFFF
 CYCLE_LIMIT = 250_000

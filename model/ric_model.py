@@ -57,7 +57,7 @@ class Readings:
     """Readings of the open points, kept together so that each can be changed."""
 
     # n at the aligning cycle includes a wrap of the free-running slot in that cycle
-    align_keeps_wrap: bool = True
+    align_keeps_wrap: bool = False
     # count after a one-sample move on the other side of the target
     other_side_count: int = 1
     # DETECTION.SWEEPS changes at the decision rather than at the end of the sweep
@@ -733,8 +733,9 @@ class Block:
                 requests.append(found)
         force = self.force
         if force is not None:
+            # A force in the cycle of a decision is the newer request, and the decision's is dropped.
             self.force = None
-            requests.append((force[0], force[1], 'force'))
+            requests = [(force[0], force[1], 'force')]
         for c, lag, source in requests:
             self.request(t, c, lag, source)
 
