@@ -44,14 +44,18 @@ running        samples are accepted, cancelled and used for updates
 =============  ==========================================================
 
 In the waiting state, the first cycle with a valid sample aligns the time
-base: the slot counter takes ``in_ant`` of that sample in that cycle, and n is
-left as it was. The counter then counts on from there, so n advances at the
-next wrap from 7 to 0. The engine enters the running state at the first cycle
+base: the slot counter takes ``in_ant`` of that sample in that cycle, and n
+keeps the value of the cycle before, even where the free-running slot would
+have wrapped in that cycle. The counter then counts on from there, so n
+advances at the next wrap from 7 to 0. The engine enters the running state at the first cycle
 with slot 0 that comes at least eight cycles after the aligning sample. We wait
 that long because the loop starts its work on a sample two cycles before the
 sample reaches the input register, and every step that begins eight cycles
-after the alignment has been predicted with the aligned counter. Clearing
-``CTRL.ENABLE`` returns the engine to the disabled state in the next cycle.
+after the alignment has been predicted with the aligned counter. The waiting state
+begins two cycles after the enable bit is set. Clearing ``CTRL.ENABLE`` returns
+the engine to the disabled state within four cycles of the write. A
+realignment moves the step boundaries, so the correlation results of the
+period in which it happens are not defined.
 
 A sample is accepted in cycle t when the engine is running, the sample is
 valid and its antenna equals slot(t). A valid sample whose antenna differs from
@@ -121,8 +125,15 @@ of the window with the conjugate of the candidate's sign sequence at delay L.
 Each sum fits 20 bits signed because every term is at most 254 in magnitude.
 The lanes copy their accumulators into result registers at the last sample of
 a replay and clear them, and the 32 results drain to the tracker during the
-following replay. The sign bits for the next replay are preloaded while the
-current one runs, so there is no idle cycle.
+following replay. Replays run 16 cycles behind the period, so that the window
+word written in the first step of a period is ready for the last replay of
+the period before.
+
+The store sends each candidate's sign bits as one continuous stream, in which
+replay J since the reset starts at sample -4J. The lag of each replay is then
+applied on the window side: the replay starts at the word that holds the
+lag's offset, and each lane delays the signs by the rest of the offset plus
+its own d. The next window word is always read ahead, so no replay waits.
 
 The replays of the first period after ``rst_n`` read a window that was never
 written, and the tracker ignores them.
@@ -143,8 +154,8 @@ sweep and its lag. Results are taken in the order of the sweep (period, then
 replay, then d), the first result starts the best, and a later one replaces it
 only when strictly larger.
 
-At the end of a sweep the tracker writes each candidate's best into the
-history macro, at row k mod 32 and address 8 * row + c, as
+About 60 cycles into the period after a sweep the tracker writes each
+candidate's best into the history macro, at row k mod 32 and address 8 * row + c, as
 {1'b0, lag[10:0], magnitude[19:0]}. It then decides. Only rows written since
 ``rst_n`` count: a saturating count K of sweeps since reset (0 to 32) limits
 the rows to the newest min(K, 32), because the history macro is not cleared.
@@ -185,15 +196,18 @@ between two neighbouring lags must not restart the filter every sweep.
 
 Only one handoff runs at a time. A request that arrives while a copy runs or a
 switch is pending is held, and a newer request replaces a held one. A held
-request starts its copy eight cycles after the pending switch. A request that
-arrives with nothing pending starts its copy in the cycle it arrives.
+request starts its copy eight cycles after the pending switch, and a request
+that arrives in those eight cycles is held behind it. A request that arrives
+with nothing pending starts its copy in the cycle it arrives. A force and a
+decision in the same cycle make one request, the force, because the force is
+the newer of the two. The move count restarts at every request.
 
 The copy writes candidate c into the inactive ping-pong half so that entry n
 holds r_c[(n - lag + LEAD) mod 2048], with LEAD = floor((TAPS - 1) / 2). Because
 even and odd words sit in different macros, each destination word is built
 from the previous source word and one new one, read from alternate macros. The
-copy takes the slots that the correlator leaves free and ends within 720
-cycles.
+copy reads 513 source words in the slots that the correlator leaves free,
+ahead of AHB accesses, and ends within 720 cycles (687 in simulation).
 
 The engine switches halves in the first cycle with slot 0 and n = 0 that comes
 at least 1,024 cycles after the copy started. The switch rule is stated from
@@ -299,8 +313,8 @@ it runs, and AHB accesses take a free slot and wait at most eight cycles. The
 macros have no write mask, so each 32-bit AHB write to the store is a
 read-merge-write of its 64-bit entry in two free slots, and every 32-bit write
 stands on its own. The ping-pong macros serve the engine's reference reads,
-one word per four steps with read-ahead, the copy's writes into the inactive
-half, and AHB reads.
+the two words that hold a step's taps being read in slot 0 of the step
+before, the copy's writes into the inactive half, and AHB reads.
 
 Resets
 ------
@@ -331,7 +345,13 @@ The bridge sees the core reset through a synchronizer into ``hclk``. While it
 sees the core in reset, it answers every access with ERROR. It drops a pending
 request when it sees the core reset, and the core side accepts a request only
 after it has seen the request line low once since its own reset, so a request
-raised before the reset is never executed twice.
+raised before the reset is never executed twice. A store access can outlast
+a short ``hresetn``, so the core side never acknowledges a request whose line
+fell while it was being served. It finishes the access and then waits for the
+next request.
+
+The input register is cleared during the core reset, data included, so that
+nothing of a sample taken before the reset reaches the output.
 
 ======== =================================== ===========================================
 reset    minimum length                       what sets it
