@@ -1,1 +1,119 @@
-# placeholder
+# Implementation flow: synthesis, scan, floorplan, power grid and placement
+
+FLOW_HOME ?= /opt/orfs/flow
+TAPS ?= 4
+SYNTH_VT ?= L SL
+CLOCK_PERIOD ?= 1017
+CORE_UTILIZATION ?= 52
+CORE_ASPECT ?= 4
+PLACE_DENSITY ?= 0.60
+
+RIC_RESULTS := $(BUILD)/ric
+RIC_REPORTS := $(RIC_RESULTS)/reports
+RIC_LOGS := $(RIC_RESULTS)/logs
+RIC_ENV := ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) RESULT_DIR=$(RIC_RESULTS) REPORT_DIR=$(RIC_REPORTS) TMPDIR=/tmp
+OPENROAD := openroad -no_init -no_splash -exit
+
+# RTL sources: design.json when it exists, else our own ordered list
+ifneq ($(wildcard $(ROOT)/design.json),)
+RIC_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')
+RIC_SOURCE_LIST := $(ROOT)/design.json
+else
+RIC_SOURCES := $(shell sed -e 's/\#.*//' $(ROOT)/flow/rtl.list)
+RIC_SOURCE_LIST := $(ROOT)/flow/rtl.list
+endif
+
+# Settings stamps
+# Each is rewritten only when its settings change, so that make reruns the
+# stage that reads them and the ones after it.
+define ric_stamp
+	@mkdir -p $(@D)
+	@echo '$(1)' | cmp -s - $@ || echo '$(1)' > $@
+endef
+
+$(RIC_RESULTS)/synth.settings: ric-force
+	$(call ric_stamp,TAPS=$(TAPS) SYNTH_VT=$(SYNTH_VT) CLOCK_PERIOD=$(CLOCK_PERIOD))
+
+$(RIC_RESULTS)/floorplan.settings: ric-force
+	$(call ric_stamp,CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT))
+
+$(RIC_RESULTS)/gplace.settings: ric-force
+	$(call ric_stamp,PLACE_DENSITY=$(PLACE_DENSITY))
+
+.PHONY: ric-force
+ric-force:
+
+# Stages
+$(RIC_RESULTS)/1_synth.v: flow/synth.tcl $(RIC_SOURCES) $(RIC_SOURCE_LIST) $(RIC_RESULTS)/synth.settings
+	@mkdir -p $(RIC_LOGS)
+	$(RIC_ENV) TAPS=$(TAPS) SYNTH_VT="$(SYNTH_VT)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	  yosys -q -l $(RIC_LOGS)/1_synth.log -c flow/synth.tcl
+
+$(RIC_RESULTS)/1_scan.odb: flow/scan.tcl flow/platform.tcl $(RIC_RESULTS)/1_synth.v
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/1_scan.log flow/scan.tcl
+
+$(RIC_RESULTS)/2_floorplan.odb: flow/floorplan.tcl flow/platform.tcl $(RIC_RESULTS)/1_scan.odb $(RIC_RESULTS)/floorplan.settings
+	$(RIC_ENV) CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
+	  $(OPENROAD) -log $(RIC_LOGS)/2_floorplan.log flow/floorplan.tcl
+
+$(RIC_RESULTS)/3_pdn.odb: flow/pdn.tcl flow/platform.tcl $(RIC_RESULTS)/2_floorplan.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/3_pdn.log flow/pdn.tcl
+
+$(RIC_RESULTS)/4_gplace.odb: flow/gplace.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/3_pdn.odb $(RIC_RESULTS)/gplace.settings
+	$(RIC_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) -log $(RIC_LOGS)/4_gplace.log flow/gplace.tcl
+
+$(RIC_RESULTS)/5_place.odb: flow/place.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/4_gplace.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_place.log flow/place.tcl
+
+.PHONY: synth scan floorplan pdn gplace place
+synth: $(RIC_RESULTS)/1_synth.v
+scan: $(RIC_RESULTS)/1_scan.odb
+floorplan: $(RIC_RESULTS)/2_floorplan.odb
+pdn: $(RIC_RESULTS)/3_pdn.odb
+gplace: $(RIC_RESULTS)/4_gplace.odb
+place: $(RIC_RESULTS)/5_place.odb
+
+# Reports and checks
+# report-STAGE times a database at the slow corner in both modes and fails on
+# an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or a loose supply pin.
+.PHONY: report report-4_gplace report-5_place
+report: report-5_place
+report-4_gplace report-5_place: report-%: $(RIC_RESULTS)/%.odb flow/report.tcl
+	$(RIC_ENV) REPORT_STAGE=$* SIGNOFF_MODE=func $(OPENROAD) -log $(RIC_LOGS)/report_$*_func.log flow/report.tcl
+	$(RIC_ENV) REPORT_STAGE=$* SIGNOFF_MODE=shift $(OPENROAD) -log $(RIC_LOGS)/report_$*_shift.log flow/report.tcl
+
+# Floorplan and scan targets on a placed database
+# Global placement leaves cells off the rows, so its check holds only the rows
+# to the macro keep-outs.
+.PHONY: check-floorplan check-floorplan-4_gplace check-floorplan-5_place check-floorplan-selftest
+check-floorplan: check-floorplan-5_place
+check-floorplan-4_gplace check-floorplan-5_place: check-floorplan-%: $(RIC_RESULTS)/%.odb scripts/check_floorplan.py
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py --db $< \
+	  --utilization $(CORE_UTILIZATION) $(if $(filter 4_gplace,$*),--global-placement)
+
+# The check must reject a floorplan with known faults, and for those faults.
+RIC_SELFTEST_LOG := $(RIC_LOGS)/check_floorplan_selftest.log
+check-floorplan-selftest: scripts/check_floorplan.py tests/cases/floorplan/bad_floorplan.def
+	@mkdir -p $(RIC_LOGS)
+	@if FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py \
+	    --def tests/cases/floorplan/bad_floorplan.def --utilization $(CORE_UTILIZATION) > $(RIC_SELFTEST_LOG) 2>&1; then \
+	  cat $(RIC_SELFTEST_LOG); echo "check-floorplan-selftest: the bad floorplan passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(RIC_SELFTEST_LOG)
+	@for fault in 'stands in R180' 'faces its pins to the core edge' 'in_i\[0\] is on the north edge' \
+	    'clk is on the south edge' 'out_i\[0\] at .* east of the engine zone' 'not scan flops' \
+	    'signal routing ends' 'utilization .* is outside' 'check_floorplan: FAIL'; do \
+	  grep -q "$$fault" $(RIC_SELFTEST_LOG) || { echo "check-floorplan-selftest: no failure for '$$fault'"; exit 1; }; \
+	done
+	@echo "check-floorplan-selftest: PASS, the bad floorplan fails for each of its faults"
+
+# CI: the flow through global placement and its checks
+.PHONY: ci-flow
+ci-flow: report-4_gplace check-floorplan-4_gplace check-floorplan-selftest
+
+# Sign-off's constraint and tap checks before routing
+EARLY_ODB ?= $(RIC_RESULTS)/4_gplace.odb
+.PHONY: early
+early: $(EARLY_ODB)
+	signoff run signoff/ric.toml --early $(EARLY_ODB)
