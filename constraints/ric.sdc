@@ -41,6 +41,16 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# On-chip variation
+# The fakeram views are typical only, so they take twice the derate.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set rams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $rams
+set_timing_derate -late 1.10 -cell_delay $rams
+
 # Port delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -104,16 +114,6 @@ set_output_delay {*}$core -max $core_other [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$fabric -max $fabric_other [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]
-
-# On-chip variation
-# The fakeram views are typical only, so they take twice the derate.
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-set rams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -early 0.90 -cell_delay $rams
-set_timing_derate -late 1.10 -cell_delay $rams
 
 # Crossings between clk and hclk
 # The AHB bridge hands requests to the core and acknowledges back through

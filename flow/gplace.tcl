@@ -12,6 +12,7 @@ set_dont_use_cells
 remove_buffers
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_connect
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -38,7 +38,10 @@ proc behind_clock_gate {pin_name} {
 # launches into it, is behind such a gate.
 proc gated_in_shift {pin_name} {
   if {[behind_clock_gate $pin_name]} { return 1 }
-  set starts [get_fanin -to [get_pins $pin_name] -startpoints_only -flat]
+  set target [get_pins -quiet $pin_name]
+  if {$target eq ""} { set target [get_ports -quiet $pin_name] }
+  if {$target eq ""} { return 0 }
+  set starts [get_fanin -to $target -startpoints_only -flat]
   if {![llength $starts]} { return 0 }
   foreach start $starts {
     if {![behind_clock_gate [get_full_name $start]]} { return 0 }
@@ -77,7 +80,8 @@ set endpoints {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
   set capture [get_property $path endpoint_clock]
   lappend endpoints [list [get_full_name [get_property $path endpoint]] \
-    [expr {$capture eq "" ? "" : [get_name $capture]}] [get_property $path slack]]
+    [expr {$capture eq "" ? "" : [get_name $capture]}] [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]]]
 }
 
 # Slack per clock
@@ -100,26 +104,27 @@ foreach clock {clk hclk} {
 close $channel
 
 # Weight loop stages
-# Endpoints in ric_nlms are grouped by the stage prefix of their register name.
+# Registers in ric_nlms carry their stage in the prefix l1_ to l8_. Endpoints
+# are grouped by that prefix, with the start of each group's worst path.
 set stage_patterns {
-  L1 {u_nlms.l1_*}
-  L2 {u_nlms.l2_*}
-  L3 {u_nlms.l3_*}
-  L4 {u_nlms.l4_*}
-  L5 {u_nlms.l5_*}
-  L6 {u_nlms.l6_*}
-  L7 {u_nlms.l7_*}
-  L8 {u_nlms.w_ring*}
+  l1_ {u_nlms.l1_*}
+  l2_ {u_nlms.l2_*}
+  l3_ {u_nlms.l3_*}
+  l4_ {u_nlms.l4_*}
+  l5_ {u_nlms.l5_*}
+  l6_ {u_nlms.l6_*}
+  l7_ {u_nlms.l7_*}
+  l8_ {u_nlms.l8_*}
   other {u_nlms.*}
 }
 set stage_worst [dict create]
 set stage_count [dict create]
 foreach endpoint $endpoints {
-  lassign $endpoint name capture slack
+  lassign $endpoint name capture slack start
   foreach {label pattern} $stage_patterns {
     if {![string match $pattern $name]} continue
-    if {![dict exists $stage_worst $label] || $slack < [dict get $stage_worst $label]} {
-      dict set stage_worst $label $slack
+    if {![dict exists $stage_worst $label] || $slack < [lindex [dict get $stage_worst $label] 0]} {
+      dict set stage_worst $label [list $slack $start $name]
     }
     dict incr stage_count $label
     break
@@ -128,7 +133,8 @@ foreach endpoint $endpoints {
 set channel [open $prefix.loop_stages.txt w]
 foreach {label pattern} $stage_patterns {
   if {![dict exists $stage_worst $label]} continue
-  set line [format "loop %-5s endpoints %5d  worst slack %8.1f ps" $label [dict get $stage_count $label] [dict get $stage_worst $label]]
+  lassign [dict get $stage_worst $label] slack start name
+  set line [format "loop %-5s endpoints %5d  worst %8.1f ps  from %s to %s" $label [dict get $stage_count $label] $slack $start $name]
   puts $line
   puts $channel $line
 }
@@ -200,8 +206,11 @@ if {$mode eq "func"} {
   # layers (PSM-0021). These are the extraction rules' values.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+  # Cells after global placement are not on the rails yet, so there only the
+  # grid's own shapes are traced.
+  set grid_options [expr {$stage eq "4_gplace" ? "-floorplanning" : ""}]
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
       lappend failures "check_power_grid $net: $message"
     }
   }
