@@ -8,9 +8,9 @@ set_dont_use_cells
 
 # Both modes hold scan_en and test_mode by case analysis, so repair would pass
 # over their nets, the scan enable with one load on every flop. They are freed
-# for the electrical repair, which then builds a tree of at most 32 loads a net.
+# for the electrical repair, which then builds a tree of at most 64 loads a net.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_fanout 32 [current_design]
+set_max_fanout 64 [current_design]
 estimate_parasitics -placement
 
 # Ports and ties
@@ -19,7 +19,7 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
 # Slew, capacitance and fanout
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_connect
 
 # Legal placement
