@@ -2,6 +2,7 @@
 
 NLMS_RTL ?= rtl/ric_nlms.sv
 NLMS_BUILD := $(BUILD)/nlms
+SEC_TAPS ?= $(TAPS)
 
 # Unit test against the formulas, at every tap count the plan allows
 .PHONY: test-nlms
@@ -16,3 +17,14 @@ test-nlms:
 	  $$out/obj/Vric_nlms_tb +vectors=$$out | tee $$out/run.log | grep -E "NLMS UNIT|cycle"; \
 	  grep -q "NLMS UNIT PASS" $$out/run.log; \
 	done
+
+# Equivalence of ric_nlms with ric_nlms_reference, at the block's TAPS unless
+# SEC_TAPS is given
+.PHONY: sec
+sec:
+	@mkdir -p $(NLMS_BUILD)/sec
+	sed 's/TAPS=4/TAPS=$(SEC_TAPS)/' formal/nlms.eqy > $(NLMS_BUILD)/sec/taps$(SEC_TAPS).eqy
+	eqy -f -j 2 -d $(NLMS_BUILD)/sec/taps$(SEC_TAPS) $(NLMS_BUILD)/sec/taps$(SEC_TAPS).eqy \
+	  > $(NLMS_BUILD)/sec/taps$(SEC_TAPS).log 2>&1 || true
+	@grep -E "DONE|summary: Elapsed clock" $(NLMS_BUILD)/sec/taps$(SEC_TAPS).log
+	@grep -q "DONE (PASS" $(NLMS_BUILD)/sec/taps$(SEC_TAPS).log
