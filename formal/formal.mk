@@ -28,3 +28,18 @@ sec:
 	  > $(NLMS_BUILD)/sec/taps$(SEC_TAPS).log 2>&1 || true
 	@grep -E "DONE|summary: Elapsed clock" $(NLMS_BUILD)/sec/taps$(SEC_TAPS).log
 	@grep -q "DONE (PASS" $(NLMS_BUILD)/sec/taps$(SEC_TAPS).log
+
+# The same proof on a copy of ric_nlms with the rounding constant of y_I
+# off by one must fail, or the proof is not looking.
+SELFTEST_BUILD := $(NLMS_BUILD)/sec-selftest
+
+.PHONY: sec-selftest
+sec-selftest:
+	@mkdir -p $(SELFTEST_BUILD)
+	sed '/y_products\[0\]\[Y_ROWS-1\]/s/(128)/(129)/' rtl/ric_nlms.sv > $(SELFTEST_BUILD)/ric_nlms.sv
+	@! cmp -s rtl/ric_nlms.sv $(SELFTEST_BUILD)/ric_nlms.sv || { echo "sec-selftest: the change did not apply"; exit 1; }
+	sed 's/TAPS=4/TAPS=$(SEC_TAPS)/; s|rtl/ric_nlms.sv|$(SELFTEST_BUILD)/ric_nlms.sv|' formal/nlms.eqy > $(SELFTEST_BUILD)/broken.eqy
+	eqy -f -j 2 -d $(SELFTEST_BUILD)/run $(SELFTEST_BUILD)/broken.eqy > $(SELFTEST_BUILD)/run.log 2>&1 || true
+	@grep -E "DONE|not equivalent" $(SELFTEST_BUILD)/run.log | head -5
+	@grep -q "DONE (FAIL" $(SELFTEST_BUILD)/run.log
+	@echo "sec-selftest: the broken copy failed the proof, as it must"
