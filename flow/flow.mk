@@ -1,7 +1,7 @@
 # Implementation flow: synthesis, scan, floorplan, power grid and placement
 
 FLOW_HOME ?= /opt/orfs/flow
-TAPS ?= 4
+TAPS ?= 3
 SYNTH_VT ?= L SL
 CLOCK_PERIOD ?= 1017
 CORE_UTILIZATION ?= 52

@@ -709,12 +709,12 @@ def build(case_function, taps, out_root, quiet=False):
 
 
 def command(taps):
-    return COMMAND if taps == 4 else f'{COMMAND} --taps {taps}'
+    return COMMAND if taps == 3 else f'{COMMAND} --taps {taps}'
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--taps', type=int, default=4)
+    parser.add_argument('--taps', type=int, default=3)
     parser.add_argument('--out', default=os.path.join(ROOT, 'tests', 'cases'))
     parser.add_argument('cases', nargs='*')
     args = parser.parse_args()

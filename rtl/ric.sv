@@ -1,6 +1,6 @@
 // Amboseli-RIC remote-interference canceller, one flat level
 module ric #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
