@@ -26,6 +26,7 @@ module ric_capture (
   logic signed [18:0] sum_q;
   logic signed [18:0] addend_i;
   logic signed [18:0] addend_q;
+  logic [3:0] shift_local;
   logic signed [19:0] rounding;
   logic signed [19:0] scaled_i;
   logic signed [19:0] scaled_q;
@@ -60,13 +61,19 @@ module ric_capture (
   end
 
   // Scaling with round half up
-  // In slot 0 the sums hold the whole previous step.
-  assign rounding = signed'((20'd1 << capture_shift) >> 1);
+  // The setting comes from the register file at the far end of the block, so
+  // we register it here, together with its rounding constant, to keep that
+  // wire out of the scaling path. In slot 0 the sums hold the whole previous
+  // step.
+  always_ff @(posedge clk) begin
+    shift_local <= capture_shift;
+    rounding <= signed'((20'd1 << capture_shift) >> 1);
+  end
 
   always_ff @(posedge clk) begin
     if (slot == 3'd0) begin
-      scaled_i <= (20'(sum_i) + rounding) >>> capture_shift;
-      scaled_q <= (20'(sum_q) + rounding) >>> capture_shift;
+      scaled_i <= (20'(sum_i) + rounding) >>> shift_local;
+      scaled_q <= (20'(sum_q) + rounding) >>> shift_local;
     end
   end
 
