@@ -11,3 +11,8 @@ all: place
 include flow/flow.mk
 include tests/tests.mk
 include formal/formal.mk
+
+# Checks run on every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh
