@@ -187,16 +187,31 @@ Runs
        access in the first ``hclk`` cycle
      - R6, R14
    * - handoff
-     - copy alignment in both halves, switch timing, ``STATUS``, ``HANDOFFS``
+     - two sweeps of one period each, computed from the specification for all
+       eight candidates and 32 lags: history rows, ``DETECTION``, ``TARGET``
+       and the handoff that a detection starts; then, after a core reset,
+       copy alignment in both halves, switch timing, ``STATUS``, ``HANDOFFS``
        and ``TARGET``, held and replaced requests, ``rst_n`` in mid-copy
        followed by a full new copy, weight read-back while the engine runs
        and after a disable
-     - R1, R5, R7, R13
+     - R1, R5, R7, R8, R13
 
-In ``handoff`` entry n of a half must hold sample (n - lag + LEAD) mod 2048 of
-the candidate, with LEAD = (TAPS - 1) / 2 rounded down and TAPS read from
-``ID``. The bench loads 40 random words of each candidate, including the
-first and last two, and compares every entry that they reach.
+The first part of ``handoff`` keeps the stream silent except for one sample
+that aligns the time base and a burst of 16 steps of all eight antennas in
+each of periods 0 and 1. The window is therefore zero outside the bursts, and
+the bench computes the capture, the sign correlation of every candidate at
+the 32 lags of each sweep, the best of each sweep and the decisions from the
+formulas of the specification, sections Capture, Correlator and Sweeps and
+detection. It loads only the candidate words that the bursts reach at those
+lags, the same words in all eight candidates. The threshold lets the two
+largest results of the first sweep qualify, and every history entry of both
+rows is compared.
+
+In the second part entry n of a half must hold sample (n - lag + LEAD) mod
+2048 of the candidate, with LEAD = (TAPS - 1) / 2 rounded down and TAPS read
+from ``ID``. The bench loads 24 random words, the first and last two among
+them, at the same places in all eight candidates, and compares every entry
+that they reach.
 
 Make targets
 ------------
@@ -220,8 +235,10 @@ Not covered
 
 * The clip ECO. ``out_clip`` is checked as a flag that travels with its
   sample, and the ECO revision needs cases of its own.
-* Wrapping of the ``HANDOFFS`` counters, ``SWEEP_PERIODS`` of 64 and the
-  saturation of the sweep count at 32, which need hundreds of periods.
+* Wrapping of the ``HANDOFFS`` counters, sweeps of more than one period,
+  ``DETECT_HITS`` above 1 and the saturation of the sweep count at 32 in the
+  directed runs, which would need many periods. The model's cases cover the
+  multi-sweep rules.
 * AHB writes that meet a replay, a copy or a history access on the same
   entry. The order is free there, and no run aims a write at that cycle.
 * Metastability. Simulation has no delays, so a crossing shows one of its

@@ -242,6 +242,8 @@ module ric_tb;
 
   // Sample stream
   logic        stream_enable = 1'b0;
+  logic        stream_scripted = 1'b0;
+  logic [36:0] scripted_sample[longint];
   int          stream_gap_percent = 12;
   logic        wrong_antenna_request = 1'b0;
   logic        player_mode = 1'b0;
@@ -278,6 +280,12 @@ module ric_tb;
           sample = stream_data[next_cycle];
         rst_n = !reset_scheduled(next_cycle);
       end
+    end else if (stream_scripted) begin
+      next_cycle = edge_count + 1 - first_normal_edge;
+      if (scripted_sample.exists(next_cycle))
+        sample = scripted_sample[next_cycle];
+      else
+        sample = {1'b0, 36'(random_word())};
     end else if (stream_enable) begin
       sample = generated_sample(edge_count + 1);
     end else begin

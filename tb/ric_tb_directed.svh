@@ -938,21 +938,18 @@
   // Handoff copy, switch and status, from forced requests
   // ---------------------------------------------------------------------
 
-  // Loads a random part of a candidate and remembers its samples
+  // Loads words of a candidate with random data and remembers their samples
   logic [15:0] candidate_sample[int];
 
-  task automatic load_candidate_words(int candidate, int count);
+  task automatic load_candidate_words(int candidate, int words[$]);
     logic [31:0] value;
-    int          word;
-    for (int k = 0; k < count; k++) begin
-      word = k < 4 ? (k < 2 ? k : 510 + k - 2) : random_below(512);
+    foreach (words[k])
       for (int part = 0; part < 2; part++) begin
         value = random_word();
-        memory_write(store_address(candidate, word, part), value);
-        candidate_sample[candidate * 2048 + word * 4 + part * 2] = value[15:0];
-        candidate_sample[candidate * 2048 + word * 4 + part * 2 + 1] = value[31:16];
+        memory_write(store_address(candidate, words[k], part), value);
+        candidate_sample[candidate * 2048 + words[k] * 4 + part * 2] = value[15:0];
+        candidate_sample[candidate * 2048 + words[k] * 4 + part * 2 + 1] = value[31:16];
       end
-    end
     batch_finish();
   endtask
 
@@ -986,7 +983,7 @@
         end
       end
     end
-    check(compared > 100, $sformatf("only %0d reference entries compared", compared));
+    check(compared >= 64, $sformatf("only %0d reference entries compared", compared));
   endtask
 
   function automatic logic [31:0] status_value(int half, int candidate, int lag, logic held,
@@ -1006,11 +1003,237 @@
     batch_finish();
   endtask
 
+  // ---------------------------------------------------------------------
+  // Sweeps and decisions, computed from the specification
+  // ---------------------------------------------------------------------
+
+  localparam int BURST_STEP = 300;
+  localparam int BURST_STEPS = 16;
+  localparam int PERIOD_CYCLES = 16384;
+  localparam int DECISION_STEP = 512;
+
+  // Loop bounds kept in variables, so that Verilator does not unroll the
+  // correlation into the generated code
+  int burst_steps = BURST_STEPS;
+  int candidate_count = 8;
+  int lag_count = 32;
+
+  int window_i[2][BURST_STEPS];
+  int window_q[2][BURST_STEPS];
+  int history_magnitude[2][8];
+  int history_lag[2][8];
+
+  function automatic int capture_value(int sum, int shift);
+    int value;
+    value = shift == 0 ? sum : (sum + (1 << (shift - 1))) >>> shift;
+    return value > 127 ? 127 : value < -127 ? -127 : value;
+  endfunction
+
+  // Sixteen steps of all eight antennas in the given period; the window
+  // holds zero in every other step
+  task automatic plan_burst(int period, int shift);
+    int     sum_i;
+    int     sum_q;
+    int     value_i;
+    int     value_q;
+    longint line;
+    for (int step = 0; step < burst_steps; step++) begin
+      sum_i = 0;
+      sum_q = 0;
+      for (int antenna = 0; antenna < candidate_count; antenna++) begin
+        line = longint'(period) * PERIOD_CYCLES + (BURST_STEP + step) * 8 + antenna;
+        value_i = random_below(128) - 64;
+        value_q = random_below(128) - 64;
+        scripted_sample[line] = {1'b1, 1'(random_below(8) == 0), 3'(antenna), 16'(value_i),
+                                 16'(value_q)};
+        sum_i += value_i;
+        sum_q += value_q;
+      end
+      window_i[period][step] = capture_value(sum_i, shift);
+      window_q[period][step] = capture_value(sum_q, shift);
+    end
+  endtask
+
+  function automatic int sign_of(logic [7:0] value);
+    return value[7] ? -1 : 1;
+  endfunction
+
+  // Best magnitude and lag of each candidate over one sweep of 32 lags
+  task automatic correlate(int sweep, int lag_start);
+    int position;
+    int sum_i;
+    int sum_q;
+    int magnitude;
+    int lag;
+    logic [15:0] sample;
+    for (int candidate = 0; candidate < candidate_count; candidate++) begin
+      for (int offset = 0; offset < lag_count; offset++) begin
+        lag = (lag_start + offset) % 2048;
+        sum_i = 0;
+        sum_q = 0;
+        for (int step = 0; step < burst_steps; step++) begin
+          position = (BURST_STEP + step - lag + 2048) % 2048;
+          if (!candidate_sample.exists(candidate * 2048 + position))
+            fail($sformatf("sample %0d of candidate %0d was not loaded", position, candidate));
+          sample = candidate_sample[candidate * 2048 + position];
+          sum_i += window_i[sweep][step] * sign_of(sample[7:0])
+                   + window_q[sweep][step] * sign_of(sample[15:8]);
+          sum_q += window_q[sweep][step] * sign_of(sample[7:0])
+                   - window_i[sweep][step] * sign_of(sample[15:8]);
+        end
+        magnitude = (sum_i < 0 ? -sum_i : sum_i) + (sum_q < 0 ? -sum_q : sum_q);
+        if (offset == 0 || magnitude > history_magnitude[sweep][candidate]) begin
+          history_magnitude[sweep][candidate] = magnitude;
+          history_lag[sweep][candidate] = lag;
+        end
+      end
+    end
+  endtask
+
+  function automatic logic near_lag(int first, int second);
+    int distance;
+    distance = (first - second + 2048) % 2048;
+    return distance <= 1 || distance == 2047;
+  endfunction
+
+  // Decision after sweep number newest, over the rows written since reset
+  function automatic int decide(int newest, int threshold, int hits_needed);
+    int hits;
+    int winner;
+    winner = -1;
+    for (int candidate = 0; candidate < candidate_count; candidate++) begin
+      hits = 0;
+      for (int row = 0; row <= newest; row++)
+        if (history_magnitude[row][candidate] > threshold
+            && near_lag(history_lag[row][candidate], history_lag[newest][candidate]))
+          hits++;
+      if (history_magnitude[newest][candidate] > threshold && hits >= hits_needed
+          && (winner < 0 || history_magnitude[newest][candidate] > history_magnitude[newest][winner]))
+        winner = candidate;
+    end
+    return winner;
+  endfunction
+
+  task automatic test_sweeps();
+    int          shift;
+    int          lag_start[2];
+    int          threshold;
+    int          winner[2];
+    int          words[$];
+    int          ordered[$];
+    logic        loaded[int];
+    int          target_candidate;
+    int          target_lag;
+    int          copies;
+    int          switches;
+    longint      decision_cycle;
+    logic [31:0] detection;
+
+    // Stream silent except for one aligning sample and two bursts
+    stream_scripted = 1'b1;
+    shift = random_below(4);
+    lag_start[0] = random_below(2048);
+    lag_start[1] = (lag_start[0] + 16 + random_below(32)) % 2048;
+    plan_burst(0, shift);
+    plan_burst(1, shift);
+    scripted_sample[800 + 5] = {1'b1, 1'b0, 3'd5, 32'h0012_0034};
+
+    register_write(STEP_ADDRESS, 32'(shift) << 8 | 32'h2);
+    register_write(SWEEP_ADDRESS, 32'h1 << 16 | 32'(lag_start[0]));
+    register_write(CTRL_ADDRESS, 32'h1);
+    batch_finish();
+    check(edge_count - first_normal_edge < 700, "set-up ended after the aligning sample");
+
+    // Candidate words under every lag of both sweeps, the same for all eight
+    for (int sweep = 0; sweep < 2; sweep++)
+      for (int offset = -1; offset < 33 + BURST_STEPS; offset++)
+        loaded[((BURST_STEP - lag_start[sweep] - 32 + offset + 4096) % 2048) / 4] = 1'b1;
+    foreach (loaded[word])
+      words.push_back(word);
+    for (int candidate = 0; candidate < 8; candidate++)
+      load_candidate_words(candidate, words);
+    check(edge_count - first_normal_edge < PERIOD_CYCLES - 2048,
+          "candidates still loading when the first replay begins");
+    correlate(0, lag_start[0]);
+    correlate(1, lag_start[1]);
+
+    // The threshold lets the two largest of sweep 0 qualify
+    for (int candidate = 0; candidate < 8; candidate++)
+      ordered.push_back(history_magnitude[0][candidate]);
+    ordered.rsort();
+    threshold = ordered[2];
+    winner[0] = decide(0, threshold, 1);
+    winner[1] = decide(1, threshold, 1);
+    register_write(DETECT_ADDRESS, 32'h1 << 20 | 32'(threshold));
+    batch_finish();
+
+    // Second sweep settings during period 1, then stop the engine
+    wait_time_index(PERIOD_CYCLES + 200);
+    register_write(SWEEP_ADDRESS, 32'h1 << 16 | 32'(lag_start[1]));
+    batch_finish();
+    wait_time_index(PERIOD_CYCLES + (BURST_STEP + BURST_STEPS) * 8 + 64);
+    register_write(CTRL_ADDRESS, 32'h0);
+    batch_finish();
+
+    // Each decision lands at step 512 of the period after its sweep
+    target_candidate = -1;
+    target_lag = 0;
+    copies = 0;
+    switches = 0;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      decision_cycle = longint'(sweep + 2) * PERIOD_CYCLES + DECISION_STEP * 8;
+      wait_time_index(decision_cycle - 600);
+      batch_add(1'b0, DETECTION_ADDRESS, 32'(sweep), 32'h3F, RESULT_OKAY);
+      batch_finish();
+      wait_time_index(decision_cycle + 600);
+      for (int candidate = 0; candidate < 8; candidate++)
+        batch_add(1'b0, history_address(8 * sweep + candidate),
+                  32'(history_lag[sweep][candidate]) << 20 | 32'(history_magnitude[sweep][candidate]),
+                  '1, RESULT_OKAY);
+      if (winner[sweep] < 0) begin
+        detection = 32'(sweep + 1);
+        batch_add(1'b0, DETECTION_ADDRESS, detection, 32'h8000_003F, RESULT_OKAY);
+      end else begin
+        detection = 32'h8000_0000 | 32'(winner[sweep]) << 28
+                    | 32'(history_lag[sweep][winner[sweep]]) << 16 | 32'(sweep + 1);
+        batch_add(1'b0, DETECTION_ADDRESS, detection, '1, RESULT_OKAY);
+        if (winner[sweep] != target_candidate
+            || !near_lag(history_lag[sweep][winner[sweep]], target_lag)) begin
+          target_candidate = winner[sweep];
+          target_lag = history_lag[sweep][winner[sweep]];
+          copies++;
+        end
+      end
+      batch_add(1'b0, HANDOFFS_ADDRESS, 32'(switches) << 16 | 32'(copies), '1, RESULT_OKAY);
+      if (target_candidate >= 0)
+        batch_add(1'b0, TARGET_ADDRESS,
+                  32'h8000_0000 | 32'(target_candidate) << 28 | 32'(target_lag) << 16, '1,
+                  RESULT_OKAY);
+      else
+        batch_add(1'b0, TARGET_ADDRESS, 32'h0, '1, RESULT_OKAY);
+      batch_finish();
+
+      // The copy of the first detection, then its switch at the next period
+      if (sweep == 0 && target_candidate >= 0) begin
+        wait_time_index(decision_cycle + 2000);
+        verify_half(1, target_candidate, target_lag);
+        wait_time_index(3 * PERIOD_CYCLES + 300);
+        batch_add(1'b0, STATUS_ADDRESS, status_value(1, target_candidate, target_lag, 1'b0, 1'b0),
+                  '1, RESULT_OKAY);
+        batch_finish();
+        switches = 1;
+      end
+    end
+    stream_scripted = 1'b0;
+  endtask
+
   task automatic test_handoff();
     int     candidate[4];
     int     lag[4];
     int     step;
     longint force_cycle;
+    int     words[$];
+    int     entry;
     candidate[0] = random_below(8);
     step = 1 + 2 * random_below(4);
     for (int k = 1; k < 4; k++)
@@ -1018,8 +1241,13 @@
     lag[0] = 2047 - random_below(4);
     for (int k = 1; k < 4; k++)
       lag[k] = random_below(2048);
-    for (int k = 0; k < 4; k++)
-      load_candidate_words(candidate[k], 40);
+    // Every candidate holds data at the same words, so that a copy that
+    // reads the wrong slice shows
+    words = '{0, 1, 510, 511};
+    while (words.size() < 24)
+      words.push_back(random_below(512));
+    for (int k = 0; k < 8; k++)
+      load_candidate_words(k, words);
 
     // A force early in period 0 copies at once; the switch waits for n = 0
     wait_time_index(800);
@@ -1077,11 +1305,16 @@
     batch_finish();
     verify_half(1, candidate[1], lag[1]);
 
-    // Running on the reference, weights move and read back sign-extended
+    // Running on the reference, weights move and read back sign-extended.
+    // Only some words are loaded, so the engine starts 40 steps before the
+    // entries copied from words 0 and 1, which are loaded.
+    entry = (lag[1] - (taps - 1) / 2 + 2048 - 40) % 2048;
+    while ((edge_count - first_normal_edge) / 8 % 2048 != entry)
+      @(negedge clk);
     passthrough_check = 1'b0;
     register_write(CTRL_ADDRESS, 32'h1);
     batch_finish();
-    wait_clk(2000);
+    wait_clk(1000);
     batch_add(1'b0, STATUS_ADDRESS, status_value(1, candidate[1], lag[1], 1'b0, 1'b0)
               | 32'h1 << STATUS_RUNNING, '1, RESULT_OKAY);
     batch_finish();
@@ -1125,7 +1358,14 @@
       "ahb": test_ahb();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
-      "handoff": test_handoff();
+      "handoff": begin
+        test_sweeps();
+        core_reset(CORE_RESET_CYCLES);
+        registers_reset_model();
+        wait_core_ready();
+        check_reset_state();
+        test_handoff();
+      end
       default: fail($sformatf("unknown run %s", name));
     endcase
     wait_clk(8);

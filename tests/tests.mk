@@ -61,6 +61,7 @@ bench-build:
 	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -j 2 --build-jobs 2 --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style --top-module ric_tb +incdir+tb \
+	  --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
 	  -Mdir $(BENCH_BUILD)/obj -o ric_tb \
 	  $$(cat rtl/files.f) $$(ls sim/*.v 2>/dev/null) $(BENCH_SOURCES) \
 	  > $(BENCH_BUILD)/build.log 2>&1 || { tail -n 30 $(BENCH_BUILD)/build.log; exit 1; }
