@@ -117,3 +117,33 @@ EARLY_ODB ?= $(RIC_RESULTS)/4_gplace.odb
 .PHONY: early
 early: $(EARLY_ODB)
 	signoff run signoff/ric.toml --early $(EARLY_ODB)
+
+# Back end: scan chains, spares, clock tree, routing, ECO and the final layout
+$(RIC_RESULTS)/5_1_scan.odb: flow/scan_stitch.tcl flow/platform.tcl $(RIC_RESULTS)/5_place.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_1_scan.log flow/scan_stitch.tcl
+$(RIC_RESULTS)/5_1_scan.v $(RIC_RESULTS)/5_1_scan.chains: $(RIC_RESULTS)/5_1_scan.odb
+
+.PHONY: scan-stitch
+scan-stitch: $(RIC_RESULTS)/5_1_scan.odb
+
+# Scan shift through every chain of a netlist, against the stitched order
+SCAN_NETLIST ?= $(RIC_RESULTS)/5_1_scan.v
+.PHONY: check-scan check-scan-selftest
+check-scan: $(SCAN_NETLIST) $(RIC_RESULTS)/5_1_scan.chains scripts/check_scan.py
+	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(RIC_RESULTS)/5_1_scan.chains
+
+# The check must reject a netlist with known chain faults, and for those faults.
+SCAN_SELFTEST_LOG := $(RIC_LOGS)/check_scan_selftest.log
+check-scan-selftest: scripts/check_scan.py tests/cases/scan/bad_scan.v tests/cases/scan/bad_scan.chains
+	@mkdir -p $(RIC_LOGS)
+	@if python3 scripts/check_scan.py --netlist tests/cases/scan/bad_scan.v \
+	    --chains tests/cases/scan/bad_scan.chains > $(SCAN_SELFTEST_LOG) 2>&1; then \
+	  cat $(SCAN_SELFTEST_LOG); echo "check-scan-selftest: the bad chains passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(SCAN_SELFTEST_LOG)
+	@for fault in 'order differs from the record' 'reached cell gate' 'SE of a0 comes from cell tie' \
+	    'clocked from port hclk' 'ends on the synchronizer first stage' 'lost is on no chain' \
+	    'does not leave scan_out\[1\]' 'check_scan: FAIL'; do \
+	  grep -q "$$fault" $(SCAN_SELFTEST_LOG) || { echo "check-scan-selftest: no failure for '$$fault'"; exit 1; }; \
+	done
+	@echo "check-scan-selftest: PASS, the bad chains fail for each of their faults"

@@ -29,3 +29,11 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
+
+# Scan chains are stitched on the placed database, so the synthesized netlist
+# has scan_out tied low and scan_in unread.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched by location after placement, one clock domain per chain"
