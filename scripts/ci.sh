@@ -20,7 +20,7 @@ step() {
     grep -E '^(PASS|FAIL|OPEN) |^SIGNOFF|^figures:' "build/ci/$name.log" | sed 's/^/      /'
 }
 
-step function signoff run signoff/ric.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+step function signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 step model python3 -m pytest -q tests/model
 step sec make sec
 step flow make ci-flow
