@@ -51,7 +51,10 @@ every ``hclk`` edge:
   data phase (IDLE and BUSY get no wait state);
 * an ERROR response of exactly two cycles, ``hresp`` high with
   ``hreadyout`` low and then both high;
-* no data phase longer than 200 cycles.
+* no store or history access longer than 32 cycles, which leaves room for
+  the crossings beside the two macro slots of at most eight core cycles each
+  (interface document, section AHB-Lite behaviour), and no other transfer
+  longer than 200 cycles.
 
 In the directed runs the engine never runs with a valid reference, except at
 the end of ``handoff``, so every valid sample must leave unchanged. The bench
@@ -203,9 +206,13 @@ the bench computes the capture, the sign correlation of every candidate at
 the 32 lags of each sweep, the best of each sweep and the decisions from the
 formulas of the specification, sections Capture, Correlator and Sweeps and
 detection. It loads only the candidate words that the bursts reach at those
-lags, the same words in all eight candidates. The threshold lets the two
-largest results of the first sweep qualify, and every history entry of both
-rows is compared.
+lags, the same words in all eight candidates. For the first decision the
+threshold lets the two largest results qualify with one hit. The second
+decision needs two hits, every result is above its threshold, and the lags
+of the two sweeps lie at least nine samples apart, so nothing may be
+detected. Every history entry of both rows is compared. During the first
+forced copy of the second part, every candidate is read and written, and each
+access must still end within the limit of the protocol checker.
 
 In the second part entry n of a half must hold sample (n - lag + LEAD) mod
 2048 of the candidate, with LEAD = (TAPS - 1) / 2 rounded down and TAPS read

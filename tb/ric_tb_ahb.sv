@@ -18,6 +18,10 @@ module ric_tb_ahb
 );
 
   localparam int WAIT_LIMIT = 200;
+  // Store and history accesses wait at most eight core cycles for each of
+  // their two macro slots, about 15 hclk cycles in all; the limit leaves
+  // room for the crossings.
+  localparam int MEMORY_WAIT_LIMIT = 32;
 
   int failures = 0;
   longint hclk_count = 0;
@@ -48,6 +52,7 @@ module ric_tb_ahb
   logic [31:0] sampled_rdata = '0;
   logic        sampled_hsel = 1'b0;
   logic [1:0]  sampled_htrans = TRANS_IDLE;
+  logic [15:0] sampled_haddr = '0;
 
   assign hready = other_owner ? other_ready : hreadyout;
 
@@ -65,6 +70,7 @@ module ric_tb_ahb
     sampled_rdata <= hrdata;
     sampled_hsel <= hsel;
     sampled_htrans <= htrans;
+    sampled_haddr <= haddr;
   end
 
   // Queue a request and return its number
@@ -229,6 +235,7 @@ module ric_tb_ahb
   logic slave_active = 1'b0;
   logic error_first = 1'b0;
   int   wait_count = 0;
+  logic memory_access = 1'b0;
 
   always @(negedge hclk) begin
     if (!sampled_hresetn) begin
@@ -242,6 +249,7 @@ module ric_tb_ahb
     end else if (reset_seen) begin
       if (sampled_ready) begin
         slave_active = sampled_hsel && sampled_htrans[1];
+        memory_access = sampled_haddr[15] || sampled_haddr[15:10] == 6'b001000;
         wait_count = 0;
         if (error_first)
           fail("ERROR response ended after its first cycle");
@@ -258,6 +266,9 @@ module ric_tb_ahb
           fail("ERROR response without its first cycle");
         error_first = (hresp === 1'b1 && hreadyout === 1'b0);
         wait_count++;
+        if (memory_access && wait_count == MEMORY_WAIT_LIMIT + 1)
+          fail($sformatf("access to %04h still waiting after %0d hclk cycles", sampled_haddr,
+                         MEMORY_WAIT_LIMIT));
         if (wait_count > WAIT_LIMIT)
           fail($sformatf("transfer still waiting after %0d hclk cycles", WAIT_LIMIT));
       end

@@ -1118,6 +1118,7 @@
     int          shift;
     int          lag_start[2];
     int          threshold;
+    int          second_threshold;
     int          winner[2];
     int          words[$];
     int          ordered[$];
@@ -1133,7 +1134,7 @@
     stream_scripted = 1'b1;
     shift = random_below(4);
     lag_start[0] = random_below(2048);
-    lag_start[1] = (lag_start[0] + 16 + random_below(32)) % 2048;
+    lag_start[1] = (lag_start[0] + 40 + random_below(16)) % 2048;
     plan_burst(0, shift);
     plan_burst(1, shift);
     scripted_sample[800 + 5] = {1'b1, 1'b0, 3'd5, 32'h0012_0034};
@@ -1163,7 +1164,17 @@
     ordered.rsort();
     threshold = ordered[2];
     winner[0] = decide(0, threshold, 1);
-    winner[1] = decide(1, threshold, 1);
+
+    // The second decision needs two hits, with every newest result above
+    // its threshold. The lags of the two sweeps lie at least nine samples
+    // apart, so no candidate may qualify.
+    second_threshold = history_magnitude[1][0];
+    for (int candidate = 1; candidate < 8; candidate++)
+      if (history_magnitude[1][candidate] < second_threshold)
+        second_threshold = history_magnitude[1][candidate];
+    second_threshold = second_threshold > 0 ? second_threshold - 1 : 0;
+    winner[1] = decide(1, second_threshold, 2);
+    check(winner[1] < 0, "second sweep plan lets a candidate qualify");
     register_write(DETECT_ADDRESS, 32'h1 << 20 | 32'(threshold));
     batch_finish();
 
@@ -1223,6 +1234,10 @@
         batch_finish();
         switches = 1;
       end
+      if (sweep == 0) begin
+        register_write(DETECT_ADDRESS, 32'h2 << 20 | 32'(second_threshold));
+        batch_finish();
+      end
     end
     stream_scripted = 1'b0;
   endtask
@@ -1233,6 +1248,8 @@
     int     step;
     longint force_cycle;
     int     words[$];
+    logic   loaded[int];
+    int     spare;
     int     entry;
     candidate[0] = random_below(8);
     step = 1 + 2 * random_below(4);
@@ -1254,6 +1271,21 @@
     force_cycle = edge_count - first_normal_edge;
     check(force_cycle < 12000, $sformatf("loading ran until cycle %0d, too late for period 0", force_cycle));
     force_handoff(candidate[0], lag[0]);
+    batch_add(1'b0, STATUS_ADDRESS, 32'h1 << STATUS_COPY_BUSY, 32'h33, RESULT_OKAY);
+    batch_finish();
+
+    // Store accesses during the copy still find a free slot within eight cycles
+    foreach (words[k])
+      loaded[words[k]] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      memory_verify(store_address(k, words[random_below(words.size())], random_below(2)));
+      do
+        spare = random_below(512);
+      while (loaded.exists(spare));
+      if (k != candidate[0])
+        memory_write(store_address(k, spare, random_below(2)), random_word());
+    end
+    batch_finish();
     batch_add(1'b0, STATUS_ADDRESS, 32'h1 << STATUS_COPY_BUSY, 32'h33, RESULT_OKAY);
     batch_finish();
     wait_time_index(force_cycle + 1500);

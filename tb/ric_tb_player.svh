@@ -183,6 +183,10 @@
   endtask
 
   // Ops
+  // The cases let a write land up to 64 cycles after its op cycle, so an
+  // op issued later than this is reported to explain a mismatch.
+  localparam int LATE_OP_CYCLES = 24;
+  int        late_ops = 0;
   logic      trace_ops = 1'b0;
   int        pending_id[$];
   case_op_t  pending_op[$];
@@ -236,6 +240,8 @@
           ahb.issue(request, id);
           pending_id.push_back(id);
           pending_op.push_back(case_ops[k]);
+          if (edge_count - case_start_edge > case_ops[k].cycle + LATE_OP_CYCLES)
+            late_ops++;
         end
         'h10: ;
         'h11: begin
@@ -286,6 +292,9 @@
     case_started = 1'b1;
 
     play_ops();
+    if (late_ops > 0)
+      $display("note: %0d operations were issued more than %0d cycles after their cycle",
+               late_ops, LATE_OP_CYCLES);
     if (name == "workload")
       report_workload();
   endtask
