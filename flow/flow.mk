@@ -121,10 +121,19 @@ early: $(EARLY_ODB)
 # Back end: scan chains, spares, clock tree, routing, ECO and the final layout
 $(RIC_RESULTS)/5_1_scan.odb: flow/scan_stitch.tcl flow/platform.tcl $(RIC_RESULTS)/5_place.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_1_scan.log flow/scan_stitch.tcl
+
+$(RIC_RESULTS)/5_2_spares.odb: flow/spares.tcl flow/platform.tcl $(RIC_RESULTS)/5_1_scan.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_2_spares.log flow/spares.tcl
+
+$(RIC_RESULTS)/6_1_cts.odb: flow/cts.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/5_2_spares.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_1_cts.log flow/cts.tcl
+
 $(RIC_RESULTS)/5_1_scan.v $(RIC_RESULTS)/5_1_scan.chains: $(RIC_RESULTS)/5_1_scan.odb
 
-.PHONY: scan-stitch
+.PHONY: scan-stitch spares cts
 scan-stitch: $(RIC_RESULTS)/5_1_scan.odb
+spares: $(RIC_RESULTS)/5_2_spares.odb
+cts: $(RIC_RESULTS)/6_1_cts.odb
 
 # Scan shift through every chain of a netlist, against the stitched order
 SCAN_NETLIST ?= $(RIC_RESULTS)/5_1_scan.v
@@ -147,3 +156,8 @@ check-scan-selftest: scripts/check_scan.py tests/cases/scan/bad_scan.v tests/cas
 	  grep -q "$$fault" $(SCAN_SELFTEST_LOG) || { echo "check-scan-selftest: no failure for '$$fault'"; exit 1; }; \
 	done
 	@echo "check-scan-selftest: PASS, the bad chains fail for each of their faults"
+
+# Clock insertion delay and skew of a stage at both corners
+.PHONY: report-clock-6_1_cts
+report-clock-6_1_cts: report-clock-%: $(RIC_RESULTS)/%.odb flow/clock_report.tcl
+	$(RIC_ENV) REPORT_STAGE=$* $(OPENROAD) -log $(RIC_LOGS)/report_clock_$*.log flow/clock_report.tcl

@@ -1,0 +1,122 @@
+# Clock tree and timing repair at both corners
+source $::env(ROOT)/flow/platform.tcl
+source $::env(ROOT)/flow/corners.tcl
+read_db $::env(RESULT_DIR)/5_2_spares.odb
+read_corner_liberty
+read_constraints
+source $platform/setRC.tcl
+set_dont_use_cells
+
+set block [ord::get_db_block]
+
+# Clock wires are estimated on M5, where the tree is routed, and not with the
+# platform's mean clock resistance, which is near that of M2.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, clocked well ahead of the
+# registers. Their pins come off the clock net now and join a register leaf
+# next to them once the tree stands.
+proc clock_origin {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set origin [clock_origin [$pin getNet]]
+  if {$origin eq ""} {
+    error "[$inst getName] has no traceable clock"
+  }
+  lappend macro_clocks [list $inst $origin]
+  $pin disconnect
+}
+
+# Tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Each SRAM joins the leaf of the nearest register on the same clock origin.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  lassign [pin_centre $pin] x y
+  dict lappend leaves [clock_origin $net] [list $x $y $net]
+}
+foreach entry $macro_clocks {
+  lassign $entry inst origin
+  set pin [$inst findITerm clk]
+  lassign [pin_centre $pin] pin_x pin_y
+  set best ""
+  foreach leaf [dict get $leaves $origin] {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set best_net $net
+    }
+  }
+  $pin connect $best_net
+  puts [format "cts: %s on %s, %.1f um from its register" [$inst getName] [$best_net getName] \
+    [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Placement of the tree buffers
+detailed_placement
+
+# Propagated clocks
+# Port delays count from the mean register clock arrival once the tree is
+# built, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Setup and hold repair
+# The scan enable is freed, so shift paths from QN to SI get hold repair
+# along with the functional ones. The enable itself settles within a shift
+# period of 10 ns, so its setup is left out of this session only. Hold is met
+# with 10 ps to spare at every corner, since the block's hold reads a little
+# worse in the chip's flat timing.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(RESULT_DIR)/6_1_cts.odb
