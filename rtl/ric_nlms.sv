@@ -97,7 +97,7 @@ module ric_nlms #(
 
   localparam int Y_BITS = 26 + $clog2(2 * TAPS);
   localparam int Y_ROWS = 8 * TAPS + 1;
-  localparam int L1_LEVELS = 4;
+  localparam int L1_LEVELS = 5;
   localparam int L1_ROWS = rows_after(Y_ROWS, L1_LEVELS);
   localparam int L2_LEVELS = levels_to_two(L1_ROWS);
   localparam int P_BITS = 25;
@@ -146,9 +146,10 @@ module ric_nlms #(
 
   // L1: clear or hold, filter partial products
   // A weight is used and kept only while the engine runs with a valid
-  // reference and the weight was trained on the current half. We gate the
-  // Booth digits rather than the weights, so the clear stays off the
-  // weight-to-multiplier path.
+  // reference and the weight was trained on the current half. We clear the
+  // registered rows of y rather than the weights or the Booth digits, so the
+  // clear has the whole cycle to reach its 500 or so loads at TAPS = 4. With
+  // all rows at zero, y rounds to zero as it does with zero weights.
   logic keep;
   logic [TAPS-1:0][1:0][3:0][3:0] x_digit;
   logic [1:0][Y_ROWS-1:0][Y_BITS-1:0] y_products;
@@ -160,7 +161,7 @@ module ric_nlms #(
       logic [8:0] x_extended;
       assign x_extended = {la_x[16 * k + 8 * c +: 8], 1'b0};
       for (genvar j = 0; j < 4; j++) begin : g_digit
-        assign x_digit[k][c][j] = booth_digit(x_extended[2 * j +: 3]) & {4{keep}};
+        assign x_digit[k][c][j] = booth_digit(x_extended[2 * j +: 3]);
       end
     end
   end
@@ -212,7 +213,7 @@ module ric_nlms #(
     end
   end
 
-  logic [1:0][L1_ROWS-1:0][Y_BITS-1:0] l1_y_rows;
+  logic [1:0][L1_ROWS-1:0][Y_BITS-1:0] l1_y_partial;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < TAPS; k++) begin
@@ -220,8 +221,8 @@ module ric_nlms #(
       l1_weight_q[k] <= keep ? l8_weight_q[k] : '0;
     end
     l1_half <= la_half;
-    l1_y_rows[0] <= l1_tree[0].g_level[L1_LEVELS].rows;
-    l1_y_rows[1] <= l1_tree[1].g_level[L1_LEVELS].rows;
+    l1_y_partial[0] <= keep ? l1_tree[0].g_level[L1_LEVELS].rows : '0;
+    l1_y_partial[1] <= keep ? l1_tree[1].g_level[L1_LEVELS].rows : '0;
     l1_x <= la_x;
     l1_shift <= 6'(mu_shift) + 6'(la_norm);
     l1_ref_valid <= la_ref_valid;
@@ -230,7 +231,8 @@ module ric_nlms #(
   // L2: rest of the tree and the carry-propagate add of y
   // Generate blocks carry the prefix of the stage they compute in. After
   // opt -purge, Yosys names a flop after the alphabetically first wire on its
-  // output, and a tree level that passes l1_y_rows on must not take the name.
+  // output, and a tree level that passes l1_y_partial on must not take its
+  // name.
   logic [1:0][Y_BITS-1:0] y_rounded;
 
   for (genvar c = 0; c < 2; c++) begin : l2_tree
@@ -238,7 +240,7 @@ module ric_nlms #(
       localparam int ROWS = rows_after(L1_ROWS, level);
       logic [ROWS-1:0][Y_BITS-1:0] rows;
       if (level == 0) begin : g_registered
-        assign rows = l1_y_rows[c];
+        assign rows = l1_y_partial[c];
       end else begin : g_compress
         localparam int GROUPS = rows_after(L1_ROWS, level - 1) / 3;
         for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -274,23 +276,46 @@ module ric_nlms #(
   end
 
   // L3: error, saturated to 16 bits
-  function automatic logic [15:0] saturate_error(input logic signed [Y_BITS-8:0] value);
-    if (value[Y_BITS-8:15] != {(Y_BITS-22){value[Y_BITS-8]}}) begin
-      return {value[Y_BITS-8], {15{!value[Y_BITS-8]}}};
+  // Only the low 16 bits of y are subtracted from d. While that runs, the
+  // upper bits of y are compared with the few values that leave e in range,
+  // and the borrow and the sign of d then pick the result. This keeps L3
+  // short, because the clip ECO adds a gate to its update copy of e.
+  function automatic logic [15:0] error_of(input logic [15:0] sample, input logic [Y_BITS-9:0] y);
+    int high;
+    logic [16:0] low;
+    logic [1:0] carry;
+    logic [2:0] upper_zero;
+    logic [2:0] upper_minus_one;
+    logic [2:0] upper_positive;
+    logic positive;
+    logic in_range;
+
+    // d - y = upper * 2^16 + low, with upper = -high - carry, carry = d[15] + borrow
+    high = int'($signed(y[Y_BITS-9:16]));
+    for (int value = 0; value < 3; value++) begin
+      upper_zero[value] = high == -value;
+      upper_minus_one[value] = high == 1 - value;
+      upper_positive[value] = high < -value;
     end
-    return value[15:0];
+    low = {1'b0, sample} - {1'b0, y[15:0]};
+    carry = 2'(sample[15]) + 2'(low[16]);
+
+    positive = upper_positive[carry] | (upper_zero[carry] & low[15]);
+    in_range = (upper_zero[carry] & !low[15]) | (upper_minus_one[carry] & low[15]);
+    if (positive) begin
+      return 16'h7fff;
+    end else if (!in_range) begin
+      return 16'h8000;
+    end
+    return low[15:0];
   endfunction
 
-  logic signed [Y_BITS-8:0] difference_i;
-  logic signed [Y_BITS-8:0] difference_q;
   logic signed [15:0] error_i;
   logic signed [15:0] error_q;
   logic update_enable;
 
-  assign difference_i = (Y_BITS - 7)'(smp_i) - l2_y_i;
-  assign difference_q = (Y_BITS - 7)'(smp_q) - l2_y_q;
-  assign error_i = saturate_error(difference_i);
-  assign error_q = saturate_error(difference_q);
+  assign error_i = error_of(smp_i, l2_y_i);
+  assign error_q = error_of(smp_q, l2_y_q);
   assign update_enable = smp_accepted & l2_ref_valid;
 
   // Update multiplier digits from the step's taps
