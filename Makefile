@@ -16,3 +16,9 @@ include formal/formal.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Picture of the placed design for the run records
+.PHONY: placement-image
+placement-image: $(BUILD)/ric/5_place.odb
+	echo 'read_db $(BUILD)/ric/5_place.odb; write_def $(BUILD)/ric/5_place.def' | openroad -no_init -no_splash -exit
+	klayout -zz -r scripts/placement_image.py -rd def=$(BUILD)/ric/5_place.def -rd out=runs/placement.png
