@@ -455,14 +455,20 @@ module ric_nlms #(
   logic [TAPS-1:0][P_BITS-1:0] l5_product_i;
   logic [TAPS-1:0][P_BITS-1:0] l5_product_q;
 
+  logic [TAPS-1:0][P_BITS-1:0] product_sum_i;
+  logic [TAPS-1:0][P_BITS-1:0] product_sum_q;
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_product_sum
+    assign product_sum_i[k] = l4_product_rows[k][0][0] + l4_product_rows[k][0][1];
+    assign product_sum_q[k] = l4_product_rows[k][1][0] + l4_product_rows[k][1][1];
+  end
+
   always_ff @(posedge clk) begin
     l5_weight_i <= l4_weight_i;
     l5_weight_q <= l4_weight_q;
     l5_half <= l4_half;
-    for (int k = 0; k < TAPS; k++) begin
-      l5_product_i[k] <= l4_product_rows[k][0][0] + l4_product_rows[k][0][1];
-      l5_product_q[k] <= l4_product_rows[k][1][0] + l4_product_rows[k][1][1];
-    end
+    l5_product_i <= product_sum_i;
+    l5_product_q <= product_sum_q;
     l5_shift <= l4_shift;
   end
 
@@ -524,13 +530,19 @@ module ric_nlms #(
     return 18'(-{weight[17], weight} >> 1);
   endfunction
 
+  logic [TAPS-1:0][17:0] weight_negated_i;
+  logic [TAPS-1:0][17:0] weight_negated_q;
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_weight_negated
+    assign weight_negated_i[k] = negate_weight(l7_weight_i[k][25:8]);
+    assign weight_negated_q[k] = negate_weight(l7_weight_q[k][25:8]);
+  end
+
   always_ff @(posedge clk) begin
     l8_weight_i <= l7_weight_i;
     l8_weight_q <= l7_weight_q;
-    for (int k = 0; k < TAPS; k++) begin
-      l8_weight_negated_i[k] <= negate_weight(l7_weight_i[k][25:8]);
-      l8_weight_negated_q[k] <= negate_weight(l7_weight_q[k][25:8]);
-    end
+    l8_weight_negated_i <= weight_negated_i;
+    l8_weight_negated_q <= weight_negated_q;
     l8_half <= l7_half;
   end
 

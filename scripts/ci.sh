@@ -23,6 +23,7 @@ step() {
 step function signoff run signoff/ric.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 step model python3 -m pytest -q tests/model
 step sec make sec
+step reset4 make reset4 reset4-selftest
 step flow make ci-flow
 step early make early
 
