@@ -190,7 +190,7 @@ Runs
        access in the first ``hclk`` cycle
      - R6, R14
    * - handoff
-     - two sweeps of one period each, computed from the specification for all
+     - four sweeps of one period each, computed from the specification for all
        eight candidates and 32 lags: history rows, ``DETECTION``, ``TARGET``
        and the handoff that a detection starts; then, after a core reset,
        copy alignment in both halves, switch timing, ``STATUS``, ``HANDOFFS``
@@ -201,18 +201,25 @@ Runs
 
 The first part of ``handoff`` keeps the stream silent except for one sample
 that aligns the time base and a burst of 16 steps of all eight antennas in
-each of periods 0 and 1. The window is therefore zero outside the bursts, and
+each of periods 0 to 3. The window is therefore zero outside the bursts, and
 the bench computes the capture, the sign correlation of every candidate at
-the 32 lags of each sweep, the best of each sweep and the decisions from the
-formulas of the specification, sections Capture, Correlator and Sweeps and
-detection. It loads only the candidate words that the bursts reach at those
-lags, the same words in all eight candidates. For the first decision the
-threshold lets the two largest results qualify with one hit. The second
-decision needs two hits, every result is above its threshold, and the lags
-of the two sweeps lie at least nine samples apart, so nothing may be
-detected. Every history entry of both rows is compared. During the first
-forced copy of the second part, every candidate is read and written, and each
-access must still end within the limit of the protocol checker.
+the 32 lags of each of the four one-period sweeps, the best of each sweep and
+the decisions from the formulas of the specification, sections Capture,
+Correlator and Sweeps and detection. It loads only the candidate words that
+the bursts reach at those lags, the same words in all eight candidates, and
+matches the sign bits of each candidate to the burst at one planned lag per
+sweep, so that over the four sweeps every lane of every candidate carries a
+peak. The first two decisions need two hits while every result is above its
+threshold: the first has only one row since the reset, and the lags of the
+second lie at least nine samples from those of the first, so neither may
+detect. The last two need one hit over a threshold that the two largest
+results pass, and each detection is followed through its copy and switch.
+Every history entry of the four rows is compared. ``DETECT`` is written
+before the sweep that it judges ends, because the specification does not say
+at which cycle between the end of a sweep and its decision the field is
+read. During the first forced copy of the second part, every candidate is
+read and written, and each access must still end within the limit of the
+protocol checker.
 
 In the second part entry n of a half must hold sample (n - lag + LEAD) mod
 2048 of the candidate, with LEAD = (TAPS - 1) / 2 rounded down and TAPS read
@@ -248,6 +255,9 @@ Not covered
   multi-sweep rules.
 * AHB writes that meet a replay, a copy or a history access on the same
   entry. The order is free there, and no run aims a write at that cycle.
+* The cycle at which a decision reads ``DETECT``. The specification leaves it
+  open between the end of the sweep and step 512, and no run writes the
+  field inside that window.
 * Metastability. Simulation has no delays, so a crossing shows one of its
   orders on each cycle. The sweeps move the reset by whole cycles, and the
   drifting clock phase varies the rest.

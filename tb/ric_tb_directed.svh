@@ -941,15 +941,16 @@
   // Loads words of a candidate with random data and remembers their samples
   logic [15:0] candidate_sample[int];
 
+  task automatic write_candidate_part(int candidate, int word, int part, logic [31:0] value);
+    memory_write(store_address(candidate, word, part), value);
+    candidate_sample[candidate * 2048 + word * 4 + part * 2] = value[15:0];
+    candidate_sample[candidate * 2048 + word * 4 + part * 2 + 1] = value[31:16];
+  endtask
+
   task automatic load_candidate_words(int candidate, int words[$]);
-    logic [31:0] value;
     foreach (words[k])
-      for (int part = 0; part < 2; part++) begin
-        value = random_word();
-        memory_write(store_address(candidate, words[k], part), value);
-        candidate_sample[candidate * 2048 + words[k] * 4 + part * 2] = value[15:0];
-        candidate_sample[candidate * 2048 + words[k] * 4 + part * 2 + 1] = value[31:16];
-      end
+      for (int part = 0; part < 2; part++)
+        write_candidate_part(candidate, words[k], part, random_word());
     batch_finish();
   endtask
 
@@ -1011,6 +1012,7 @@
   localparam int BURST_STEPS = 16;
   localparam int PERIOD_CYCLES = 16384;
   localparam int DECISION_STEP = 512;
+  localparam int SWEEPS = 4;
 
   // Loop bounds kept in variables, so that Verilator does not unroll the
   // correlation into the generated code
@@ -1018,10 +1020,11 @@
   int candidate_count = 8;
   int lag_count = 32;
 
-  int window_i[2][BURST_STEPS];
-  int window_q[2][BURST_STEPS];
-  int history_magnitude[2][8];
-  int history_lag[2][8];
+  int lag_starts[SWEEPS];
+  int window_i[SWEEPS][BURST_STEPS];
+  int window_q[SWEEPS][BURST_STEPS];
+  int history_magnitude[SWEEPS][8];
+  int history_lag[SWEEPS][8];
 
   function automatic int capture_value(int sum, int shift);
     int value;
@@ -1114,129 +1117,205 @@
     return winner;
   endfunction
 
+  // Sign bits of a candidate at lag L that match the window of one sweep
+  // in its first steps, so that lag L is very likely the candidate's best in
+  // that sweep and candidates differ in strength
+  function automatic void plan_peak(int sweep, int candidate, int lag, int matched);
+    int position;
+    logic [7:0] part_i;
+    logic [7:0] part_q;
+    for (int step = 0; step < burst_steps; step++) begin
+      position = (BURST_STEP + step - lag + 2048) % 2048;
+      part_i = 8'(random_below(128));
+      part_q = 8'(random_below(128));
+      if (step < matched ? window_i[sweep][step] < 0 : random_below(2) != 0)
+        part_i = ~part_i;
+      if (step < matched ? window_q[sweep][step] < 0 : random_below(2) != 0)
+        part_q = ~part_q;
+      candidate_sample[candidate * 2048 + position] = {part_q, part_i};
+    end
+  endfunction
+
+  // Candidate samples under every lag of every sweep, random unless planned
+  task automatic load_sweep_words();
+    logic        written[int];
+    int          word;
+    logic [31:0] value;
+    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+      for (int offset = -1; offset < 33 + BURST_STEPS; offset++) begin
+        word = ((BURST_STEP - lag_starts[sweep] - 32 + offset + 4096) % 2048) / 4;
+        if (written.exists(word))
+          continue;
+        written[word] = 1'b1;
+        for (int candidate = 0; candidate < candidate_count; candidate++)
+          for (int part = 0; part < 2; part++) begin
+            for (int k = 0; k < 2; k++)
+              if (!candidate_sample.exists(candidate * 2048 + word * 4 + part * 2 + k))
+                candidate_sample[candidate * 2048 + word * 4 + part * 2 + k] = random_word()[15:0];
+            value = {candidate_sample[candidate * 2048 + word * 4 + part * 2 + 1],
+                     candidate_sample[candidate * 2048 + word * 4 + part * 2]};
+            memory_write(store_address(candidate, word, part), value);
+          end
+      end
+      batch_finish();
+      check(edge_count - first_normal_edge < longint'(sweep + 1) * PERIOD_CYCLES - 2048,
+            $sformatf("candidate words of sweep %0d still loading when its replays begin", sweep));
+    end
+  endtask
+
+  function automatic longint setting_cycle(int number);
+    if (number < SWEEPS)
+      return longint'(number) * PERIOD_CYCLES + 200;
+    return longint'(SWEEPS - 1) * PERIOD_CYCLES + (BURST_STEP + BURST_STEPS) * 8 + 64;
+  endfunction
+
+  // DETECT for the next decision, written before the sweep that it judges
+  // ends. The specification does not say at which cycle between the end of
+  // a sweep and its decision the tracker reads the field.
+  task automatic next_detect(int sweep, int hits_needed[SWEEPS], int threshold[SWEEPS]);
+    if (sweep >= SWEEPS)
+      return;
+    register_write(DETECT_ADDRESS, 32'(hits_needed[sweep]) << 20 | 32'(threshold[sweep]));
+    batch_finish();
+    check(edge_count - first_normal_edge < longint'(sweep + 2) * PERIOD_CYCLES,
+          $sformatf("DETECT for decision %0d written after its sweep ended", sweep));
+  endtask
+
   task automatic test_sweeps();
     int          shift;
-    int          lag_start[2];
-    int          threshold;
-    int          second_threshold;
-    int          winner[2];
-    int          words[$];
+    int          threshold[SWEEPS];
+    int          hits_needed[SWEEPS];
+    int          winner[SWEEPS];
     int          ordered[$];
-    logic        loaded[int];
     int          target_candidate;
     int          target_lag;
     int          copies;
     int          switches;
+    int          active_half;
     longint      decision_cycle;
+    int          next_setting;
+    int          planned[SWEEPS][8];
+    int          peaks;
     logic [31:0] detection;
 
-    // Stream silent except for one aligning sample and two bursts
+    // Stream silent except for one aligning sample and one burst per period
     stream_scripted = 1'b1;
     shift = random_below(4);
-    lag_start[0] = random_below(2048);
-    lag_start[1] = (lag_start[0] + 40 + random_below(16)) % 2048;
-    plan_burst(0, shift);
-    plan_burst(1, shift);
+    lag_starts[0] = random_below(2048);
+    lag_starts[1] = (lag_starts[0] + 40 + random_below(16)) % 2048;
+    lag_starts[2] = random_below(2048);
+    lag_starts[3] = random_below(2048);
+    for (int sweep = 0; sweep < SWEEPS; sweep++)
+      plan_burst(sweep, shift);
     scripted_sample[800 + 5] = {1'b1, 1'b0, 3'd5, 32'h0012_0034};
 
     register_write(STEP_ADDRESS, 32'(shift) << 8 | 32'h2);
-    register_write(SWEEP_ADDRESS, 32'h1 << 16 | 32'(lag_start[0]));
+    register_write(SWEEP_ADDRESS, 32'h1 << 16 | 32'(lag_starts[0]));
     register_write(CTRL_ADDRESS, 32'h1);
     batch_finish();
     check(edge_count - first_normal_edge < 700, "set-up ended after the aligning sample");
 
-    // Candidate words under every lag of both sweeps, the same for all eight
-    for (int sweep = 0; sweep < 2; sweep++)
-      for (int offset = -1; offset < 33 + BURST_STEPS; offset++)
-        loaded[((BURST_STEP - lag_start[sweep] - 32 + offset + 4096) % 2048) / 4] = 1'b1;
-    foreach (loaded[word])
-      words.push_back(word);
-    for (int candidate = 0; candidate < 8; candidate++)
-      load_candidate_words(candidate, words);
-    check(edge_count - first_normal_edge < PERIOD_CYCLES - 2048,
-          "candidates still loading when the first replay begins");
-    correlate(0, lag_start[0]);
-    correlate(1, lag_start[1]);
+    // Over the four sweeps each candidate peaks once in every lane
+    for (int sweep = 0; sweep < SWEEPS; sweep++)
+      for (int candidate = 0; candidate < candidate_count; candidate++) begin
+        planned[sweep][candidate] = (lag_starts[sweep] + 4 * random_below(8) + (sweep + candidate) % 4)
+                                    % 2048;
+        plan_peak(sweep, candidate, planned[sweep][candidate], 9 + (candidate + sweep * 3) % 8);
+      end
+    load_sweep_words();
+    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+      correlate(sweep, lag_starts[sweep]);
+      peaks = 0;
+      for (int candidate = 0; candidate < candidate_count; candidate++)
+        peaks += int'(history_lag[sweep][candidate] == planned[sweep][candidate]);
+      $display("sweep %0d from lag %0d: %0d of 8 candidates peak at the planned lag", sweep,
+               lag_starts[sweep], peaks);
+    end
 
-    // The threshold lets the two largest of sweep 0 qualify
-    for (int candidate = 0; candidate < 8; candidate++)
-      ordered.push_back(history_magnitude[0][candidate]);
-    ordered.rsort();
-    threshold = ordered[2];
-    winner[0] = decide(0, threshold, 1);
-
-    // The second decision needs two hits, with every newest result above
-    // its threshold. The lags of the two sweeps lie at least nine samples
-    // apart, so no candidate may qualify.
-    second_threshold = history_magnitude[1][0];
-    for (int candidate = 1; candidate < 8; candidate++)
-      if (history_magnitude[1][candidate] < second_threshold)
-        second_threshold = history_magnitude[1][candidate];
-    second_threshold = second_threshold > 0 ? second_threshold - 1 : 0;
-    winner[1] = decide(1, second_threshold, 2);
-    check(winner[1] < 0, "second sweep plan lets a candidate qualify");
-    register_write(DETECT_ADDRESS, 32'h1 << 20 | 32'(threshold));
+    // The first two decisions need two hits with every result above its
+    // threshold: the first has only one row since reset, and the lags of
+    // the second lie at least nine samples from those of the first, so
+    // neither may detect. The last two need one hit over a threshold that
+    // the two largest results pass.
+    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+      ordered = {};
+      for (int candidate = 0; candidate < candidate_count; candidate++)
+        ordered.push_back(history_magnitude[sweep][candidate]);
+      ordered.rsort();
+      hits_needed[sweep] = sweep < 2 ? 2 : 1;
+      threshold[sweep] = sweep < 2 ? (ordered[7] > 0 ? ordered[7] - 1 : 0) : ordered[2];
+      winner[sweep] = decide(sweep, threshold[sweep], hits_needed[sweep]);
+      $display("decision %0d: %0d hits over %0d, candidate %0d detected", sweep, hits_needed[sweep],
+               threshold[sweep], winner[sweep]);
+    end
+    check(winner[0] < 0 && winner[1] < 0, "sweep plan lets a candidate qualify with one hit");
+    register_write(DETECT_ADDRESS, 32'(hits_needed[0]) << 20 | 32'(threshold[0]));
     batch_finish();
 
-    // Second sweep settings during period 1, then stop the engine
-    wait_time_index(PERIOD_CYCLES + 200);
-    register_write(SWEEP_ADDRESS, 32'h1 << 16 | 32'(lag_start[1]));
-    batch_finish();
-    wait_time_index(PERIOD_CYCLES + (BURST_STEP + BURST_STEPS) * 8 + 64);
-    register_write(CTRL_ADDRESS, 32'h0);
-    batch_finish();
-
-    // Each decision lands at step 512 of the period after its sweep
+    // Each decision lands at step 512 of the period after its sweep, and a
+    // copy that it starts switches at the next period. Between them, each
+    // sweep's LAG_START is written in the period before it, and the engine
+    // stops after the last burst, before the first switch.
     target_candidate = -1;
     target_lag = 0;
     copies = 0;
     switches = 0;
-    for (int sweep = 0; sweep < 2; sweep++) begin
+    active_half = 0;
+    next_setting = 1;
+    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
       decision_cycle = longint'(sweep + 2) * PERIOD_CYCLES + DECISION_STEP * 8;
+      while (next_setting <= SWEEPS && setting_cycle(next_setting) < decision_cycle - 600) begin
+        wait_time_index(setting_cycle(next_setting));
+        if (next_setting < SWEEPS)
+          register_write(SWEEP_ADDRESS, 32'h1 << 16 | 32'(lag_starts[next_setting]));
+        else
+          register_write(CTRL_ADDRESS, 32'h0);
+        batch_finish();
+        next_setting++;
+      end
       wait_time_index(decision_cycle - 600);
       batch_add(1'b0, DETECTION_ADDRESS, 32'(sweep), 32'h3F, RESULT_OKAY);
       batch_finish();
       wait_time_index(decision_cycle + 600);
-      for (int candidate = 0; candidate < 8; candidate++)
+      for (int candidate = 0; candidate < candidate_count; candidate++)
         batch_add(1'b0, history_address(8 * sweep + candidate),
                   32'(history_lag[sweep][candidate]) << 20 | 32'(history_magnitude[sweep][candidate]),
                   '1, RESULT_OKAY);
       if (winner[sweep] < 0) begin
-        detection = 32'(sweep + 1);
-        batch_add(1'b0, DETECTION_ADDRESS, detection, 32'h8000_003F, RESULT_OKAY);
+        batch_add(1'b0, DETECTION_ADDRESS, 32'(sweep + 1), 32'h8000_003F, RESULT_OKAY);
       end else begin
         detection = 32'h8000_0000 | 32'(winner[sweep]) << 28
                     | 32'(history_lag[sweep][winner[sweep]]) << 16 | 32'(sweep + 1);
         batch_add(1'b0, DETECTION_ADDRESS, detection, '1, RESULT_OKAY);
-        if (winner[sweep] != target_candidate
-            || !near_lag(history_lag[sweep][winner[sweep]], target_lag)) begin
-          target_candidate = winner[sweep];
-          target_lag = history_lag[sweep][winner[sweep]];
-          copies++;
-        end
       end
-      batch_add(1'b0, HANDOFFS_ADDRESS, 32'(switches) << 16 | 32'(copies), '1, RESULT_OKAY);
-      if (target_candidate >= 0)
+      if (winner[sweep] >= 0 && (winner[sweep] != target_candidate
+                                 || !near_lag(history_lag[sweep][winner[sweep]], target_lag))) begin
+        target_candidate = winner[sweep];
+        target_lag = history_lag[sweep][winner[sweep]];
+        copies++;
+        batch_add(1'b0, HANDOFFS_ADDRESS, 32'(switches) << 16 | 32'(copies), '1, RESULT_OKAY);
         batch_add(1'b0, TARGET_ADDRESS,
                   32'h8000_0000 | 32'(target_candidate) << 28 | 32'(target_lag) << 16, '1,
                   RESULT_OKAY);
-      else
-        batch_add(1'b0, TARGET_ADDRESS, 32'h0, '1, RESULT_OKAY);
-      batch_finish();
-
-      // The copy of the first detection, then its switch at the next period
-      if (sweep == 0 && target_candidate >= 0) begin
+        batch_finish();
+        next_detect(sweep + 1, hits_needed, threshold);
         wait_time_index(decision_cycle + 2000);
-        verify_half(1, target_candidate, target_lag);
-        wait_time_index(3 * PERIOD_CYCLES + 300);
-        batch_add(1'b0, STATUS_ADDRESS, status_value(1, target_candidate, target_lag, 1'b0, 1'b0),
-                  '1, RESULT_OKAY);
+        verify_half(1 - active_half, target_candidate, target_lag);
+        wait_time_index(longint'(sweep + 3) * PERIOD_CYCLES + 300);
+        active_half = 1 - active_half;
+        switches++;
+        batch_add(1'b0, STATUS_ADDRESS,
+                  status_value(active_half, target_candidate, target_lag, 1'b0, 1'b0), '1,
+                  RESULT_OKAY);
+        batch_add(1'b0, HANDOFFS_ADDRESS, 32'(switches) << 16 | 32'(copies), '1, RESULT_OKAY);
         batch_finish();
-        switches = 1;
-      end
-      if (sweep == 0) begin
-        register_write(DETECT_ADDRESS, 32'h2 << 20 | 32'(second_threshold));
+      end else begin
+        batch_add(1'b0, HANDOFFS_ADDRESS, 32'(switches) << 16 | 32'(copies), '1, RESULT_OKAY);
+        batch_add(1'b0, TARGET_ADDRESS, target_candidate < 0 ? 32'h0
+                  : 32'h8000_0000 | 32'(target_candidate) << 28 | 32'(target_lag) << 16, '1,
+                  RESULT_OKAY);
         batch_finish();
+        next_detect(sweep + 1, hits_needed, threshold);
       end
     end
     stream_scripted = 1'b0;
@@ -1283,7 +1362,7 @@
         spare = random_below(512);
       while (loaded.exists(spare));
       if (k != candidate[0])
-        memory_write(store_address(k, spare, random_below(2)), random_word());
+        write_candidate_part(k, spare, random_below(2), random_word());
     end
     batch_finish();
     batch_add(1'b0, STATUS_ADDRESS, 32'h1 << STATUS_COPY_BUSY, 32'h33, RESULT_OKAY);
