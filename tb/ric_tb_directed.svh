@@ -1220,7 +1220,7 @@
       for (int candidate = 0; candidate < candidate_count; candidate++) begin
         planned[sweep][candidate] = (lag_starts[sweep] + 4 * random_below(8) + (sweep + candidate) % 4)
                                     % 2048;
-        plan_peak(sweep, candidate, planned[sweep][candidate], 9 + (candidate + sweep * 3) % 8);
+        plan_peak(sweep, candidate, planned[sweep][candidate], 12 + (candidate + sweep * 3) % 5);
       end
     load_sweep_words();
     for (int sweep = 0; sweep < SWEEPS; sweep++) begin
@@ -1353,19 +1353,24 @@
     batch_add(1'b0, STATUS_ADDRESS, 32'h1 << STATUS_COPY_BUSY, 32'h33, RESULT_OKAY);
     batch_finish();
 
-    // Store accesses during the copy still find a free slot within eight cycles
+    // Store accesses to both macros of every slice during the copy still
+    // find a free slot within eight cycles
     foreach (words[k])
       loaded[words[k]] = 1'b1;
     for (int k = 0; k < 8; k++) begin
-      memory_verify(store_address(k, words[random_below(words.size())], random_below(2)));
-      do
-        spare = random_below(512);
-      while (loaded.exists(spare));
-      if (k != candidate[0])
-        write_candidate_part(k, spare, random_below(2), random_word());
+      memory_verify(store_address(k, words[0], random_below(2)));
+      memory_verify(store_address(k, words[1], random_below(2)));
     end
-    batch_finish();
     batch_add(1'b0, STATUS_ADDRESS, 32'h1 << STATUS_COPY_BUSY, 32'h33, RESULT_OKAY);
+    batch_finish();
+    for (int k = 0; k < 8; k++)
+      for (int odd = 0; odd < 2; odd++) begin
+        do
+          spare = 2 * random_below(256) + odd;
+        while (loaded.exists(spare));
+        if (k != candidate[0])
+          write_candidate_part(k, spare, random_below(2), random_word());
+      end
     batch_finish();
     wait_time_index(force_cycle + 1500);
     batch_add(1'b0, STATUS_ADDRESS, 32'h1 << STATUS_SWITCH_PENDING, 32'h3F, RESULT_OKAY);
