@@ -40,3 +40,8 @@ reset4: $(RESET4_BUILD)/ric_reset4.vvp
 reset4-selftest: $(RESET4_BUILD)/ric_reset4.vvp
 	timeout 900 vvp -n $< +skip_core_reset > $(RESET4_BUILD)/selftest.log 2>&1; tail -n 2 $(RESET4_BUILD)/selftest.log
 	grep -q '^RESET4 FAIL' $(RESET4_BUILD)/selftest.log
+
+# Rebuild to GDS, run the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

@@ -1,0 +1,30 @@
+#!/bin/bash
+# Full rebuild to GDS, the sign-off run and the project's own checks; prints a pass/fail count
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff-steps
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/signoff-steps/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name  $((SECONDS - start)) s"
+        tail -n 20 "build/signoff-steps/$name.log"
+    fi
+}
+
+step final make final
+step signoff make signoff-run
+grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff-steps/signoff.log | sed 's/^/      /'
+step scan make check-scan check-scan-selftest
+step reset4 make reset4 reset4-selftest
+step floorplan make check-floorplan-5_place check-floorplan-selftest
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
