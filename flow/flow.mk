@@ -128,12 +128,20 @@ $(RIC_RESULTS)/5_2_spares.odb: flow/spares.tcl flow/platform.tcl $(RIC_RESULTS)/
 $(RIC_RESULTS)/6_1_cts.odb: flow/cts.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/5_2_spares.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_1_cts.log flow/cts.tcl
 
+$(RIC_RESULTS)/6_2_grt.odb: flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/6_1_cts.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_2_grt.log flow/grt.tcl
+
+$(RIC_RESULTS)/6_3_route.odb: flow/drt.tcl flow/platform.tcl $(RIC_RESULTS)/6_2_grt.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_3_route.log flow/drt.tcl
+
 $(RIC_RESULTS)/5_1_scan.v $(RIC_RESULTS)/5_1_scan.chains: $(RIC_RESULTS)/5_1_scan.odb
 
-.PHONY: scan-stitch spares cts
+.PHONY: scan-stitch spares cts grt route
 scan-stitch: $(RIC_RESULTS)/5_1_scan.odb
 spares: $(RIC_RESULTS)/5_2_spares.odb
 cts: $(RIC_RESULTS)/6_1_cts.odb
+grt: $(RIC_RESULTS)/6_2_grt.odb
+route: $(RIC_RESULTS)/6_3_route.odb
 
 # Scan shift through every chain of a netlist, against the stitched order
 SCAN_NETLIST ?= $(RIC_RESULTS)/5_1_scan.v
@@ -157,7 +165,7 @@ check-scan-selftest: scripts/check_scan.py tests/cases/scan/bad_scan.v tests/cas
 	done
 	@echo "check-scan-selftest: PASS, the bad chains fail for each of their faults"
 
-# Clock insertion delay and skew of a stage at both corners
-.PHONY: report-clock-6_1_cts
-report-clock-6_1_cts: report-clock-%: $(RIC_RESULTS)/%.odb flow/clock_report.tcl
-	$(RIC_ENV) REPORT_STAGE=$* $(OPENROAD) -log $(RIC_LOGS)/report_clock_$*.log flow/clock_report.tcl
+# Setup, hold and clock arrivals of a stage at both corners
+.PHONY: report-corners-6_1_cts report-corners-6_3_route
+report-corners-6_1_cts report-corners-6_3_route: report-corners-%: $(RIC_RESULTS)/%.odb flow/stage_report.tcl
+	$(RIC_ENV) REPORT_STAGE=$* $(OPENROAD) -log $(RIC_LOGS)/report_corners_$*.log flow/stage_report.tcl

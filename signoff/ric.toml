@@ -2,10 +2,17 @@
 include = "signoff/ric.limits.toml"
 design = "design.json"
 
+# A flat block of 54,000 cells runs past the default time-outs.
+patience = 4
+
+# The layout's folder, so that a run can judge an earlier layout kept aside
+[vars]
+layout = "build/ric"
+
 [files]
 synth = "build/ric/1_synth.v"
-odb = "build/ric/6_final.odb"
-gds = "build/ric/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
