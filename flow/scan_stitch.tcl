@@ -181,9 +181,9 @@ foreach chain $chains clock $chain_clocks {
   }
 
   set input_port [$block findBTerm "scan_in\[$index\]"]
-  set input_buffer [port_buffer scan_input_$index $input_port]
+  set input_buffer [port_buffer scan_in_buffer_$index $input_port]
   [$input_buffer findITerm A] connect [$input_port getNet]
-  set source [odb::dbNet_create $block scan_input_$index]
+  set source [odb::dbNet_create $block scan_chain_${index}_in]
   [$input_buffer findITerm Y] connect $source
 
   foreach inst $chain {
@@ -203,7 +203,7 @@ foreach chain $chains clock $chain_clocks {
     }
     odb::dbInst_destroy $tie
   }
-  set output_buffer [port_buffer scan_output_$index $output_port]
+  set output_buffer [port_buffer scan_out_buffer_$index $output_port]
   [$output_buffer findITerm A] connect $source
   [$output_buffer findITerm Y] connect $output_net
 
