@@ -200,26 +200,27 @@ Runs
      - R1, R5, R7, R8, R13
 
 The first part of ``handoff`` keeps the stream silent except for one sample
-that aligns the time base and a burst of 16 steps of all eight antennas in
+that aligns the time base and a burst of 64 steps of all eight antennas in
 each of periods 0 to 3. The window is therefore zero outside the bursts, and
 the bench computes the capture, the sign correlation of every candidate at
 the 32 lags of each of the four one-period sweeps, the best of each sweep and
 the decisions from the formulas of the specification, sections Capture,
 Correlator and Sweeps and detection. It loads only the candidate words that
-the bursts reach at those lags, the same words in all eight candidates, and
-matches the sign bits of each candidate to the burst at one planned lag per
-sweep, so that over the four sweeps every lane of every candidate carries a
-peak. The first two decisions need two hits while every result is above its
+the bursts reach at those lags, the same words in all eight candidates,
+while the sweeps run. At one planned lag per sweep the sign bits of each
+candidate match the burst, I in every step and Q in a number of steps that
+differs between candidates, so that over the four sweeps every lane of
+every candidate carries the best result once. The first two decisions need two hits while every result is above its
 threshold: the first has only one row since the reset, and the lags of the
-second lie at least nine samples from those of the first, so neither may
-detect. The last two need one hit over a threshold that the two largest
+second lie far from those of the first, so neither may detect. The last two need one hit over a threshold that the two largest
 results pass, and each detection is followed through its copy and switch.
 Every history entry of the four rows is compared. ``DETECT`` is written
 before the sweep that it judges ends, because the specification does not say
 at which cycle between the end of a sweep and its decision the field is
 read. During the first forced copy of the second part, every candidate is
 read and written, and each access must still end within the limit of the
-protocol checker.
+protocol checker. The forced copies include candidates 0 and 7, the first
+and the last slice.
 
 In the second part entry n of a half must hold sample (n - lag + LEAD) mod
 2048 of the candidate, with LEAD = (TAPS - 1) / 2 rounded down and TAPS read

@@ -1009,7 +1009,7 @@
   // ---------------------------------------------------------------------
 
   localparam int BURST_STEP = 300;
-  localparam int BURST_STEPS = 16;
+  localparam int BURST_STEPS = 64;
   localparam int PERIOD_CYCLES = 16384;
   localparam int DECISION_STEP = 512;
   localparam int SWEEPS = 4;
@@ -1117,9 +1117,9 @@
     return winner;
   endfunction
 
-  // Sign bits of a candidate at lag L that match the window of one sweep
-  // in its first steps, so that lag L is very likely the candidate's best in
-  // that sweep and candidates differ in strength
+  // Sign bits of a candidate at lag L that match the window of one sweep,
+  // I in every step and Q in the first steps, so that lag L is very likely
+  // the candidate's best in that sweep and candidates differ in strength
   function automatic void plan_peak(int sweep, int candidate, int lag, int matched);
     int position;
     logic [7:0] part_i;
@@ -1128,7 +1128,7 @@
       position = (BURST_STEP + step - lag + 2048) % 2048;
       part_i = 8'(random_below(128));
       part_q = 8'(random_below(128));
-      if (step < matched ? window_i[sweep][step] < 0 : random_below(2) != 0)
+      if (window_i[sweep][step] < 0)
         part_i = ~part_i;
       if (step < matched ? window_q[sweep][step] < 0 : random_below(2) != 0)
         part_q = ~part_q;
@@ -1136,11 +1136,33 @@
     end
   endfunction
 
-  // Candidate samples under every lag of every sweep, random unless planned
+  // Random samples in the rest of every word under the lags of the sweeps
+  function automatic void fill_sweep_samples();
+    int first;
+    for (int sweep = 0; sweep < SWEEPS; sweep++)
+      for (int offset = -1; offset < 33 + BURST_STEPS; offset++) begin
+        first = ((BURST_STEP - lag_starts[sweep] - 32 + offset + 4096) % 2048) / 4 * 4;
+        for (int candidate = 0; candidate < candidate_count; candidate++)
+          for (int k = 0; k < 4; k++)
+            if (!candidate_sample.exists(candidate * 2048 + first + k))
+              candidate_sample[candidate * 2048 + first + k] = random_word()[15:0];
+      end
+  endfunction
+
+  // Candidate samples under every lag of every sweep, random unless planned.
+  // This runs beside the sweep timeline with at most two transfers of its
+  // own in flight, so that the timeline's register accesses are not held
+  // back, and each sweep's words are in place before its first replay.
+  logic sweep_words_loaded = 1'b0;
+
   task automatic load_sweep_words();
-    logic        written[int];
-    int          word;
-    logic [31:0] value;
+    logic         written[int];
+    int           word;
+    int           id;
+    int           pending[$];
+    logic [31:0]  value;
+    logic [15:0]  address;
+    ahb_outcome_t outcome;
     for (int sweep = 0; sweep < SWEEPS; sweep++) begin
       for (int offset = -1; offset < 33 + BURST_STEPS; offset++) begin
         word = ((BURST_STEP - lag_starts[sweep] - 32 + offset + 4096) % 2048) / 4;
@@ -1149,18 +1171,26 @@
         written[word] = 1'b1;
         for (int candidate = 0; candidate < candidate_count; candidate++)
           for (int part = 0; part < 2; part++) begin
-            for (int k = 0; k < 2; k++)
-              if (!candidate_sample.exists(candidate * 2048 + word * 4 + part * 2 + k))
-                candidate_sample[candidate * 2048 + word * 4 + part * 2 + k] = random_word()[15:0];
             value = {candidate_sample[candidate * 2048 + word * 4 + part * 2 + 1],
                      candidate_sample[candidate * 2048 + word * 4 + part * 2]};
-            memory_write(store_address(candidate, word, part), value);
+            address = store_address(candidate, word, part);
+            memory_model[address] = value;
+            ahb.issue(ahb.transfer_request(1'b1, address, value, SIZE_WORD), id);
+            pending.push_back(id);
+            while (pending.size() > 1) begin
+              ahb.await(pending.pop_front(), outcome);
+              check(outcome.result == RESULT_OKAY, "candidate word write did not end OKAY");
+            end
           end
       end
-      batch_finish();
+      while (pending.size() > 0) begin
+        ahb.await(pending.pop_front(), outcome);
+        check(outcome.result == RESULT_OKAY, "candidate word write did not end OKAY");
+      end
       check(edge_count - first_normal_edge < longint'(sweep + 1) * PERIOD_CYCLES - 2048,
             $sformatf("candidate words of sweep %0d still loading when its replays begin", sweep));
     end
+    sweep_words_loaded = 1'b1;
   endtask
 
   function automatic longint setting_cycle(int number);
@@ -1202,9 +1232,9 @@
     stream_scripted = 1'b1;
     shift = random_below(4);
     lag_starts[0] = random_below(2048);
-    lag_starts[1] = (lag_starts[0] + 40 + random_below(16)) % 2048;
-    lag_starts[2] = random_below(2048);
-    lag_starts[3] = random_below(2048);
+    lag_starts[1] = (lag_starts[0] + 128 + random_below(64)) % 2048;
+    lag_starts[2] = (lag_starts[0] + 512 + random_below(256)) % 2048;
+    lag_starts[3] = (lag_starts[0] + 1024 + random_below(256)) % 2048;
     for (int sweep = 0; sweep < SWEEPS; sweep++)
       plan_burst(sweep, shift);
     scripted_sample[800 + 5] = {1'b1, 1'b0, 3'd5, 32'h0012_0034};
@@ -1220,9 +1250,13 @@
       for (int candidate = 0; candidate < candidate_count; candidate++) begin
         planned[sweep][candidate] = (lag_starts[sweep] + 4 * random_below(8) + (sweep + candidate) % 4)
                                     % 2048;
-        plan_peak(sweep, candidate, planned[sweep][candidate], 12 + (candidate + sweep * 3) % 5);
+        plan_peak(sweep, candidate, planned[sweep][candidate], 32 + 4 * ((candidate + sweep * 3) % 8));
       end
-    load_sweep_words();
+    fill_sweep_samples();
+    sweep_words_loaded = 1'b0;
+    fork
+      load_sweep_words();
+    join_none
     for (int sweep = 0; sweep < SWEEPS; sweep++) begin
       correlate(sweep, lag_starts[sweep]);
       peaks = 0;
@@ -1234,8 +1268,7 @@
 
     // The first two decisions need two hits with every result above its
     // threshold: the first has only one row since reset, and the lags of
-    // the second lie at least nine samples from those of the first, so
-    // neither may detect. The last two need one hit over a threshold that
+    // the second lie far from those of the first, so neither may detect. The last two need one hit over a threshold that
     // the two largest results pass.
     for (int sweep = 0; sweep < SWEEPS; sweep++) begin
       ordered = {};
@@ -1318,22 +1351,24 @@
         next_detect(sweep + 1, hits_needed, threshold);
       end
     end
+    check(sweep_words_loaded, "candidate words not all loaded");
     stream_scripted = 1'b0;
   endtask
 
   task automatic test_handoff();
     int     candidate[4];
     int     lag[4];
-    int     step;
     longint force_cycle;
     int     words[$];
     logic   loaded[int];
     int     spare;
     int     entry;
-    candidate[0] = random_below(8);
-    step = 1 + 2 * random_below(4);
-    for (int k = 1; k < 4; k++)
-      candidate[k] = (candidate[k - 1] + step) % 8;
+    // The copies take the first and the last slice, where a select fault
+    // between slices shows most
+    candidate[0] = 7;
+    candidate[2] = 0;
+    candidate[1] = 1 + random_below(6);
+    candidate[3] = candidate[1] == 6 ? 1 : candidate[1] + 1;
     lag[0] = 2047 - random_below(4);
     for (int k = 1; k < 4; k++)
       lag[k] = random_below(2048);
