@@ -128,7 +128,10 @@ moves. Both handoff counters wrap.
 * ``CTRL.ENABLE`` starts and stops the engine. Clearing it holds the weights
   at zero and passes samples through; setting it waits for the next valid
   sample to align the slot counter.
-* ``STEP`` and the detection fields may be written at any time. ``MU_SHIFT``
+* ``STEP`` and the detection fields may be written at any time. A decision
+  reads the detection fields while it reads the history, early in the period
+  after its sweep, so a write of ``DETECT`` should land before the sweep
+  ends. ``MU_SHIFT``
   takes effect on a sample within eight cycles of the write, and
   ``CAPTURE_SHIFT`` on the next time step. The sweep fields take effect when
   the next sweep begins.
@@ -184,6 +187,8 @@ where the tracker writes or reads that row       after the tracker's access, nev
 FORCE while a copy runs or a switch is pending   held; it starts eight cycles after the switch,
                                                  and replaces any request already held
 detection and FORCE in the same cycle            the force is kept as the newer request
+write of DETECT between the end of a sweep and   applies to that sweep's decision or only to
+its decision                                     the next; the order is free
 write to a field while its unit uses it          takes effect as listed under Registers
 write whose acknowledge crosses an ``rst_n``     may or may not have taken effect; ends ERROR
 assertion
