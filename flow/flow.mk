@@ -134,17 +134,31 @@ $(RIC_RESULTS)/6_2_grt.odb: flow/grt.tcl flow/corners.tcl flow/platform.tcl cons
 $(RIC_RESULTS)/6_3_route.odb: flow/drt.tcl flow/platform.tcl $(RIC_RESULTS)/6_2_grt.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_3_route.log flow/drt.tcl
 
-$(RIC_RESULTS)/5_1_scan.v $(RIC_RESULTS)/5_1_scan.chains: $(RIC_RESULTS)/5_1_scan.odb
+$(RIC_RESULTS)/6_4_eco.odb: flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/6_3_route.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
 
-.PHONY: scan-stitch spares cts grt route
+$(RIC_RESULTS)/6_final.odb: flow/final.tcl flow/platform.tcl $(RIC_RESULTS)/6_4_eco.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_final.log flow/final.tcl
+
+PYTHON_EXE ?= python3
+$(RIC_RESULTS)/6_final.gds: flow/gds.py $(RIC_RESULTS)/6_final.odb
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py --def $(RIC_RESULTS)/6_final.def --out $@ \
+	  > $(RIC_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(RIC_LOGS)/6_final_gds.log; exit 1; }
+
+$(RIC_RESULTS)/5_1_scan.v $(RIC_RESULTS)/5_1_scan.chains: $(RIC_RESULTS)/5_1_scan.odb
+$(RIC_RESULTS)/6_final.def $(RIC_RESULTS)/6_final.v: $(RIC_RESULTS)/6_final.odb
+
+.PHONY: scan-stitch spares cts grt route eco final
 scan-stitch: $(RIC_RESULTS)/5_1_scan.odb
 spares: $(RIC_RESULTS)/5_2_spares.odb
 cts: $(RIC_RESULTS)/6_1_cts.odb
 grt: $(RIC_RESULTS)/6_2_grt.odb
 route: $(RIC_RESULTS)/6_3_route.odb
+eco: $(RIC_RESULTS)/6_4_eco.odb
+final: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
 
 # Scan shift through every chain of a netlist, against the stitched order
-SCAN_NETLIST ?= $(RIC_RESULTS)/5_1_scan.v
+SCAN_NETLIST ?= $(RIC_RESULTS)/6_final.v
 .PHONY: check-scan check-scan-selftest
 check-scan: $(SCAN_NETLIST) $(RIC_RESULTS)/5_1_scan.chains scripts/check_scan.py
 	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(RIC_RESULTS)/5_1_scan.chains
@@ -165,7 +179,13 @@ check-scan-selftest: scripts/check_scan.py tests/cases/scan/bad_scan.v tests/cas
 	done
 	@echo "check-scan-selftest: PASS, the bad chains fail for each of their faults"
 
+# Full sign-off of the final layout; it takes hours, so start it in the background.
+SIGNOFF_OUT ?= $(BUILD)/signoff/ric
+.PHONY: signoff-run
+signoff-run: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
+	signoff run signoff/ric.toml -j 8 --out $(SIGNOFF_OUT)
+
 # Setup, hold and clock arrivals of a stage at both corners
-.PHONY: report-corners-6_1_cts report-corners-6_3_route
-report-corners-6_1_cts report-corners-6_3_route: report-corners-%: $(RIC_RESULTS)/%.odb flow/stage_report.tcl
+.PHONY: report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco
+report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco: report-corners-%: $(RIC_RESULTS)/%.odb flow/stage_report.tcl
 	$(RIC_ENV) REPORT_STAGE=$* $(OPENROAD) -log $(RIC_LOGS)/report_corners_$*.log flow/stage_report.tcl
