@@ -3,8 +3,9 @@ Runs
 
 One row for each run that decided something. Slack is setup slack at SS
 (0.63 V, 100 C) in mode ``func`` with 5% OCV and 30 ps uncertainty, before
-the clock tree (ideal clocks), with scan flops and clock gates in. Area is
-the standard-cell area without macros.
+the clock tree (ideal clocks), with scan flops and clock gates in. Rows from
+the route on have the built tree and extracted parasitics, and hold is the
+worst at FF. Area is the standard-cell area without macros.
 
 ======= ========== ========= ====== ============ ========= ========= ====== ======== ===== ========== =========================
 run     commit     TAPS      stage  WNS (ps)     TNS (ps)  hold      overf. DRC      cells area (um2) record
@@ -12,4 +13,5 @@ run     commit     TAPS      stage  WNS (ps)     TNS (ps)  hold      overf. DRC 
 synth   8d50b7d    3, 4, 5   synth  n/a          n/a       n/a       n/a    n/a      53,590 to 67,971  cell_count.rst
 trial   3aa303c    4         place  -94.2        -2,914    not run   n/a    n/a      60,646 n/a       placement.rst
 place-3 5206a76    3         place  -20.2        -21.7     not run   n/a    n/a      53,801 7,848     placement.rst
+route-1 f790c5e    3         route  -52.6        -607.0    -0.7 FF   0      0 (drt)  n/a    8,852     route_first.rst
 ======= ========== ========= ====== ============ ========= ========= ====== ======== ===== ========== =========================
