@@ -106,12 +106,18 @@ started from the same figures as sign-off (SS setup -52.6 ps, FF hold
    [INFO RSZ-0032] Inserted 252 hold buffers.
    eco: 622 nets changed
 
-The 622 changed nets lost their wires and were routed again. On the routed
-neighbourhood that took far longer than the closing notes suggest: the first
-pass left 894 violations and the second 253, at about 17 minutes a pass with
-sign-off sharing the eight cores. The ECO database, its GDS and a sign-off
-run on them were not finished when this record was written, so the ECO's
-slack after routing is not known yet.
+The 622 changed nets lost their wires and were routed again. The first pass
+left 894 violations and the second 253, at about 17 minutes a pass with
+sign-off sharing the eight cores. The third pass stopped the stage after
+48 minutes, on a net that the repair had not touched::
+
+   [ERROR DRT-1231] Pin u_store.copy_lag\[8\]$_DFFE_PP_/D does not have access point
+   Error: eco.tcl, 85 DRT-1231
+
+So no ECO database or GDS was written, and the best layout is still the one
+streamed from the routed database. The next step is to destroy the wires of
+the nets on such pins as well and route again, or to destroy every wire,
+keep the guides and route the whole block.
 
 What is open
 ------------
@@ -120,5 +126,7 @@ What is open
   because of the name clash, which the stitch no longer makes.
 - Clock-pin slew at TT (28 register pins up to 112 ps against 60 ps) needs a
   leaf buffer for each SRAM.
+- The ECO stage stops with DRT-1231, so setup (-52.6 ps at SS) and hold
+  (-0.7 ps at FF) are still missed.
 - The ECO stage repairs no slew, so six placement buffers stay 7 ps over
   their 320 ps limit at SS.
