@@ -1,7 +1,9 @@
 // Core side of the AHB handshake, the register file and the memory windows.
 // A request from the bridge is taken into local registers, then served from
 // the register file or passed to the history or the store, and answered by
-// raising ack with the response held until the request falls. After a reset
+// raising ack with the response held until the request falls. A register
+// read takes its word in one cycle and answers in the next, since the fields
+// lie across the whole block. After a reset
 // we take no request until the request line has been seen low, so one raised
 // before the reset never runs twice.
 module ric_registers #(
@@ -105,6 +107,7 @@ module ric_registers #(
   logic refused;
   logic [13:0] register_write;
   logic [31:0] register_rdata;
+  logic [31:0] register_word;
   logic order_flag;
   logic tap_present;
 
@@ -128,8 +131,8 @@ module ric_registers #(
   // already hold its next request up.
   assign take = state == IDLE && req_seen;
   assign dropped = withdrawn || !req_seen;
-  assign finish = (state == EXECUTE && (register_window || refused))
-               || (state == MEMORY && (hist_done || store_done));
+  assign finish = (state == EXECUTE && ((register_window && command_write) || refused))
+               || (state == MEMORY && (register_window || hist_done || store_done));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -362,7 +365,14 @@ module ric_registers #(
     endcase
   end
 
-  // Response, held while ack is up
+  // Register read word, taken in EXECUTE and answered from MEMORY
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE) begin
+      register_word <= register_rdata;
+    end
+  end
+
+  // Response, held while ack is up. A write reads as zero.
   ric_clock_gate u_response_gate (
     .clk(clk),
     .enable(finish),
@@ -372,10 +382,12 @@ module ric_registers #(
 
   always_ff @(posedge response_clock) begin
     rsp_error <= refused;
-    if (state == MEMORY) begin
-      rsp_rdata <= history_window ? hist_rdata : store_rdata;
+    if (state != MEMORY) begin
+      rsp_rdata <= '0;
+    end else if (register_window) begin
+      rsp_rdata <= register_word;
     end else begin
-      rsp_rdata <= register_rdata;
+      rsp_rdata <= history_window ? hist_rdata : store_rdata;
     end
   end
 
