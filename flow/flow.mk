@@ -43,26 +43,51 @@ $(RIC_RESULTS)/gplace.settings: ric-force
 .PHONY: ric-force
 ric-force:
 
+# Content stamps
+# A stage depends on a stamp of its committed inputs' content, not on their
+# dates. The stamp is rewritten only when the content differs, so a fresh
+# checkout over a kept build folder reruns only the stages whose inputs
+# changed. A missing input fails the stamp, and with it the stage.
+RIC_INPUTS_1_synth := flow/synth.tcl $(RIC_SOURCES) $(RIC_SOURCE_LIST)
+RIC_INPUTS_1_scan := flow/scan.tcl flow/platform.tcl
+RIC_INPUTS_2_floorplan := flow/floorplan.tcl flow/platform.tcl
+RIC_INPUTS_3_pdn := flow/pdn.tcl flow/platform.tcl
+RIC_INPUTS_4_gplace := flow/gplace.tcl flow/platform.tcl constraints/ric.sdc
+RIC_INPUTS_5_place := flow/place.tcl flow/platform.tcl constraints/ric.sdc
+RIC_INPUTS_5_1_scan := flow/scan_stitch.tcl flow/platform.tcl
+RIC_INPUTS_5_2_spares := flow/spares.tcl flow/platform.tcl
+RIC_INPUTS_6_1_cts := flow/cts.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
+RIC_INPUTS_6_2_grt := flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
+RIC_INPUTS_6_3_route := flow/drt.tcl flow/platform.tcl
+RIC_INPUTS_6_4_eco := flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
+RIC_INPUTS_6_final := flow/final.tcl flow/platform.tcl
+RIC_INPUTS_6_gds := flow/gds.py
+
+$(RIC_RESULTS)/%.inputs: ric-force
+	@mkdir -p $(@D)
+	@sha256sum $(RIC_INPUTS_$*) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
 # Stages
-$(RIC_RESULTS)/1_synth.v: flow/synth.tcl $(RIC_SOURCES) $(RIC_SOURCE_LIST) $(RIC_RESULTS)/synth.settings
+$(RIC_RESULTS)/1_synth.v: $(RIC_RESULTS)/1_synth.inputs $(RIC_RESULTS)/synth.settings
 	@mkdir -p $(RIC_LOGS)
 	$(RIC_ENV) TAPS=$(TAPS) SYNTH_VT="$(SYNTH_VT)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
 	  yosys -q -l $(RIC_LOGS)/1_synth.log -c flow/synth.tcl
 
-$(RIC_RESULTS)/1_scan.odb: flow/scan.tcl flow/platform.tcl $(RIC_RESULTS)/1_synth.v
+$(RIC_RESULTS)/1_scan.odb: $(RIC_RESULTS)/1_scan.inputs $(RIC_RESULTS)/1_synth.v
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/1_scan.log flow/scan.tcl
 
-$(RIC_RESULTS)/2_floorplan.odb: flow/floorplan.tcl flow/platform.tcl $(RIC_RESULTS)/1_scan.odb $(RIC_RESULTS)/floorplan.settings
+$(RIC_RESULTS)/2_floorplan.odb: $(RIC_RESULTS)/2_floorplan.inputs $(RIC_RESULTS)/1_scan.odb $(RIC_RESULTS)/floorplan.settings
 	$(RIC_ENV) CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
 	  $(OPENROAD) -log $(RIC_LOGS)/2_floorplan.log flow/floorplan.tcl
 
-$(RIC_RESULTS)/3_pdn.odb: flow/pdn.tcl flow/platform.tcl $(RIC_RESULTS)/2_floorplan.odb
+$(RIC_RESULTS)/3_pdn.odb: $(RIC_RESULTS)/3_pdn.inputs $(RIC_RESULTS)/2_floorplan.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/3_pdn.log flow/pdn.tcl
 
-$(RIC_RESULTS)/4_gplace.odb: flow/gplace.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/3_pdn.odb $(RIC_RESULTS)/gplace.settings
+$(RIC_RESULTS)/4_gplace.odb: $(RIC_RESULTS)/4_gplace.inputs $(RIC_RESULTS)/3_pdn.odb $(RIC_RESULTS)/gplace.settings
 	$(RIC_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) -log $(RIC_LOGS)/4_gplace.log flow/gplace.tcl
 
-$(RIC_RESULTS)/5_place.odb: flow/place.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/4_gplace.odb
+$(RIC_RESULTS)/5_place.odb: $(RIC_RESULTS)/5_place.inputs $(RIC_RESULTS)/4_gplace.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_place.log flow/place.tcl
 
 .PHONY: synth scan floorplan pdn gplace place
@@ -86,9 +111,9 @@ report-4_gplace report-5_place: report-%: $(RIC_RESULTS)/%.odb flow/report.tcl
 # Floorplan and scan targets on a placed database
 # Global placement leaves cells off the rows, so its check holds only the rows
 # to the macro keep-outs.
-.PHONY: check-floorplan check-floorplan-4_gplace check-floorplan-5_place check-floorplan-selftest
+.PHONY: check-floorplan check-floorplan-4_gplace check-floorplan-5_place check-floorplan-6_final check-floorplan-selftest
 check-floorplan: check-floorplan-5_place
-check-floorplan-4_gplace check-floorplan-5_place: check-floorplan-%: $(RIC_RESULTS)/%.odb scripts/check_floorplan.py
+check-floorplan-4_gplace check-floorplan-5_place check-floorplan-6_final: check-floorplan-%: $(RIC_RESULTS)/%.odb scripts/check_floorplan.py
 	FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py --db $< \
 	  --utilization $(CORE_UTILIZATION) $(if $(filter 4_gplace,$*),--global-placement)
 
@@ -103,7 +128,7 @@ check-floorplan-selftest: scripts/check_floorplan.py tests/cases/floorplan/bad_f
 	@grep '^FAIL' $(RIC_SELFTEST_LOG)
 	@for fault in 'stands in R180' 'faces its pins to the core edge' 'in_i\[0\] is on the north edge' \
 	    'clk is on the south edge' 'out_i\[0\] at .* east of the engine zone' 'not scan flops' \
-	    'signal routing ends' 'utilization .* is outside' 'check_floorplan: FAIL'; do \
+	    'signal routing ends' 'SLVT share 50.0% is over 25%' 'utilization .* is outside' 'check_floorplan: FAIL'; do \
 	  grep -q "$$fault" $(RIC_SELFTEST_LOG) || { echo "check-floorplan-selftest: no failure for '$$fault'"; exit 1; }; \
 	done
 	@echo "check-floorplan-selftest: PASS, the bad floorplan fails for each of its faults"
@@ -119,29 +144,29 @@ early: $(EARLY_ODB)
 	signoff run signoff/ric.toml --early $(EARLY_ODB)
 
 # Back end: scan chains, spares, clock tree, routing, ECO and the final layout
-$(RIC_RESULTS)/5_1_scan.odb: flow/scan_stitch.tcl flow/platform.tcl $(RIC_RESULTS)/5_place.odb
+$(RIC_RESULTS)/5_1_scan.odb: $(RIC_RESULTS)/5_1_scan.inputs $(RIC_RESULTS)/5_place.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_1_scan.log flow/scan_stitch.tcl
 
-$(RIC_RESULTS)/5_2_spares.odb: flow/spares.tcl flow/platform.tcl $(RIC_RESULTS)/5_1_scan.odb
+$(RIC_RESULTS)/5_2_spares.odb: $(RIC_RESULTS)/5_2_spares.inputs $(RIC_RESULTS)/5_1_scan.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_2_spares.log flow/spares.tcl
 
-$(RIC_RESULTS)/6_1_cts.odb: flow/cts.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/5_2_spares.odb
+$(RIC_RESULTS)/6_1_cts.odb: $(RIC_RESULTS)/6_1_cts.inputs $(RIC_RESULTS)/5_2_spares.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_1_cts.log flow/cts.tcl
 
-$(RIC_RESULTS)/6_2_grt.odb: flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/6_1_cts.odb
+$(RIC_RESULTS)/6_2_grt.odb: $(RIC_RESULTS)/6_2_grt.inputs $(RIC_RESULTS)/6_1_cts.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_2_grt.log flow/grt.tcl
 
-$(RIC_RESULTS)/6_3_route.odb: flow/drt.tcl flow/platform.tcl $(RIC_RESULTS)/6_2_grt.odb
+$(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2_grt.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_3_route.log flow/drt.tcl
 
-$(RIC_RESULTS)/6_4_eco.odb: flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc $(RIC_RESULTS)/6_3_route.odb
+$(RIC_RESULTS)/6_4_eco.odb: $(RIC_RESULTS)/6_4_eco.inputs $(RIC_RESULTS)/6_3_route.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
 
-$(RIC_RESULTS)/6_final.odb: flow/final.tcl flow/platform.tcl $(RIC_RESULTS)/6_4_eco.odb
+$(RIC_RESULTS)/6_final.odb: $(RIC_RESULTS)/6_final.inputs $(RIC_RESULTS)/6_4_eco.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_final.log flow/final.tcl
 
 PYTHON_EXE ?= python3
-$(RIC_RESULTS)/6_final.gds: flow/gds.py $(RIC_RESULTS)/6_final.odb
+$(RIC_RESULTS)/6_final.gds: $(RIC_RESULTS)/6_gds.inputs $(RIC_RESULTS)/6_final.odb
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py --def $(RIC_RESULTS)/6_final.def --out $@ \
 	  > $(RIC_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(RIC_LOGS)/6_final_gds.log; exit 1; }
 

@@ -21,6 +21,7 @@ HALO_UM = 1.0
 CHANNEL_UM = 8.0
 TOP_SIGNAL_LAYER = "M7"
 MACRO_ORIENTATIONS = {"R0", "MY"}
+SLVT_SHARE_LIMIT = 25.0
 EAST_PORTS = re.compile(r"^(h.*|clk|rst_n|scan_.*|test_mode)$")
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -195,6 +196,13 @@ def main():
         fail("the design has no flops")
     if plain:
         fail(f"{len(plain)} flops are not scan flops, for example {plain[0].getName()} ({plain[0].getMaster().getName()})")
+
+    # Threshold-voltage mix: SLVT cells as a share of all standard cells
+    slvt = [cell for cell in cells if cell.getMaster().getName().endswith("_SL")]
+    share = 100.0 * len(slvt) / len(cells) if cells else 100.0
+    print(f"SLVT cells {len(slvt)} of {len(cells)}, {share:.1f}%")
+    if share > SLVT_SHARE_LIMIT:
+        fail(f"SLVT share {share:.1f}% is over {SLVT_SHARE_LIMIT:g}% of cells")
 
     print(f"macros {len(macros)}, cells {len(cells)}")
     if failures:

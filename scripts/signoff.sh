@@ -24,7 +24,7 @@ step signoff make signoff-run
 grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff-steps/signoff.log | sed 's/^/      /'
 step scan make check-scan check-scan-selftest
 step reset4 make reset4 reset4-selftest
-step floorplan make check-floorplan-5_place check-floorplan-selftest
+step floorplan make check-floorplan-6_final check-floorplan-selftest
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

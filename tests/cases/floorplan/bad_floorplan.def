@@ -2,7 +2,7 @@
 # a macro in R180, a macro outside the core with its pins to the core edge,
 # in_i[0] on the north edge, out_i[0] east of the engine zone, clk on the
 # south edge, a flop without scan, no routing layer setting, and an outline
-# far from the target utilization and aspect.
+# far from the target utilization and aspect, and one SLVT cell of two.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -53,7 +53,7 @@ COMPONENTS 4 ;
 - u_store.g_half\[0\].u_even.u_ram fakeram_256x64 + FIXED ( 10000 2160 ) S ;
 - u_tracker.u_history.u_ram fakeram7_256x32 + FIXED ( 2160 2160 ) N ;
 - u_nlms.l1_valid DFFHQNx1_ASAP7_75t_L + PLACED ( 40000 2160 ) N ;
-- u_nlms.l2_valid SDFHx1_ASAP7_75t_L + PLACED ( 45000 2160 ) N ;
+- u_nlms.l2_valid SDFHx1_ASAP7_75t_SL + PLACED ( 45000 2160 ) N ;
 END COMPONENTS
 PINS 4 ;
 - in_i[0] + NET in_i[0] + DIRECTION INPUT + USE SIGNAL
