@@ -48,10 +48,20 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Each SRAM joins the leaf of the nearest register on the same clock origin.
+# Each SRAM gets a clock buffer of its own at its clock pin, fed from the net
+# that feeds the leaf buffer of the nearest register on the same clock
+# origin. The macro is then clocked at about the time of that leaf's
+# registers, and no leaf drives a long wire to a macro.
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
 }
 
 set leaves {}
@@ -63,6 +73,7 @@ foreach inst [$block getInsts] {
   lassign [pin_centre $pin] x y
   dict lappend leaves [clock_origin $net] [list $x $y $net]
 }
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $macro_clocks {
   lassign $entry inst origin
   set pin [$inst findITerm clk]
@@ -76,9 +87,30 @@ foreach entry $macro_clocks {
       set best_net $net
     }
   }
-  $pin connect $best_net
-  puts [format "cts: %s on %s, %.1f um from its register" [$inst getName] [$best_net getName] \
-    [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  set feed $best_net
+  set driver [net_driver $best_net]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  set name "clkbuf_macro_[string map {\\ {} . _ [ _ ] _} [$inst getName]]"
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set clock_net [odb::dbNet_create $block "${name}_net"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  # Just outside the macro edge that carries the pin; legalised below
+  set box [$inst getBBox]
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set buffer_x [expr {[$box xMin] - $step - [$macro_buffer getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $step}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s from %s, nearest register %.1f um away" [$inst getName] $name \
+    [$feed getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Placement of the tree buffers
