@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
@@ -66,22 +67,121 @@ foreach inst $locked {
 check_placement
 global_connect
 
-# Wires of changed nets go, and only those nets are routed again.
-set changed 0
+# Wires of changed nets go, and so do those of every net on a cell next to a
+# new or moved one: a neighbour can take a pin's only access point, and the
+# router then stops with DRT-1231 when it reroutes that pin's old wire.
+proc near_cells {block inst margin} {
+  set box [$inst getBBox]
+  set found {}
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock] || $other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
+    if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+    lappend found $other
+  }
+  return $found
+}
+
+proc destroy_wire {net} {
+  if {[$net getSigType] in {POWER GROUND}} { return 0 }
+  if {[$net getWire] eq "NULL"} { return 0 }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
+set changed {}
 dict for {name pins} [net_shapes] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr changed
+  lappend changed [$block findNet $name]
 }
-puts "eco: $changed nets changed"
+set moved {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    lappend moved $inst
+  }
+}
+# Cells in a band around each new or resized cell, found by rows
+set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+set rows [dict create]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  dict lappend rows [expr {[lindex [$inst getLocation] 1] / $row_height}] $inst
+}
+set neighbours [dict create]
+foreach inst $moved {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $rows $r]} continue
+    foreach other [dict get $rows $r] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+set nets [dict create]
+foreach net $changed { dict set nets [$net getName] $net }
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+set cleared 0
+dict for {name net} $nets { incr cleared [destroy_wire $net] }
+puts "eco: [llength $changed] nets changed, [llength $moved] cells new or resized,\
+  [dict size $neighbours] cells beside them, $cleared wires removed"
 global_route -end_incremental
 
-if {$changed} {
+# Routing. Should a pin still lose its access (DRT-1231), that pin's net and
+# every net of its cell and the cells beside it lose their wires, and the
+# route runs again; at the third stop every signal wire goes, and the routing
+# is redone from the global route's guides. The router names the pin only in
+# the log, so the pin is read from there.
+proc route_eco {} {
   detailed_route -droute_end_iter 64 -verbose 1 \
     -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt
+}
+proc last_unreachable_pin {} {
+  after 1000
+  set channel [open $::env(ECO_LOG)]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} { return "" }
+  return [lindex $pins end]
+}
+if {[llength $changed]} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch route_eco message]} break
+    puts "eco: routing attempt $attempt stopped: $message"
+    if {$attempt >= 3} {
+      if {$attempt > 3} { error "eco: routing failed with every wire removed: $message" }
+      foreach net [$block getNets] { destroy_wire $net }
+      continue
+    }
+    set pin [last_unreachable_pin]
+    if {$pin eq "" || ![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+      error "eco: routing stopped for another cause: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no cell $inst_name" }
+    set cleared 0
+    foreach other [concat [list $inst] [near_cells $block $inst [$block getDbUnitsPerMicron]]] {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { incr cleared [destroy_wire $net] }
+      }
+    }
+    puts "eco: $pin had no access point; $cleared wires on its cell and the cells beside it removed"
+  }
 }
 
 write_db $::env(RESULT_DIR)/6_4_eco.odb

@@ -160,7 +160,7 @@ $(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_3_route.log flow/drt.tcl
 
 $(RIC_RESULTS)/6_4_eco.odb: $(RIC_RESULTS)/6_4_eco.inputs $(RIC_RESULTS)/6_3_route.odb
-	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
+	$(RIC_ENV) ECO_LOG=$(RIC_LOGS)/6_4_eco.log $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
 
 $(RIC_RESULTS)/6_final.odb: $(RIC_RESULTS)/6_final.inputs $(RIC_RESULTS)/6_4_eco.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_final.log flow/final.tcl
@@ -206,9 +206,11 @@ check-scan-selftest: scripts/check_scan.py tests/cases/scan/bad_scan.v tests/cas
 
 # Full sign-off of the final layout; it takes hours, so start it in the background.
 SIGNOFF_OUT ?= $(BUILD)/signoff/ric
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-run
 signoff-run: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
-	signoff run signoff/ric.toml -j 8 --out $(SIGNOFF_OUT)
+	signoff run signoff/ric.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Setup, hold and clock arrivals of a stage at both corners
 .PHONY: report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco
