@@ -44,3 +44,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched by location after placement, one clock domain per chain"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] tells SEQ from NONSEQ and BUSY from IDLE, and the slave answers each pair alike"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every flop resets synchronously and the clock gates take scan_en, so the block needs no test-mode control; the pin belongs to the chip's test interface"
+
+# Crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["req", "ack", "core_in_reset"]
+reason = "the AHB handshake's request and acknowledge, and the core's reset state seen by the bridge, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage"]
+reason = "an outside pin, asynchronous on both edges, into the core's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_write", "req_addr", "req_wdata", "rsp_error", "rsp_rdata"]
+reason = "the command and the response are held by the handshake while the other side takes them on its synchronized request or acknowledge"
