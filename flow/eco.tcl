@@ -1,7 +1,9 @@
-# Timing ECO on the routed database
+# Timing ECO on a routed database, one round from ECO_FROM to ECO_TO
 source $::env(ROOT)/flow/platform.tcl
 source $::env(ROOT)/flow/corners.tcl
-read_db $::env(RESULT_DIR)/6_3_route.odb
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+read_db $::env(RESULT_DIR)/$from.odb
 read_corner_liberty
 set ::clock_tree_built 1
 read_constraints
@@ -14,7 +16,7 @@ set block [ord::get_db_block]
 
 # Extracted parasitics, one RC set for both corners
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULT_DIR)/6_3_route.spef
+  read_spef -corner $corner $::env(RESULT_DIR)/$from.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -40,10 +42,77 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Guides
+# A database that an earlier round routed keeps guides that miss some pins
+# (RSZ-0074 in repair), so such a round routes the whole block globally
+# again first. Detailed wires stay as they are.
+if {[info exists ::env(ECO_GLOBAL_ROUTE)]} {
+  global_route -congestion_iterations 50 -allow_congestion
+}
+global_route -start_incremental
+
+# Clock leaves with a slow sink
+# Some leaves of the gated trees are routed on M2 and M3 only, and their far
+# sinks come near the clock pins' slew limit. With ECO_CLOCK_SLEW set, each
+# leaf with a sink slower than that at SS gets a second buffer, fed from the
+# same net as the first, which takes over the half of the sinks farther from
+# the first.
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set slow_leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $::env(ECO_CLOCK_SLEW)} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set slow_leaves [$net getName] $net
+  }
+  set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set index 0
+  dict for {name net} $slow_leaves {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+      error "eco: clock leaf $name is driven by [$driver_inst getName], not a buffer"
+    }
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set ranked {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+
+    set buffer [odb::dbInst_create $block $split_master "clkbuf_split_$index"]
+    set split_net [odb::dbNet_create $block "clknet_split_$index"]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $split_net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: clock leaf $name keeps [expr {[llength $sinks] - [llength $far]}] sinks, clkbuf_split_$index takes [llength $far]"
+    incr index
+  }
+}
+
 # Repair
 # As in the earlier stages, the scan enable is freed for hold repair on the
 # shift paths and its setup is left out of this session.
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
@@ -146,7 +215,7 @@ global_route -end_incremental
 # the log, so the pin is read from there.
 proc route_eco {} {
   detailed_route -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt
+    -output_drc $::env(REPORT_DIR)/${::to}_drc.rpt
 }
 proc last_unreachable_pin {} {
   after 1000
@@ -184,9 +253,9 @@ if {[llength $changed]} {
   }
 }
 
-write_db $::env(RESULT_DIR)/6_4_eco.odb
+write_db $::env(RESULT_DIR)/$to.odb
 
 # Parasitics for the stage report, after the database write
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULT_DIR)/6_4_eco.spef
+write_spef $::env(RESULT_DIR)/$to.spef

@@ -60,8 +60,10 @@ RIC_INPUTS_6_1_cts := flow/cts.tcl flow/corners.tcl flow/platform.tcl constraint
 RIC_INPUTS_6_2_grt := flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_6_3_route := flow/drt.tcl flow/platform.tcl
 RIC_INPUTS_6_4_eco := flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
+RIC_INPUTS_6_5_eco := $(RIC_INPUTS_6_4_eco)
 RIC_INPUTS_6_final := flow/final.tcl flow/platform.tcl
 RIC_INPUTS_6_gds := flow/gds.py
+RIC_INPUTS_views := flow/views.tcl flow/platform.tcl constraints/ric.sdc
 
 $(RIC_RESULTS)/%.inputs: ric-force
 	@mkdir -p $(@D)
@@ -159,10 +161,18 @@ $(RIC_RESULTS)/6_2_grt.odb: $(RIC_RESULTS)/6_2_grt.inputs $(RIC_RESULTS)/6_1_cts
 $(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2_grt.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_3_route.log flow/drt.tcl
 
+# Two rounds of timing ECO, the second on the first one's extracted wires,
+# with the slow clock leaves split
 $(RIC_RESULTS)/6_4_eco.odb: $(RIC_RESULTS)/6_4_eco.inputs $(RIC_RESULTS)/6_3_route.odb
-	$(RIC_ENV) ECO_LOG=$(RIC_LOGS)/6_4_eco.log $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
+	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco ECO_LOG=$(RIC_LOGS)/6_4_eco.log \
+	  $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
 
-$(RIC_RESULTS)/6_final.odb: $(RIC_RESULTS)/6_final.inputs $(RIC_RESULTS)/6_4_eco.odb
+$(RIC_RESULTS)/6_5_eco.odb: $(RIC_RESULTS)/6_5_eco.inputs $(RIC_RESULTS)/6_4_eco.odb
+	$(RIC_ENV) ECO_FROM=6_4_eco ECO_TO=6_5_eco ECO_LOG=$(RIC_LOGS)/6_5_eco.log \
+	  ECO_GLOBAL_ROUTE=1 ECO_CLOCK_SLEW=55 \
+	  $(OPENROAD) -log $(RIC_LOGS)/6_5_eco.log flow/eco.tcl
+
+$(RIC_RESULTS)/6_final.odb: $(RIC_RESULTS)/6_final.inputs $(RIC_RESULTS)/6_5_eco.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_final.log flow/final.tcl
 
 PYTHON_EXE ?= python3
@@ -179,8 +189,22 @@ spares: $(RIC_RESULTS)/5_2_spares.odb
 cts: $(RIC_RESULTS)/6_1_cts.odb
 grt: $(RIC_RESULTS)/6_2_grt.odb
 route: $(RIC_RESULTS)/6_3_route.odb
-eco: $(RIC_RESULTS)/6_4_eco.odb
+eco: $(RIC_RESULTS)/6_5_eco.odb
 final: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
+
+# Hand-off views: GDS, abstract LEF, netlist, SPEF and SDC, and a timing
+# model at each corner, each corner in a run of its own
+RIC_VIEWS := $(RIC_RESULTS)/views
+$(RIC_VIEWS)/ric_SS.lib: $(RIC_RESULTS)/views.inputs $(RIC_RESULTS)/6_final.odb
+	$(RIC_ENV) VIEW_CORNER=SS $(OPENROAD) -log $(RIC_LOGS)/views_SS.log flow/views.tcl
+
+$(RIC_VIEWS)/ric_TT.lib $(RIC_VIEWS)/ric_FF.lib: $(RIC_VIEWS)/ric_%.lib: $(RIC_RESULTS)/views.inputs $(RIC_VIEWS)/ric_SS.lib
+	$(RIC_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(RIC_LOGS)/views_$*.log flow/views.tcl
+
+.PHONY: views
+views: $(RIC_RESULTS)/6_final.gds $(RIC_VIEWS)/ric_SS.lib $(RIC_VIEWS)/ric_TT.lib $(RIC_VIEWS)/ric_FF.lib
+	mkdir -p $(RIC_VIEWS)
+	cp $(RIC_RESULTS)/6_final.gds $(RIC_VIEWS)/ric.gds
 
 # Scan shift through every chain of a netlist, against the stitched order
 SCAN_NETLIST ?= $(RIC_RESULTS)/6_final.v
@@ -213,6 +237,6 @@ signoff-run: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
 	signoff run signoff/ric.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Setup, hold and clock arrivals of a stage at both corners
-.PHONY: report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco
-report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco: report-corners-%: $(RIC_RESULTS)/%.odb flow/stage_report.tcl
+.PHONY: report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco report-corners-6_5_eco
+report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco report-corners-6_5_eco: report-corners-%: $(RIC_RESULTS)/%.odb flow/stage_report.tcl
 	$(RIC_ENV) REPORT_STAGE=$* $(OPENROAD) -log $(RIC_LOGS)/report_corners_$*.log flow/stage_report.tcl

@@ -65,3 +65,28 @@ turn, and ends on the macro's ``ce_in`` with its 50 ps setup::
 That is within the 51 ps (5% of the period) allowed before the clock tree.
 Registering the macro controls one cycle earlier in the store is the fix if
 routing makes it worse. Hold, the clock tree and routing were not run here.
+
+Second placement, after the register read change
+-------------------------------------------------
+
+The first routed layout missed setup on the register read path to
+``rsp_rdata`` (route_first.rst). A register read now takes its word in one
+cycle and answers in the next (commit c103f11). ``make spares
+report-5_place`` at commit c0c0bce, eight threads, 4.7 minutes to spare
+cells:
+
+========================== ====================================
+figure                     value
+========================== ====================================
+cells after synthesis      54,051 (SLVT 7.6%)
+cells after placement      54,465 (SLVT 2.7%)
+clk WNS, TNS (func)        +2.8 ps, 0.0 ps
+hclk WNS (func)            +683.3 ps
+shift mode                 met (+6,520 ps)
+========================== ====================================
+
+==== ===== ===== ===== ===== ===== ===== =====
+L1   L2    L3    L4    L5    L6    L7    L8
+==== ===== ===== ===== ===== ===== ===== =====
+94   133   87    323   204   102   114   392
+==== ===== ===== ===== ===== ===== ===== =====
