@@ -74,3 +74,29 @@ store, sets the capture scaling, the sweep and the detection fields, and sets
 ``CTRL.ENABLE``. The block then finds the aggressor, copies its reference and
 cancels it without further help. The register map is in the interface
 document.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout to
+build/ric/views/:
+
+=============== ===========================================================
+file            contents
+=============== ===========================================================
+ric.gds         the filled layout, streamed with the platform's layer map
+ric.lef         abstract with pins and obstructions on M1 to M7
+ric.v           netlist, without fill and tap cells
+ric.spef        extracted parasitics, one RC set for every corner
+ric.sdc         the ``func`` constraints as the timer read them
+ric_SS.lib      timing model at SS
+ric_TT.lib      timing model at TT
+ric_FF.lib      timing model at FF
+=============== ===========================================================
+
+Each timing model is written in an OpenROAD run with only its own corner's
+libraries loaded, because with several corners in one run the fast model
+takes the slow clock-to-output and hides hold misses at the chip level. The
+models are timed without the input driving cell of the block's constraints,
+since a model counts that cell into every arc. The SRAMs have only a typical
+view, so every model uses it.

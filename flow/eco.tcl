@@ -212,30 +212,23 @@ global_route -end_incremental
 # every net of its cell and the cells beside it lose their wires, and the
 # route runs again; at the third stop every signal wire goes, and the routing
 # is redone from the global route's guides. The router names the pin only in
-# the log, so the pin is read from there.
+# its messages, so they are kept.
 proc route_eco {} {
   detailed_route -droute_end_iter 64 -verbose 1 \
     -output_drc $::env(REPORT_DIR)/${::to}_drc.rpt
 }
-proc last_unreachable_pin {} {
-  after 1000
-  set channel [open $::env(ECO_LOG)]
-  set text [read $channel]
-  close $channel
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {![llength $pins]} { return "" }
-  return [lindex $pins end]
-}
 if {[llength $changed]} {
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch route_eco message]} break
+    set route_messages ""
+    if {![catch {tee -variable route_messages route_eco} message]} break
     puts "eco: routing attempt $attempt stopped: $message"
     if {$attempt >= 3} {
       if {$attempt > 3} { error "eco: routing failed with every wire removed: $message" }
       foreach net [$block getNets] { destroy_wire $net }
       continue
     }
-    set pin [last_unreachable_pin]
+    set pin ""
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin
     if {$pin eq "" || ![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
       error "eco: routing stopped for another cause: $message"
     }

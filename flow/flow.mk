@@ -164,11 +164,11 @@ $(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2
 # Two rounds of timing ECO, the second on the first one's extracted wires,
 # with the slow clock leaves split
 $(RIC_RESULTS)/6_4_eco.odb: $(RIC_RESULTS)/6_4_eco.inputs $(RIC_RESULTS)/6_3_route.odb
-	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco ECO_LOG=$(RIC_LOGS)/6_4_eco.log \
+	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco \
 	  $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
 
 $(RIC_RESULTS)/6_5_eco.odb: $(RIC_RESULTS)/6_5_eco.inputs $(RIC_RESULTS)/6_4_eco.odb
-	$(RIC_ENV) ECO_FROM=6_4_eco ECO_TO=6_5_eco ECO_LOG=$(RIC_LOGS)/6_5_eco.log \
+	$(RIC_ENV) ECO_FROM=6_4_eco ECO_TO=6_5_eco \
 	  ECO_GLOBAL_ROUTE=1 ECO_CLOCK_SLEW=55 \
 	  $(OPENROAD) -log $(RIC_LOGS)/6_5_eco.log flow/eco.tcl
 
