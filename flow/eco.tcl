@@ -202,6 +202,13 @@ dict for {name inst} $neighbours {
     dict set nets [$net getName] $net
   }
 }
+# With ECO_FULL_ROUTE set, every signal wire goes and the whole block is
+# routed again from the guides. An incremental route of the second round
+# stopped with DRT-1231, and a second try in the same run left 196
+# violations that no pass could clear.
+if {[info exists ::env(ECO_FULL_ROUTE)]} {
+  foreach net [$block getNets] { dict set nets [$net getName] $net }
+}
 set cleared 0
 dict for {name net} $nets { incr cleared [destroy_wire $net] }
 puts "eco: [llength $changed] nets changed, [llength $moved] cells new or resized,\
