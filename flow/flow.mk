@@ -130,7 +130,7 @@ check-floorplan-selftest: scripts/check_floorplan.py tests/cases/floorplan/bad_f
 	@grep '^FAIL' $(RIC_SELFTEST_LOG)
 	@for fault in 'stands in R180' 'faces its pins to the core edge' 'in_i\[0\] is on the north edge' \
 	    'clk is on the south edge' 'out_i\[0\] at .* east of the engine zone' 'not scan flops' \
-	    'signal routing ends' 'SLVT share 50.0% is over 25%' 'utilization .* is outside' 'check_floorplan: FAIL'; do \
+	    'signal routing ends' 'net hsel is routed above M7' 'SLVT share 50.0% is over 25%' 'utilization .* is outside' 'check_floorplan: FAIL'; do \
 	  grep -q "$$fault" $(RIC_SELFTEST_LOG) || { echo "check-floorplan-selftest: no failure for '$$fault'"; exit 1; }; \
 	done
 	@echo "check-floorplan-selftest: PASS, the bad floorplan fails for each of its faults"

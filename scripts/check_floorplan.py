@@ -80,6 +80,8 @@ def main():
     core_height = core[3] - core[1]
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
+    # Fill is left out: it takes the free area only after routing.
+    insts = [inst for inst in insts if not inst.getMaster().getName().startswith("FILLER")]
     cells = [inst for inst in insts if not inst.getMaster().isBlock()]
 
     # Utilization and outline
@@ -180,10 +182,14 @@ def main():
         if wire is None:
             continue
         levels = set()
-        for shape in wire.getShapes():
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getRoutingLevel():
-                levels.add(layer.getRoutingLevel())
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                if shape.layer is not None and shape.layer.getRoutingLevel():
+                    levels.add(shape.layer.getRoutingLevel())
         if levels and max(levels) > top:
             fail(f"net {net.getName()} is routed above {TOP_SIGNAL_LAYER}")
 

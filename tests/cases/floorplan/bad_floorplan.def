@@ -2,7 +2,8 @@
 # a macro in R180, a macro outside the core with its pins to the core edge,
 # in_i[0] on the north edge, out_i[0] east of the engine zone, clk on the
 # south edge, a flop without scan, no routing layer setting, and an outline
-# far from the target utilization and aspect, and one SLVT cell of two.
+# far from the target utilization and aspect, one SLVT cell of two, and a
+# net routed on M8.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -69,6 +70,7 @@ NETS 4 ;
 - in_i[0] ( PIN in_i[0] ) ( u_nlms.l1_valid D ) ;
 - out_i[0] ( PIN out_i[0] ) ( u_nlms.l2_valid QN ) ;
 - clk ( PIN clk ) ( u_nlms.l1_valid CLK ) ( u_nlms.l2_valid CLK ) ;
-- hsel ( PIN hsel ) ;
+- hsel ( PIN hsel )
+  + ROUTED M8 ( 60000 8000 ) ( 70000 * ) ;
 END NETS
 END DESIGN
