@@ -187,7 +187,9 @@ def main():
     flops = [inst for inst, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)]
     spares = [inst for inst in flops if SPARE.match(inst)]
     for inst in flops:
-        if inst not in chained and not SPARE.match(inst):
+        if SPARE.match(inst):
+            continue
+        if inst not in chained:
             failures.append(f"{inst} is on no chain")
         elif chained[inst] > 1:
             failures.append(f"{inst} is on {chained[inst]} chains")
