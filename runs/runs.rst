@@ -14,4 +14,8 @@ synth   8d50b7d    3, 4, 5   synth  n/a          n/a       n/a       n/a    n/a 
 trial   3aa303c    4         place  -94.2        -2,914    not run   n/a    n/a      60,646 n/a       placement.rst
 place-3 5206a76    3         place  -20.2        -21.7     not run   n/a    n/a      53,801 7,848     placement.rst
 route-1 f790c5e    3         route  -52.6        -607.0    -0.7 FF   0      0 (drt)  n/a    8,852     route_first.rst
+place-4 c0c0bce    3         place  +2.8         0         not run   n/a    n/a      54,465 n/a       placement.rst
+route-2 d3f55b6    3         route  -13.9        -22.9     -4.7 FF   0      0 (drt)  n/a    n/a       route_second.rst
+eco-1   f7b1cb6    3         eco    -22.8        -144.4    +7.8 FF   0      0 (drc)  62,363 8,792     route_second.rst
+eco-2   a565b33    3         eco    -2.5         -2.5      +7.7 FF   0      0 (drc)  62,388 8,795     route_second.rst
 ======= ========== ========= ====== ============ ========= ========= ====== ======== ===== ========== =========================
