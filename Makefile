@@ -41,6 +41,22 @@ reset4-selftest: $(RESET4_BUILD)/ric_reset4.vvp
 	timeout 900 vvp -n $< +skip_core_reset > $(RESET4_BUILD)/selftest.log 2>&1; tail -n 2 $(RESET4_BUILD)/selftest.log
 	grep -q '^RESET4 FAIL' $(RESET4_BUILD)/selftest.log
 
+# Flop names of the synthesized netlist against the RTL's registers. A netlist
+# with a merged-word name and a private name must fail first.
+REGISTER_NAMES_LOG := $(BUILD)/register_names_selftest.log
+
+.PHONY: check-register-names
+check-register-names: $(RIC_RESULTS)/1_synth.v scripts/check_register_names.py
+	@mkdir -p $(BUILD)
+	@if scripts/check_register_names.py --netlist tests/cases/register_names/bad_names.v \
+	  --taps $(TAPS) --flow-home $(FLOW_HOME) > $(REGISTER_NAMES_LOG) 2>&1; then \
+	  cat $(REGISTER_NAMES_LOG); echo "check-register-names: the bad netlist passed"; exit 1; \
+	fi
+	@for fault in '^  u_store.even_stage\[0\]\[8\]$$' '^  _96988_$$' '2 flops carry no RTL register name'; do \
+	  grep -q "$$fault" $(REGISTER_NAMES_LOG) || { cat $(REGISTER_NAMES_LOG); echo "check-register-names: no failure for '$$fault'"; exit 1; }; \
+	done
+	scripts/check_register_names.py --netlist $< --taps $(TAPS) --flow-home $(FLOW_HOME)
+
 # Rebuild to GDS, run the sign-off command and the project's own checks
 .PHONY: signoff
 signoff:

@@ -55,16 +55,104 @@ foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
 read_slang {*}$slang_args
 hierarchy -check -top ric
 
-# Coarse and fine synthesis, flat
+# Declared memory words
+# read_slang makes each register array a memory with one word per element of
+# its first unpacked dimension, and the RTL names its bits mem[word][bit].
+set declared {}
+foreach line [split [tee -q -s result.string dump m:*] "\n"] {
+  if {[regexp {^\s*memory\s+(.*\S)\s+\\(\S+)$} $line -> fields memory]} {
+    set width 1
+    set offset 0
+    regexp {width (\d+)} $fields -> width
+    regexp {offset (-?\d+)} $fields -> offset
+    dict set declared $memory [list $width $offset]
+  }
+}
+
+# Coarse synthesis, flat
 # No stock adder map: the full-adder cells make slow carry chains on ASAP7.
-synth -top ric -flatten -noabc -booth \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set synth_args [list -top ric -flatten -noabc -booth \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth {*}$synth_args -run begin:fine
+
+# Merged memory words
+# memory_share and opt_mem_widen join neighbouring words of an array that is
+# written whole (even_stage, sign_line), and memory_map then names the flops
+# after the joined word, so even_stage[1][0] would come out as
+# even_stage[0][8]. We note each memory's word width here and rename below.
+set merged {}
+foreach cell [split [tee -q -s result.string select -list t:\$mem_v2] "\n"] {
+  if {$cell eq ""} {
+    continue
+  }
+  set cell [string range $cell [string first / $cell]+1 end]
+  set memory [string range [rtlil::get_param -string ric $cell MEMID] 1 end]
+  if {![dict exists $declared $memory]} {
+    error "memory $memory has no declared word width"
+  }
+  lassign [dict get $declared $memory] width offset
+  set merged_width [rtlil::get_param -int ric $cell WIDTH]
+  set merged_offset [rtlil::get_param -int ric $cell OFFSET]
+  if {$merged_width == $width} {
+    continue
+  }
+  set factor [expr {$merged_width / $width}]
+  if {$merged_width % $width != 0 || $offset != $merged_offset * $factor} {
+    error "memory $memory: words of $merged_width bits at $merged_offset do not split into $width bits at $offset"
+  }
+  dict set merged $memory [list $width $factor]
+}
+
+# Fine synthesis
+synth {*}$synth_args -run fine:
 chformal -remove
 delete t:\$print
 opt -purge
 
 # Register names
 splitnets
+
+# Flops of merged words take their declared word and bit. The renames go
+# through temporary names because the merged and the declared names overlap.
+set renames {}
+dict for {memory geometry} $merged {
+  lassign $geometry width factor
+  set prefix "ric/$memory\["
+  foreach wire [split [tee -q -s result.string select -list w:$memory*] "\n"] {
+    if {![string equal -length [string length $prefix] $prefix $wire]} {
+      continue
+    }
+    set suffix [string range $wire [string length $prefix]-1 end]
+    if {![regexp {^\[(\d+)\]\[(\d+)\]$} $suffix -> word bit]} {
+      error "unexpected flop net $wire of memory $memory"
+    }
+    set address [expr {$word * $factor + $bit / $width}]
+    if {$width == 1} {
+      set name "$memory\[$address\]"
+    } else {
+      set name "$memory\[$address\]\[[expr {$bit % $width}]\]"
+    }
+    lappend renames [string range $wire 4 end] $name
+  }
+}
+yosys cd ric
+foreach {wire name} $renames {
+  yosys rename $wire "$wire\$merged"
+}
+foreach {wire name} $renames {
+  yosys rename "$wire\$merged" $name
+}
+
+# Read-port registers that memory_dff builds have private names. They take
+# the memory's name and port (u_tracker.hits$rdreg[0][2]).
+# The names are split by line, because a list would drop the backslash.
+foreach wire [split [tee -q -s result.string select -list w:\$*\$rdreg*] "\n"] {
+  set wire [string range $wire 4 end]
+  if {[regexp {^\$\\(.+\$rdreg\[\d+\])\$q(\[\d+\])?$} $wire -> register bit]} {
+    yosys rename $wire "$register$bit"
+  }
+}
+yosys cd ..
 yosys rename -wire t:*DFF*
 
 # Flops and logic
