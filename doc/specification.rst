@@ -366,9 +366,24 @@ hresetn  8 ``hclk`` cycles and 8 ``clk``      bridge registers and synchronizers
 Floorplan and clocking
 ----------------------
 
-The core is about four times as long as wide. With about 8,000 um2 of cells
-after scan, 17,200 um2 of macros and 52% starting utilization it is near
-440 x 110 um. x runs west to east along the long edges. The input bus is on
+The outline was fixed at RTL freeze from the frozen netlist after scan:
+7,879 um2 of cells and 17,205 um2 of macros, 25,084 um2 together. At 52%
+starting utilization the core needs 48,238 um2, and four times as long as wide
+that is 439.3 x 109.8 um. The height is rounded to 110.16 um (51 times
+2.16 um, the common pitch of the rows and the M4 tracks) and the width to
+438.048 um (a multiple of 0.432 um, the site and M5 grid). A margin of 2.16 um
+on every side gives the die.
+
+========== ===================== ============
+outline    size (um)             area (um2)
+========== ===================== ============
+core       438.048 x 110.16      48,255
+die        442.368 x 114.48      50,642
+========== ===================== ============
+
+The flow places the core at exactly this size (CORE_WIDTH, CORE_HEIGHT) and
+stops when the netlist's starting utilization is more than one point from 52%.
+x runs west to east along the long edges. The input bus is on
 the south edge and the output bus on the north edge, over the engine zone.
 AHB, clocks, resets and scan are on the east short edge.
 

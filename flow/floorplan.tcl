@@ -6,10 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The core holds cells and macros at the starting utilization, four times as
-# long as wide. Its height is a multiple of 2.16 um, the common pitch of the
-# rows (0.27) and the M4 tracks (0.048), so macros flush with either long
-# edge sit on rows and their pins on tracks.
+# The core size is fixed at RTL freeze, from the frozen netlist at the 52%
+# starting utilization and four times as long as wide (see the specification,
+# Floorplan and clocking). The netlist's utilization is measured against it,
+# so a netlist that has grown or shrunk stops here.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,17 +21,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set grid 2.16
-set core_height [expr {$grid * round(sqrt($core_area / $aspect) / $grid)}]
-set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $utilization]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
+  error [format "starting utilization %.2f%% is more than 1 point from %s%%" $utilization $::env(CORE_UTILIZATION)]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -95,6 +95,8 @@ foreach entry [find_macros fakeram_256x64 {^u_store\.g_half\[(\d)\]\.u_(even|odd
 set x [expr {$engine_end + $street}]
 
 # Window macros, centred on the core's height and facing one channel
+# 2.16 um is the common pitch of the rows (0.27) and the M4 tracks (0.048).
+set grid 2.16
 set window_y [expr {$grid * round(($core_height - 84.0) / 2.0 / $grid)}]
 foreach entry [find_macros fakeram_256x128 {^u_capture\.u_window_(\d)\.u_ram$} 2] {
   lassign $entry window inst

@@ -5,7 +5,8 @@ TAPS ?= 3
 SYNTH_VT ?= L SL
 CLOCK_PERIOD ?= 1017
 CORE_UTILIZATION ?= 52
-CORE_ASPECT ?= 4
+CORE_WIDTH ?= 438.048
+CORE_HEIGHT ?= 110.16
 PLACE_DENSITY ?= 0.60
 
 RIC_RESULTS := $(BUILD)/ric
@@ -35,7 +36,7 @@ $(RIC_RESULTS)/synth.settings: ric-force
 	$(call ric_stamp,TAPS=$(TAPS) SYNTH_VT=$(SYNTH_VT) CLOCK_PERIOD=$(CLOCK_PERIOD))
 
 $(RIC_RESULTS)/floorplan.settings: ric-force
-	$(call ric_stamp,CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT))
+	$(call ric_stamp,CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
 
 $(RIC_RESULTS)/gplace.settings: ric-force
 	$(call ric_stamp,PLACE_DENSITY=$(PLACE_DENSITY))
@@ -80,7 +81,7 @@ $(RIC_RESULTS)/1_scan.odb: $(RIC_RESULTS)/1_scan.inputs $(RIC_RESULTS)/1_synth.v
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/1_scan.log flow/scan.tcl
 
 $(RIC_RESULTS)/2_floorplan.odb: $(RIC_RESULTS)/2_floorplan.inputs $(RIC_RESULTS)/1_scan.odb $(RIC_RESULTS)/floorplan.settings
-	$(RIC_ENV) CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
+	$(RIC_ENV) CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
 	  $(OPENROAD) -log $(RIC_LOGS)/2_floorplan.log flow/floorplan.tcl
 
 $(RIC_RESULTS)/3_pdn.odb: $(RIC_RESULTS)/3_pdn.inputs $(RIC_RESULTS)/2_floorplan.odb

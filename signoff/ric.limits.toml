@@ -81,3 +81,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: cells and macros of the frozen netlist at the
+# 52% starting utilization, four times as long as wide (442.37 x 114.48 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 50650
