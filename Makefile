@@ -57,6 +57,34 @@ check-register-names: $(RIC_RESULTS)/1_synth.v scripts/check_register_names.py
 	done
 	scripts/check_register_names.py --netlist $< --taps $(TAPS) --flow-home $(FLOW_HOME)
 
+# The handoff run on a copy of the RTL in which candidate 6's even macro
+# takes the copy's address for a copy of any candidate. A store write that
+# meets the start of a held copy then lands elsewhere, and the run must fail
+# at a store read-back.
+COPY_SELFTEST_BUILD := $(BUILD)/tb/copy-selftest
+
+.PHONY: bench-copy-selftest
+bench-copy-selftest:
+	rm -rf $(COPY_SELFTEST_BUILD)
+	mkdir -p $(COPY_SELFTEST_BUILD)/rtl
+	cp rtl/*.sv $(COPY_SELFTEST_BUILD)/rtl/
+	sed -i "/assign copy = copy_read/s/copy_source == 3'(c)/(copy_source == 3'(c) || c == 6 \&\& p == 0)/" \
+	  $(COPY_SELFTEST_BUILD)/rtl/ric_replica_store.sv
+	@! cmp -s rtl/ric_replica_store.sv $(COPY_SELFTEST_BUILD)/rtl/ric_replica_store.sv \
+	  || { echo "bench-copy-selftest: the change did not apply"; exit 1; }
+	verilator --binary --timing -j 2 --build-jobs 2 --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module ric_tb +incdir+tb \
+	  --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  -Mdir $(COPY_SELFTEST_BUILD)/obj -o ric_tb \
+	  $$(sed 's|^rtl/|$(COPY_SELFTEST_BUILD)/rtl/|' rtl/files.f) $$(ls sim/*.v) $(BENCH_SOURCES) \
+	  > $(COPY_SELFTEST_BUILD)/build.log 2>&1 || { tail -n 30 $(COPY_SELFTEST_BUILD)/build.log; exit 1; }
+	timeout 300 $(COPY_SELFTEST_BUILD)/obj/ric_tb +test=handoff +period_ns=$(BENCH_PERIOD) \
+	  > $(COPY_SELFTEST_BUILD)/handoff.log 2>&1 || true
+	@grep -m 3 'BENCH FAIL' $(COPY_SELFTEST_BUILD)/handoff.log || true
+	@grep -q 'BENCH FAIL at .*: read [0-9a-f]* gave' $(COPY_SELFTEST_BUILD)/handoff.log
+	@! grep -q '^BENCH PASS' $(COPY_SELFTEST_BUILD)/handoff.log
+	@echo "bench-copy-selftest: the faulty copy failed the handoff run, as it must"
+
 # Rebuild to GDS, run the sign-off command and the project's own checks
 .PHONY: signoff
 signoff:

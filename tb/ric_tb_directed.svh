@@ -1503,6 +1503,77 @@
       check(moved, "no weight moved while the engine ran on a reference");
   endtask
 
+  // Store writes against the start of a held copy
+  // A held request starts eight cycles after the switch, which no transfer
+  // times, so a store write can be between its read and its write when the
+  // copy begins. Each step moves one write to an even word of candidate 6 a
+  // core cycle later against the switch. The copy's first source word is odd,
+  // so that its second read is from the even macros.
+  localparam int START_STEPS = 12;
+  localparam int START_FIRST_OFFSET = -10;
+
+  function automatic int odd_first_word_lag();
+    return (((taps - 1) / 2 - 4 * (2 * random_below(256) + 1) - random_below(4)) % 2048 + 2048) % 2048;
+  endfunction
+
+  task automatic test_copy_start_writes();
+    int     source;
+    int     lag;
+    int     half;
+    int     previous_source;
+    int     previous_lag;
+    int     word;
+    int     part;
+    longint switch_cycle;
+
+    // One period for each step
+    watchdog_ns = $realtime + real'(START_STEPS + 4) * PERIOD_CYCLES * period_ns * 1.5;
+
+    // First copy, whose switch the first held request waits for. It must
+    // start early enough to switch at the next period.
+    if ((edge_count - first_normal_edge) % PERIOD_CYCLES > PERIOD_CYCLES - 2048)
+      wait_time_index(((edge_count - first_normal_edge) / PERIOD_CYCLES + 1) * PERIOD_CYCLES + 100);
+    previous_source = 7;
+    previous_lag = odd_first_word_lag();
+    force_handoff(previous_source, previous_lag);
+
+    for (int step = 0; step < START_STEPS; step++) begin
+      source = step % 2 == 0 ? 0 : 7;
+      half = step % 2 == 0 ? 1 : 0;
+      lag = odd_first_word_lag();
+      force_handoff(source, lag);
+      batch_add(1'b0, STATUS_ADDRESS, 32'h1 << STATUS_REQUEST_HELD, 32'h8, RESULT_OKAY);
+      batch_finish();
+
+      // One write against the start, read back at once
+      switch_cycle = ((edge_count - first_normal_edge) / PERIOD_CYCLES + 1) * PERIOD_CYCLES;
+      wait_time_index(switch_cycle + START_FIRST_OFFSET + step);
+      word = 2 * random_below(256);
+      part = random_below(2);
+      write_candidate_part(6, word, part, random_word());
+      batch_finish();
+      memory_verify(store_address(6, word, part));
+      batch_finish();
+
+      // Both macros of every other slice while the copy runs
+      for (int candidate = 0; candidate < 8; candidate++)
+        for (int odd = 0; odd < 2; odd++)
+          if (candidate != source)
+            write_candidate_part(candidate, 2 * random_below(256) + odd, random_below(2), random_word());
+      batch_add(1'b0, STATUS_ADDRESS, 32'h1 << STATUS_COPY_BUSY, 32'h2, RESULT_OKAY);
+      batch_finish();
+
+      wait_time_index(switch_cycle + 1000);
+      batch_add(1'b0, STATUS_ADDRESS, status_value(1 - half, previous_source, previous_lag, 1'b0, 1'b1),
+                '1, RESULT_OKAY);
+      batch_finish();
+      verify_half(half, source, lag);
+      previous_source = source;
+      previous_lag = lag;
+    end
+    memory_verify_all();
+  endtask
+
   task automatic run_directed(string name);
     start_directed();
     case (name)
@@ -1516,6 +1587,7 @@
         wait_core_ready();
         check_reset_state();
         test_handoff();
+        test_copy_start_writes();
       end
       default: fail($sformatf("unknown run %s", name));
     endcase
