@@ -401,15 +401,43 @@ detection  130 to 400    the two window macros, then eight candidate slices, eac
 control    400 to 440    AHB bridge, registers, reset synchronizers, clock entry
 ========== ============= =========================================================
 
-``clk`` drives every core register and all 23 macros. The SRAM clock pins
-hang on the register tree. The bridge is the only ``hclk`` logic.
+``clk`` drives every core register and all 23 macros. The bridge is the only
+``hclk`` logic.
+
+The ``clk`` tree is built from BUFx12 in LVT only, so that every level has the
+same buffer, with its wires estimated on M5, where it is routed. The clock
+enters on the east edge, and the tree builder's H-tree over the long register
+region branches along the long axis first (segments of 80, 40 and 20 um). Its
+own clustering search takes ten sinks within 50 um for a leaf, about 480
+leaves that span two to four rows each. Fixed clusters of 16, 24 or 30 sinks
+gave more hold buffers and worse setup after repair.
+
+Three steps follow the builder:
+
+* The builder puts the 25 clock gates on a short tree of their own, so their
+  registers were clocked about 130 ps before the ungated registers that feed
+  them. Each gate is moved onto a register tree net within 60 um whose
+  arrival puts its registers at the mean arrival of the ungated registers in
+  their fan-in.
+* Each SRAM gets a BUFx12 at its clock pin, fed from the tree two levels
+  above the leaf of the nearest register. The SRAM is then clocked about one
+  level (30 ps at SS) ahead of its neighbours, because its inputs need 50 ps
+  of hold where a register needs about 10.
+* The scan chains are stitched again along the leaves (see below).
+
+The clock tree and hold figures of each build are in the run records.
 
 Scan and clock gating
 ---------------------
 
 Every flop is scanned. The flow swaps each flop for its SDFH twin by script
 and stitches chains by location, one clock domain per chain and about 1,000
-flops each: nine chains in ``clk`` and one in ``hclk``. SDFH has only QN, so
+flops each: nine chains in ``clk`` and one in ``hclk``. Once the clock tree
+is built the chains of each domain are stitched again along its leaves. The
+leaves are taken in a snake of horizontal stripes from the ports on the east
+edge, the registers of one leaf follow each other, and the sequence is cut
+into chains of equal length, so a shift path crosses between leaves only
+about 700 times in ``clk``. SDFH has only QN, so
 chains invert. Clock gates sit on registers that load once per step or less:
 the reference taps, the capture word, result registers, tracker state, the
 register file and the store's staging. The weight ring and the loop pipeline

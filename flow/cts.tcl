@@ -45,13 +45,25 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
+# The clock enters on the east edge, and the builder's H-tree over the 4:1
+# register region runs its first branches along the long axis (80, then 40
+# and 20 um segments). BUFx12 alone, in LVT, at root, branches and leaves
+# keeps every level alike. Sink clustering is left to the builder's own
+# search, which takes 10 sinks within 50 um (about 480 leaves, two to four
+# rows each). Fixed clusters of 16 within 30 um, 24 within 40 and 30 within
+# 60 gave more hold buffers after repair (2,242 for 24/40 against 1,963)
+# and worse setup, and -balance_levels changed nothing, since the gates sit
+# on a tree of their own; they are moved below.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Each SRAM gets a clock buffer of its own at its clock pin, fed from the net
-# that feeds the leaf buffer of the nearest register on the same clock
-# origin. The macro is then clocked at about the time of that leaf's
-# registers, and no leaf drives a long wire to a macro.
+# Each SRAM gets a clock buffer of its own at its clock pin, fed from the
+# tree two levels above the leaf of the nearest register on the same clock
+# origin. No leaf drives a long wire to a macro, and the macro is clocked
+# about one tree level (30 ps at SS) ahead of its neighbours, because its
+# inputs need 50 ps of hold where a register needs about 10. That took the
+# hold violations after the tree from 802 to 495 endpoints, most of the
+# difference at SRAM write data pins.
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -88,9 +100,11 @@ foreach entry $macro_clocks {
     }
   }
   set feed $best_net
-  set driver [net_driver $best_net]
-  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set feed [[[$driver getInst] findITerm A] getNet]
+  foreach level {1 2} {
+    set driver [net_driver $feed]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
   }
   set name "clkbuf_macro_[string map {\\ {} . _ [ _ ] _} [$inst getName]]"
   set buffer [odb::dbInst_create $block $macro_buffer $name]
@@ -115,6 +129,14 @@ foreach entry $macro_clocks {
 
 # Placement of the tree buffers
 detailed_placement
+
+# Clock gates and scan chains along the built tree
+set ::clock_tree_built 1
+read_constraints
+source $::env(ROOT)/flow/cts_gates.tcl
+hook_gates_on_register_tree
+source $::env(ROOT)/flow/scan_leaves.tcl
+stitch_by_leaf $::env(RESULT_DIR)/5_1_scan.chains $::env(RESULT_DIR)/6_1_cts.chains
 
 # Propagated clocks
 # Port delays count from the mean register clock arrival once the tree is

@@ -57,7 +57,8 @@ RIC_INPUTS_4_gplace := flow/gplace.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_5_place := flow/place.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_5_1_scan := flow/scan_stitch.tcl flow/platform.tcl
 RIC_INPUTS_5_2_spares := flow/spares.tcl flow/platform.tcl
-RIC_INPUTS_6_1_cts := flow/cts.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
+RIC_INPUTS_6_1_cts := flow/cts.tcl flow/cts_gates.tcl flow/scan_leaves.tcl flow/corners.tcl flow/platform.tcl \
+  constraints/ric.sdc
 RIC_INPUTS_6_2_grt := flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_6_3_route := flow/drt.tcl flow/platform.tcl
 RIC_INPUTS_6_4_eco := flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
@@ -182,6 +183,7 @@ $(RIC_RESULTS)/6_final.gds: $(RIC_RESULTS)/6_gds.inputs $(RIC_RESULTS)/6_final.o
 	  > $(RIC_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(RIC_LOGS)/6_final_gds.log; exit 1; }
 
 $(RIC_RESULTS)/5_1_scan.v $(RIC_RESULTS)/5_1_scan.chains: $(RIC_RESULTS)/5_1_scan.odb
+$(RIC_RESULTS)/6_1_cts.chains: $(RIC_RESULTS)/6_1_cts.odb
 $(RIC_RESULTS)/6_final.def $(RIC_RESULTS)/6_final.v: $(RIC_RESULTS)/6_final.odb
 
 .PHONY: scan-stitch spares cts grt route eco final
@@ -207,11 +209,12 @@ views: $(RIC_RESULTS)/6_final.gds $(RIC_VIEWS)/ric_SS.lib $(RIC_VIEWS)/ric_TT.li
 	mkdir -p $(RIC_VIEWS)
 	cp $(RIC_RESULTS)/6_final.gds $(RIC_VIEWS)/ric.gds
 
-# Scan shift through every chain of a netlist, against the stitched order
+# Scan shift through every chain of a netlist, against the order stitched
+# along the clock tree
 SCAN_NETLIST ?= $(RIC_RESULTS)/6_final.v
 .PHONY: check-scan check-scan-selftest
-check-scan: $(SCAN_NETLIST) $(RIC_RESULTS)/5_1_scan.chains scripts/check_scan.py
-	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(RIC_RESULTS)/5_1_scan.chains
+check-scan: $(SCAN_NETLIST) $(RIC_RESULTS)/6_1_cts.chains scripts/check_scan.py
+	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(RIC_RESULTS)/6_1_cts.chains
 
 # The check must reject a netlist with known chain faults, and for those faults.
 SCAN_SELFTEST_LOG := $(RIC_LOGS)/check_scan_selftest.log

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Shift simulation through the scan chains of a flat netlist.
 
-    scripts/check_scan.py --netlist build/ric/6_final.v --chains build/ric/5_1_scan.chains
+    scripts/check_scan.py --netlist build/ric/6_final.v --chains build/ric/6_1_cts.chains
 """
 
 import argparse

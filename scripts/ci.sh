@@ -25,6 +25,7 @@ step model python3 -m pytest -q tests/model
 step sec make sec
 step reset4 make reset4 reset4-selftest
 step flow make ci-flow
+step names make check-register-names
 step early make early
 
 echo "$passed passed, $failed failed"

@@ -25,6 +25,9 @@ grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff-steps/signoff.log | sed 
 step scan make check-scan check-scan-selftest
 step reset4 make reset4 reset4-selftest
 step floorplan make check-floorplan-6_final check-floorplan-selftest
+step names make check-register-names
+step clock make report-corners-6_5_eco
+grep -E '^(slow|fast) ' build/signoff-steps/clock.log | sed 's/^/      /'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
