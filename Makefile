@@ -11,6 +11,7 @@ all: place
 include flow/flow.mk
 include tests/tests.mk
 include formal/formal.mk
+include eco/eco.mk
 
 # Checks run on every landing
 .PHONY: ci

@@ -299,6 +299,36 @@ e is registered. The base revision ignores it. The clip ECO sets the update
 copy of e to zero for a sample that carries the flag, which leaves that
 antenna's weights unchanged for that step.
 
+Clip-gated update (ECO revision)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both revisions ship. The base revision is built from ``rtl/`` as it stands,
+and the ECO revision from copies of it with the patch in ``eco/``. Only the
+ECO revision has the following rule. When an accepted sample carries
+``in_clip``, it is cancelled and leaves on ``out_*`` exactly as in the base
+revision, but it does not update the weights of its antenna. Every other
+sample behaves as in the base revision.
+
+================== =============================== ===============================
+accepted sample    base revision                   ECO revision
+================== =============================== ===============================
+``in_clip`` = 0    cancelled, W[a] updated         cancelled, W[a] updated
+``in_clip`` = 1    cancelled, W[a] updated         cancelled, W[a] unchanged
+================== =============================== ===============================
+
+The rule is applied where the update copy of e is registered in L3. For a
+clipped sample that register loads zero for both components, as it does for
+a sample that is not accepted. Then p_k = 0 for every tap, delta = 0 for every
+r (the rounding term 2^(r-1) is shifted out), and W[a][k] + 0 needs no
+saturation, so the 26-bit weights of that antenna stay the same bit for bit.
+Only that one update is skipped. The clears and holds above, the other
+antennas, capture and detection do not see the flag, and ``out_clip`` still
+carries it. No register is added, and the latency stays at three clock edges.
+
+For example, when the front end flags every sample of antenna 2 over a burst,
+the ECO revision reads back the same weights of antenna 2 before and after the
+burst, while the other antennas keep adapting.
+
 Memories and time slots
 -----------------------
 

@@ -196,7 +196,8 @@ Runs
        copy alignment in both halves, switch timing, ``STATUS``, ``HANDOFFS``
        and ``TARGET``, held and replaced requests, ``rst_n`` in mid-copy
        followed by a full new copy, weight read-back while the engine runs
-       and after a disable
+       and after a disable; store writes moved over the start of twelve held
+       copies
      - R1, R5, R7, R8, R13
 
 The first part of ``handoff`` keeps the stream silent except for one sample
@@ -228,6 +229,69 @@ from ``ID``. The bench loads 24 random words, the first and last two among
 them, at the same places in all eight candidates, and compares every entry
 that they reach.
 
+The third part aims store writes at the first cycles of a copy. A forced
+copy cannot start while a store write is in flight, because the bridge
+carries one transfer at a time, but a held request starts eight cycles after
+the switch, at a time that the time base sets. In each of twelve periods the
+bench holds a force of candidate 0 or 7 behind the pending switch and issues
+one write to an even word of candidate 6 at a core cycle that moves from 10
+cycles before the switch to one cycle after it, one cycle later in each
+period. The lags are chosen so that the copy's first source word is odd. The
+write is read back at once. Writes to both macros of every other candidate
+follow while the copy runs, and ``COPY_BUSY`` must still be set after them.
+Each copy is compared as in the second part, and every store entry that the
+run has written is read back at the end. This part adds about 250,000 cycles.
+
+Clip ECO revision
+-----------------
+
+The directed runs set ``in_clip`` on one sample in sixteen, but the engine
+cancels there only at the end of ``handoff``, whose outputs are not compared.
+The model's case ``clip`` therefore drives clipped samples while the engine
+cancels: one sample in twelve at random, every sample of antenna 2 in the
+second of two bursts, and a blocker that saturates antenna 5 (the front end
+flags those samples itself). Weights of antennas 2 and 6 are read back after
+each burst, and a short burst without flags follows the last reads. The case
+has two sets of expectations, because the outputs and the weights read back
+differ between the revisions:
+
+================= ==================================== ==========================
+file              revision                             written by
+================= ==================================== ==========================
+expect.hex        base: flags reach ``out_clip`` only  ``make vectors``
+expect_eco.hex    ECO: clipped samples do not update   ``make vectors``
+ops_eco.hex       ECO: the weight reads                ``make vectors``
+================= ==================================== ==========================
+
+The generator checks the base expectations against a run of the same stream
+with every flag cleared, which must differ in the clip bit alone. For the ECO
+revision it checks that an update of any one of the 419 accepted clipped
+samples would change a later output of that antenna, so a comparison of every
+output bit for bit shows that exactly the clipped samples leave their weights
+unchanged. Skipping an unflagged sample's update shows for 2,365 of 2,373 of
+them. The weights of antenna 2 read back the same after the second burst in
+the ECO revision and differ in the base.
+
+The base plays ``clip`` with ``make bench-clip``, outside ``make bench``,
+because a bench holds at most twelve runs. The ECO bench is the same bench
+with the patch ``eco/tb.patch``, under which the player reads
+``expect_eco.hex`` and ``ops_eco.hex`` where a case has them. It runs on the
+patched RTL with eleven of the base runs and ``clip``. It leaves out
+``alternate``, whose detection rule the ECO does not touch.
+
+The patch gates the update copy of e in copies of both ``ric_nlms`` and
+``ric_nlms_reference``, and ``make sec-eco`` proves the patched pair
+equivalent with the same EQY script as ``make sec`` (the formal verification
+tutorial, section Pseudo Case-Study: SEC). The same section suggests a second
+proof, that a functional change alters nothing it was not meant to:
+``make sec-eco-unclipped`` ties ``smp_clip`` low in both designs and proves the
+patched engine equivalent to the unpatched reference. Both run at the
+block's TAPS = 3 unless ``SEC_TAPS`` is given, and took about a minute each.
+``make sec-eco`` has also passed at TAPS = 4 and 5.
+``make sec-eco-selftest`` must see two proofs fail: a copy of the patched
+engine that gates only the I component, and the unclipped proof with
+``smp_clip`` left free.
+
 Make targets
 ------------
 
@@ -243,13 +307,57 @@ target                              action
                                     flipped expected output bit and one flipped read
                                     expectation; passes only when each run fails at
                                     the flipped place
+``make bench-copy-selftest``        runs ``handoff`` on a copy of the RTL in which
+                                    candidate 6's even macro takes the address of a
+                                    copy of any candidate; passes only when a store
+                                    read-back fails
+``make bench-clip``                 plays ``clip`` on the base RTL
+``make eco-rtl``                    writes the patched RTL, bench and design
+                                    description of the ECO revision under
+                                    ``build/eco/src``
+``make eco-bench``                  builds the ECO bench on the patched RTL and runs
+                                    its twelve runs
+``make eco-bench-selftest``         plays ``clip`` on the ECO bench with the base's
+                                    expectations; passes only when the run fails at
+                                    the first cycle where the revisions differ
+``make sec-eco``                    proves the patched engine against the patched
+                                    reference
+``make sec-eco-unclipped``          proves the patched engine against the base
+                                    reference with ``smp_clip`` tied low
+``make sec-eco-selftest``           runs both proofs on a broken input; passes only
+                                    when both fail
 =================================== =================================================
+
+Mutants
+-------
+
+The sign-off command's mutant check draws single-bit faults in the RTL and
+runs every bench run on each. One drawn fault is caught by the third part
+of ``handoff`` alone. In ``ric_replica_store`` (line 532) it holds the term
+``copy_source == 3'(c)`` of the copy select of candidate 6's even macro at
+1, so that macro takes the copy's address whenever a copy of any candidate
+reads an even word. The extra reads reach no output. A store write
+to that macro in such a cycle, however, lands at the copy's word instead of
+its own. While a copy runs this cannot happen, because a store write reads
+its entry only while the copy waits for the correlator's slot, and its
+write then meets a read of the odd macros. It needs a copy that starts
+between the read and the write of one store write, with the first source
+word odd, which is the case that the third part sweeps.
+
+============================== =========== ==========================================
+build                          ``handoff`` what failed
+============================== =========== ==========================================
+design                         PASS
+design with the fault          FAIL        read-back of the candidate 6 write, in
+                                           two of the twelve steps, and the final
+                                           read of every store entry
+                                           (``make bench-copy-selftest``)
+check of the sign-off command  caught      ``test=handoff``; no drawn fault survives
+============================== =========== ==========================================
 
 Not covered
 -----------
 
-* The clip ECO. ``out_clip`` is checked as a flag that travels with its
-  sample, and the ECO revision needs cases of its own.
 * Wrapping of the ``HANDOFFS`` counters, sweeps of more than one period,
   ``DETECT_HITS`` above 1 and the saturation of the sweep count at 32 in the
   directed runs, which would need many periods. The model's cases cover the

@@ -17,7 +17,7 @@ from ric_model import (  # noqa: E402
     OP_BYTE_WRITE, OP_CORE_RESET, OP_END, OP_READ, OP_READ_EITHER,
     OP_READ_ERROR, OP_WRITE, OP_WRITE_ERROR, PERIOD_CYCLES, READINGS, SAMPLES, STATUS, STEP,
     SWEEP, TARGET, WEIGHT_I, WEIGHT_Q, WEIGHT_SELECT, Block, ModelError, Op, Readings,
-    pack_history, switch_cycle)
+    nlms_sample, pack_history, switch_cycle)
 from signals import (  # noqa: E402
     Stream, channels, complex_noise, delayed, reference_sequence, store_writes)
 
@@ -67,6 +67,7 @@ class Case:
         self.lines = list(summary)
         self.rng = np.random.RandomState(sum(map(ord, name)))
         self.post = None
+        self.eco_post = None
         self.read(16, ID, note='ID and TAPS')
 
     # ops
@@ -544,9 +545,81 @@ def reset_case(taps):
     return case
 
 
+def clip_case(taps):
+    case = Case('clip', taps, [
+        'Clip flags from the front end while the engine cancels: one sample in twelve flagged at '
+        'random, antenna 2 flagged on every sample of the second burst and a blocker that '
+        'saturates antenna 5. The base revision only passes the flag on, the ECO revision '
+        'skips the weight update of every flagged sample.'])
+    ref_i, ref_q = reference_sequence(1909)
+    case.configure(step=step_word(2, 7))
+    ready = case.load(LOAD_START, 5, ref_i, ref_q)
+    case.write(ready, CTRL, 1, 'ENABLE')
+    case.write(ready + 96, FORCE, force_word(5, 500), 'force candidate 5 at lag 500')
+    gains = channels(19, gain=60.0)
+    sources = [aggressor(ref_i, ref_q, 500.4, gains), uplink(20, 150.0), noise(20.0)]
+    stream = case.stream
+
+    first, _, _ = case.traffic(65_001, 66_600, sources)
+    flagged = first[case.rng.randint(0, 12, len(first)) == 0]
+    stream.clip[flagged] = 1
+    t = 67_000
+    for antenna, tap in ((2, 0), (6, 1)):
+        t = case.write(t, WEIGHT_SELECT, antenna | tap << 4, 'weight select') + OP_SPACING
+        t = case.read(t, WEIGHT_I, note=f'weight {antenna}/{tap} first') + OP_SPACING
+        t = case.read(t, WEIGHT_Q, note=f'weight {antenna}/{tap} first') + OP_SPACING
+
+    # second burst: a blocker saturates antenna 5 for 16 steps in its middle
+    start = t + 100
+    blocker_start = start + 800
+
+    def blocker(steps, antennas, _rng):
+        cycles = steps * 8 + antennas
+        hit = (antennas == 5) & (cycles >= blocker_start) & (cycles < blocker_start + 128)
+        return np.where(hit, 45000.0 + 45000.0j, 0.0)
+
+    second, antennas, _ = case.traffic(start, start + 1600, sources + [blocker])
+    flagged = second[case.rng.randint(0, 12, len(second)) == 0]
+    stream.clip[flagged] = 1
+    stream.clip[second[antennas == 2]] = 1
+    t = start + 2000
+    for antenna, tap in ((2, 0), (6, 1)):
+        t = case.write(t, WEIGHT_SELECT, antenna | tap << 4, 'weight select') + OP_SPACING
+        t = case.read(t, WEIGHT_I, note=f'weight {antenna}/{tap} second') + OP_SPACING
+        t = case.read(t, WEIGHT_Q, note=f'weight {antenna}/{tap} second') + OP_SPACING
+
+    # unflagged steps after the reads, so that the last flagged samples show at the outputs
+    case.traffic(t, t + 128, sources)
+    case.finish(t + 200)
+    case.lines += [
+        f'Settings: STEP MU_SHIFT 2 CAPTURE_SHIFT 7; DETECT_THRESHOLD {NO_DETECTION:#x}; '
+        'candidate 5 forced at lag 500; path at 500.4 samples.',
+        f'Bursts at cycles 65001 to 66599, {start} to {start + 1599} and {t} to {t + 127}; the '
+        f'blocker saturates antenna 5 from cycle {blocker_start} for 16 steps.',
+    ]
+    case.expect_events = [('switch', at(4))]
+
+    def reads(ops, note):
+        return [op.data for op in ops if op.code == OP_READ and note in op.note]
+
+    def post(result, ops):
+        if reads(ops, '2/0 first') == reads(ops, '2/0 second'):
+            raise ModelError('clip: the base revision does not update antenna 2')
+
+    def eco_post(result, ops):
+        if reads(ops, '2/0 first') != reads(ops, '2/0 second'):
+            raise ModelError('clip: the ECO revision updates antenna 2 on clipped samples')
+        if reads(ops, '6/1 first') == reads(ops, '6/1 second'):
+            raise ModelError('clip: the ECO revision does not update antenna 6')
+
+    case.post = post
+    case.eco_post = eco_post
+    return case
+
+
 CASES = {'workload': workload, 'detect': detection_case, 'alternate': alternate_case,
          'drift': drift_case, 'forced': forced_case, 'small_error': small_error_case,
-         'antenna': antenna_case, 'reset_core': reset_case}
+         'antenna': antenna_case, 'reset_core': reset_case, 'clip': clip_case}
 
 
 # checks and output
@@ -582,11 +655,91 @@ def unloaded_bound(windows):
     return largest
 
 
-def simulate(case, landing, readings=READINGS):
+def simulate(case, landing, readings=READINGS, clip_gate=False, stream=None, updates=False):
     ops = copy.deepcopy(case.ops)
-    block = Block(taps=case.taps, landing=landing, readings=readings)
-    result = block.run(case.stream, ops)
+    block = Block(taps=case.taps, landing=landing, readings=readings, clip_gate=clip_gate)
+    if updates:
+        block.updates = []
+    result = block.run(case.stream if stream is None else stream, ops)
     return block, result, ops
+
+
+def observable(updates, limit=8):
+    """Accepted samples whose other choice of update shows in their antenna's next outputs.
+
+    For each sample the weights take the other branch (the update for a clipped sample, none
+    for another one) and follow the ECO rule after that. The sample counts when one of the
+    antenna's next `limit` outputs differs before its weights are cleared.
+    """
+    by_antenna = {}
+    for index, entry in enumerate(updates):
+        by_antenna.setdefault(entry[1], []).append(index)
+    found = []
+    for entries in by_antenna.values():
+        for position, index in enumerate(entries):
+            _, _, clip, before, updated, *_ = updates[index]
+            other = updated if clip else before
+            if updated == before:
+                found.append((index, False))
+                continue
+            seen = False
+            kept = before if clip else updated
+            for later in entries[position + 1:position + 1 + limit]:
+                _, _, later_clip, later_before, _, taps, norm_value, mu, d_i, d_q = updates[later]
+                if later_before != kept:
+                    break
+                e_i, e_q, kept = nlms_sample(later_before, taps, norm_value, mu, d_i, d_q)
+                o_i, o_q, moved = nlms_sample(other, taps, norm_value, mu, d_i, d_q)
+                if (e_i, e_q) != (o_i, o_q):
+                    seen = True
+                    break
+                if later_clip:
+                    kept = later_before
+                    moved = other
+                other = moved
+            found.append((index, seen))
+    return found
+
+
+def compare_revisions(case, result, ops):
+    """ECO revision of a case with clip flags, and the checks that tie it to the base."""
+    plain = copy.deepcopy(case.stream)
+    plain.clip[:] = 0
+    _, unflagged, _ = simulate(case, 64, stream=plain)
+    if not np.array_equal(np.delete(result.expect, 1, axis=1),
+                          np.delete(unflagged.expect, 1, axis=1)):
+        raise ModelError(f'{case.name}: the base revision output depends on clip flags')
+
+    block, eco, eco_ops = simulate(case, 64, clip_gate=True, updates=True)
+    _, other, other_ops = simulate(case, ALTERNATE_LANDING, OTHER_READINGS, clip_gate=True)
+    if not np.array_equal(eco.expect, other.expect) or \
+            any(a.data != b.data for a, b in zip(eco_ops, other_ops)):
+        raise ModelError(f'{case.name}: the ECO outputs depend on the write landing or a reading')
+    if not np.array_equal(eco.expect[:, :3], result.expect[:, :3]):
+        raise ModelError(f'{case.name}: the revisions differ in valid, clip or antenna')
+    if np.array_equal(eco.expect, result.expect):
+        raise ModelError(f'{case.name}: the revisions give the same outputs')
+
+    found = observable(block.updates)
+    clipped = [seen for index, seen in found if block.updates[index][2]]
+    others = [seen for index, seen in found if not block.updates[index][2]]
+    if not all(clipped):
+        missed = [block.updates[index][0] for index, seen in found
+                  if block.updates[index][2] and not seen]
+        raise ModelError(f'{case.name}: an update of the clipped samples at {missed[:8]} would '
+                         'not show at the outputs')
+    lines = [
+        f'ECO revision: {len(clipped)} accepted samples carry the clip flag, and an update of '
+        f'any one of them would change a later output of its antenna. Skipping the update of '
+        f'an unflagged sample shows at the outputs for {sum(others)} of {len(others)}.',
+    ]
+    for op in eco_ops:
+        if op.code in (OP_READ, OP_READ_EITHER) and op.note.startswith('weight'):
+            lines.append(f'ECO read at {op.cycle} of {op.address:#06x} ({op.note}): '
+                         f'{op.data:#010x}.')
+    if case.eco_post is not None:
+        case.eco_post(eco, eco_ops)
+    return eco, eco_ops, lines
 
 
 def format_record(record):
@@ -612,6 +765,14 @@ def write_records(path, header, records):
         lines.append(f'* {repeat:08x}')
     with open(path, 'w') as out:
         out.write('\n'.join(lines) + '\n')
+
+
+def write_ops(path, header, ops):
+    with open(path, 'w') as out:
+        out.write(header + '\n')
+        for op in ops:
+            out.write(f'{op.cycle:08x} {op.code:02x} {op.address & 0xFFFF:04x} '
+                      f'{op.data & 0xFFFFFFFF:08x} {op.mask & 0xFFFFFFFF:08x}\n')
 
 
 def stream_records(stream, cycles):
@@ -688,6 +849,10 @@ def build(case_function, taps, out_root, quiet=False):
     if case.post is not None:
         case.post(result, ops)
     case.result = result
+    eco = None
+    if case.stream.clip[:case.ops[-1].cycle + 1].any():
+        eco, eco_ops, eco_lines = compare_revisions(case, result, ops)
+        lines += eco_lines
 
     folder = os.path.join(out_root, case.name)
     os.makedirs(folder, exist_ok=True)
@@ -695,11 +860,11 @@ def build(case_function, taps, out_root, quiet=False):
     cycles = case.ops[-1].cycle + 1
     write_records(os.path.join(folder, 'stream.hex'), header, stream_records(case.stream, cycles))
     write_records(os.path.join(folder, 'expect.hex'), header, result.expect)
-    with open(os.path.join(folder, 'ops.hex'), 'w') as out:
-        out.write(header + '\n')
-        for op in ops:
-            out.write(f'{op.cycle:08x} {op.code:02x} {op.address & 0xFFFF:04x} '
-                      f'{op.data & 0xFFFFFFFF:08x} {op.mask & 0xFFFFFFFF:08x}\n')
+    write_ops(os.path.join(folder, 'ops.hex'), header, ops)
+    if eco is not None:
+        write_records(os.path.join(folder, 'expect_eco.hex'), header, eco.expect)
+        if any(a.data != b.data for a, b in zip(ops, eco_ops)):
+            write_ops(os.path.join(folder, 'ops_eco.hex'), header, eco_ops)
     with open(os.path.join(folder, 'case.txt'), 'w') as out:
         out.write('\n'.join(lines) + '\n')
     if not quiet:

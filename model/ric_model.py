@@ -244,10 +244,14 @@ class Result:
 class Block:
     """ric in the frame of its input register."""
 
-    def __init__(self, taps=4, landing=LANDING, readings=READINGS, history=None):
+    def __init__(self, taps=4, landing=LANDING, readings=READINGS, history=None,
+                 clip_gate=False):
         if not 1 <= taps <= 5:
             raise ValueError('TAPS must be 1 to 5')
         self.taps = taps
+        # ECO revision: a clipped sample is cancelled but does not update its weights
+        self.clip_gate = clip_gate
+        self.updates = None
         self.lead = (taps - 1) // 2
         self.landing = landing
         self.readings = readings
@@ -765,6 +769,11 @@ class Block:
                 taps, norm_value = self.reference(self.active, self.n)
                 e_i, e_q, updated = nlms_sample(self.weights[slot], taps, norm_value,
                                                 self.field(STEP, 0, 4), d_i, d_q)
+                if self.updates is not None:
+                    self.updates.append((t, slot, clip, self.weights[slot], updated, taps,
+                                         norm_value, self.field(STEP, 0, 4), d_i, d_q))
+                if clip and self.clip_gate:
+                    updated = self.weights[slot]
                 if updated != self.weights[slot]:
                     self.weights[slot] = updated
                     self.weight_zero[slot] = False

@@ -43,7 +43,7 @@ model = ["sim/fakeram7_256x32.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "chains are stitched by location after placement, one clock domain per chain"
+reason = "chains are stitched by location after placement and again along the clock leaves once the tree is built, one clock domain per chain"
 
 # Unread inputs
 [[allow]]

@@ -310,3 +310,76 @@ def test_deliberately_wrong_value_fails():
     if not WRONG:
         pytest.skip('set RIC_MODEL_WRONG=1 to see a wrong expected value fail')
     assert matches(m.norm(16384), 15)
+
+
+# clip ECO
+
+@pytest.mark.parametrize('shift', range(-16, 19))
+def test_zero_error_leaves_weights(shift):
+    # the ECO zeroes the update copy of e, which must round to no change at every shift
+    assert matches(m.scale_update(0, shift), 0)
+
+
+def run_clipped(clip_gate, flags=True):
+    rng = np.random.RandomState(11)
+    ref_i = rng.randint(-100, 101, m.SAMPLES)
+    ref_q = rng.randint(-100, 101, m.SAMPLES)
+    taps, lag, candidate = 3, 90, 2
+    first = m.PERIOD_CYCLES + 8 * 2040 + 3
+    last = 2 * m.PERIOD_CYCLES + 8 * 40
+    cycles = last + 200
+    stream = {name: np.zeros(cycles, np.int64) for name in ('valid', 'clip', 'ant', 'i', 'q')}
+    for t in range(first, last):
+        stream['valid'][t] = 1
+        stream['ant'][t] = t % 8
+        stream['i'][t] = rng.randint(-3000, 3001)
+        stream['q'][t] = rng.randint(-3000, 3001)
+        flag = t % 8 == 4 or rng.randint(0, 6) == 0
+        stream['clip'][t] = flags and flag
+    ops = [m.Op(100, m.OP_WRITE, m.CTRL, 1),
+           m.Op(200, m.OP_WRITE, m.FORCE, 1 << 31 | lag << 16 | candidate),
+           m.Op(cycles - 1, m.OP_END)]
+    block = m.Block(taps=taps, clip_gate=clip_gate)
+    block.store_i[candidate] = ref_i
+    block.store_q[candidate] = ref_q
+    block.store_known[candidate] = True
+    block.updates = []
+    return stream, block.run(stream, ops), block.updates
+
+
+def test_base_passes_clip_flag_only():
+    stream, flagged, _ = run_clipped(False)
+    _, plain, _ = run_clipped(False, flags=False)
+    assert stream['clip'].any()
+    assert matches(np.delete(flagged.expect, 1, axis=1), np.delete(plain.expect, 1, axis=1))
+    assert matches(flagged.expect[2:, 1], stream['clip'][:-2] & stream['valid'][:-2])
+    assert not plain.expect[:, 1].any()
+
+
+def rule_breaks(updates):
+    """Cycles after which an antenna's next weights are not the update, or the old weights if clipped."""
+    breaks = []
+    following = {}
+    for t, slot, clip, before, updated, *_ in reversed(updates):
+        if slot in following and following[slot] != (before if clip else updated):
+            breaks.append(t)
+        following[slot] = before
+    return breaks
+
+
+def test_eco_skips_exactly_the_clipped_updates():
+    _, base, _ = run_clipped(False)
+    _, eco, updates = run_clipped(True)
+    assert matches(eco.expect[:, :3], base.expect[:, :3])
+    assert not matches(eco.expect, base.expect)
+    assert rule_breaks(updates) == []
+    assert any(entry[2] and entry[4] != entry[3] for entry in updates)
+
+    # antenna 4 is clipped on every sample, so its weights stay at zero
+    antenna_four = [entry for entry in updates if entry[1] == 4]
+    assert antenna_four and all(entry[3] == [(0, 0)] * 3 for entry in antenna_four)
+
+
+def test_rule_check_fails_on_the_base():
+    _, _, updates = run_clipped(False)
+    assert rule_breaks(updates)
