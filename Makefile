@@ -24,6 +24,14 @@ placement-image: $(BUILD)/ric/5_place.odb
 	echo 'read_db $(BUILD)/ric/5_place.odb; write_def $(BUILD)/ric/5_place.def' | openroad -no_init -no_splash -exit
 	klayout -zz -r scripts/placement_image.py -rd def=$(BUILD)/ric/5_place.def -rd out=runs/placement.png
 
+# Pictures of the routed design: cells shaded by unit, and the clock tree
+.PHONY: unit-image clock-image
+unit-image: $(BUILD)/ric/6_final.odb
+	openroad -threads 2 -no_init -no_splash -python flow/unit_image.py $< runs/layout_units.png
+
+clock-image: $(BUILD)/ric/6_final.odb
+	openroad -threads 2 -no_init -no_splash -python flow/unit_image.py --clock $< runs/clock_tree.png
+
 # Four-state reset simulation in Icarus: no output unknown after reset, and a
 # run without the core reset must fail
 RESET4_BUILD := $(BUILD)/reset4
