@@ -81,3 +81,19 @@ foreach corner {slow fast} {
 close $channel
 
 report_clock_arrivals $::env(REPORT_DIR)/${stage}_clock.txt
+
+# Weight loop stages
+# Worst setup slack over the D pins of each stage's registers, in ps. L3
+# keeps 60 ps at SS for the clip ECO.
+set channel [open $::env(REPORT_DIR)/${stage}_loop.txt w]
+foreach stage_number {1 2 3 4 5 6 7 8} {
+  set pins [get_pins -quiet "u_nlms.l${stage_number}_*/D"]
+  if {![llength $pins]} {
+    error "no registers of loop stage L$stage_number"
+  }
+  set worst [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_max }]]
+  set line [format "loop L%d registers %5d  worst setup %8.1f ps" $stage_number [llength $pins] $worst]
+  puts $line
+  puts $channel $line
+}
+close $channel
