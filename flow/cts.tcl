@@ -173,4 +173,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Non-default rules off
+# The builder gives each tree's root nets double spacing. With gates and SRAM
+# buffers hung on those nets, global routing stopped after repair with an
+# edge usage of 65535 (GRT-0228, an underflow), so every clock net is routed
+# with the default rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 write_db $::env(RESULT_DIR)/6_1_cts.odb
