@@ -42,14 +42,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Guides
-# A database that an earlier round routed keeps guides that miss some pins
-# (RSZ-0074 in repair), so such a round routes the whole block globally
-# again first. Detailed wires stay as they are.
-if {[info exists ::env(ECO_GLOBAL_ROUTE)]} {
-  global_route -congestion_iterations 50 -allow_congestion
-}
-global_route -start_incremental
 
 # Clock leaves with a slow sink
 # Some leaves of the gated trees are routed on M2 and M3 only, and their far
@@ -213,7 +205,14 @@ set cleared 0
 dict for {name net} $nets { incr cleared [destroy_wire $net] }
 puts "eco: [llength $changed] nets changed, [llength $moved] cells new or resized,\
   [dict size $neighbours] cells beside them, $cleared wires removed"
-global_route -end_incremental
+
+# Guides
+# The block is routed globally in full once the edits are made, since an
+# incremental global route stopped with an edge usage underflow (GRT-0228) in
+# the global route stage, and a database that an earlier round routed keeps
+# guides that miss some pins (RSZ-0074). Detailed wires stay as they are, and
+# the detailed router routes only the nets without them.
+global_route -congestion_iterations 50 -allow_congestion
 
 # Routing. Should a pin still lose its access (DRT-1231), that pin's net and
 # every net of its cell and the cells beside it lose their wires, and the

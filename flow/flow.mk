@@ -171,7 +171,7 @@ $(RIC_RESULTS)/6_4_eco.odb: $(RIC_RESULTS)/6_4_eco.inputs $(RIC_RESULTS)/6_3_rou
 
 $(RIC_RESULTS)/6_5_eco.odb: $(RIC_RESULTS)/6_5_eco.inputs $(RIC_RESULTS)/6_4_eco.odb
 	$(RIC_ENV) ECO_FROM=6_4_eco ECO_TO=6_5_eco \
-	  ECO_GLOBAL_ROUTE=1 ECO_CLOCK_SLEW=55 ECO_FULL_ROUTE=1 \
+	  ECO_CLOCK_SLEW=55 ECO_FULL_ROUTE=1 \
 	  $(OPENROAD) -log $(RIC_LOGS)/6_5_eco.log flow/eco.tcl
 
 $(RIC_RESULTS)/6_final.odb: $(RIC_RESULTS)/6_final.inputs $(RIC_RESULTS)/6_5_eco.odb

@@ -23,7 +23,6 @@ report_tns
 
 # Repair on routed wires
 # Scan shift paths keep their hold repair, as in the clock tree stage.
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
@@ -32,7 +31,14 @@ repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_2_congestion_repair.rpt
+
+# Global route again, in full
+# The incremental route after repair stopped with an edge usage of 65535
+# (GRT-0228 and GRT-0229, an underflow) at two places in the correlator and
+# the engine, also with the clock nets' non-default rules taken off, so the
+# block is routed globally again from scratch. That takes about a minute.
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $::env(REPORT_DIR)/6_2_congestion_repair.rpt
 
 read_constraints
 estimate_parasitics -global_routing
