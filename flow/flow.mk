@@ -61,7 +61,7 @@ RIC_INPUTS_6_1_cts := flow/cts.tcl flow/cts_gates.tcl flow/scan_leaves.tcl flow/
   constraints/ric.sdc
 RIC_INPUTS_6_2_grt := flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_6_3_route := flow/drt.tcl flow/platform.tcl
-RIC_INPUTS_6_4_eco := flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
+RIC_INPUTS_6_4_eco := flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc flow/flow.mk
 RIC_INPUTS_6_5_eco := $(RIC_INPUTS_6_4_eco)
 RIC_INPUTS_6_final := flow/final.tcl flow/platform.tcl
 RIC_INPUTS_6_gds := flow/gds.py
@@ -164,9 +164,11 @@ $(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_3_route.log flow/drt.tcl
 
 # Two rounds of timing ECO, the second on the first one's extracted wires,
-# with the slow clock leaves split
+# with the slow clock leaves split. Both route the whole block again from the
+# guides: an incremental detailed route has stopped with DRT-1231 on an
+# untouched scan input pin in two of the three ECO routes tried so far.
 $(RIC_RESULTS)/6_4_eco.odb: $(RIC_RESULTS)/6_4_eco.inputs $(RIC_RESULTS)/6_3_route.odb
-	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco \
+	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco ECO_FULL_ROUTE=1 \
 	  $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
 
 $(RIC_RESULTS)/6_5_eco.odb: $(RIC_RESULTS)/6_5_eco.inputs $(RIC_RESULTS)/6_4_eco.odb
