@@ -51,7 +51,8 @@ of BUFx2_ASAP7_75t_L and a load of 10 fF at each pin.
 Pins and outline
 ----------------
 
-The outline is about four times as long as wide. The input bus sits on the
+The die is 442.368 x 114.48 um (core 438.048 x 110.16 um), fixed at RTL
+freeze. The outline is about four times as long as wide. The input bus sits on the
 south edge and the output bus on the north edge, both over the western third
 of the block. AHB, clocks, resets and scan pins sit on the east short edge.
 Signals use M1 to M7. M8 and M9 carry only power, and the power pins are on
@@ -74,6 +75,17 @@ store, sets the capture scaling, the sweep and the detection fields, and sets
 ``CTRL.ENABLE``. The block then finds the aggressor, copies its reference and
 cancels it without further help. The register map is in the interface
 document.
+
+Revisions
+---------
+
+Two revisions of the block ship, with the same pins, outline and clock tree,
+and each with its own set of views. ``ric`` is the base. ``ric_eco`` carries the clip rule of the
+specification (section Clip-gated update (ECO revision)): a sample with
+``in_clip`` set is cancelled as before, but its antenna's weights are not
+updated. The rule waits for the operator's field-trial approval, so the chip
+takes whichever revision the trial decides. Software and the register map are
+the same for both.
 
 Views
 -----
