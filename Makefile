@@ -12,6 +12,7 @@ include flow/flow.mk
 include tests/tests.mk
 include formal/formal.mk
 include eco/eco.mk
+include flow/eco_clip.mk
 
 # Checks run on every landing
 .PHONY: ci

@@ -1,0 +1,98 @@
+# Clip ECO: the patched RTL synthesized alone, its changed registers' logic
+# patched into the routed base layout, and the check of that layout
+
+ECO_BASE ?= $(RIC_RESULTS)
+ECO_RESULTS ?= $(BUILD)/ric_eco
+ECO_THREADS ?= 8
+# Every signal net is routed again by default, as in the base's timing ECO
+# rounds: an incremental route of this patch stopped with DRT-1231 on an
+# untouched scan input. ECO_FULL_ROUTE= (empty) tries the incremental route.
+ECO_FULL_ROUTE ?= 1
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_ENV := ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) RESULT_DIR=$(ECO_RESULTS) REPORT_DIR=$(ECO_RESULTS)/reports TMPDIR=/tmp
+
+# Synthesis of the patched tree with the base's own script and settings
+# The patched design description names its files from the repository root,
+# and the script reads the description in ROOT, so a copy with absolute paths
+# stands in a folder of its own.
+ECO_SYNTH_ROOT := $(ECO_RESULTS)/synth_root
+$(ECO_SYNTH_ROOT)/design.json: $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [os.path.abspath(path) for path in design["files"]]; \
+	  design["inc"] = [os.path.abspath(path) for path in design.get("inc", [])]; \
+	  print(json.dumps(design, indent=2))' $< > $@
+
+$(ECO_RESULTS)/1_synth.inputs: $(ECO_SYNTH_ROOT)/design.json ric-force
+	@sha256sum $< $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) \
+	  flow/synth.tcl > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+$(ECO_RESULTS)/synth.settings: ric-force
+	$(call ric_stamp,TAPS=$(TAPS) SYNTH_VT=$(SYNTH_VT) CLOCK_PERIOD=$(CLOCK_PERIOD))
+
+$(ECO_RESULTS)/1_synth.v: $(ECO_RESULTS)/1_synth.inputs $(ECO_RESULTS)/synth.settings
+	@mkdir -p $(ECO_LOGS)
+	ROOT=$(ECO_SYNTH_ROOT) FLOW_HOME=$(FLOW_HOME) RESULT_DIR=$(ECO_RESULTS) REPORT_DIR=$(ECO_RESULTS)/reports \
+	  TMPDIR=/tmp TAPS=$(TAPS) SYNTH_VT="$(SYNTH_VT)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	  yosys -q -l $(ECO_LOGS)/1_synth.log -c flow/synth.tcl
+
+# Netlist patch against the base layout, then the layout stage
+$(ECO_RESULTS)/eco_patch.txt: $(ECO_RESULTS)/1_synth.v $(ECO_BASE)/6_final.odb flow/eco_clip_patch.py
+	@mkdir -p $(ECO_LOGS)
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit flow/eco_clip_patch.py --db $(ECO_BASE)/6_final.odb \
+	  --synth $(ECO_RESULTS)/1_synth.v --out $@ > $(ECO_LOGS)/eco_patch.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_patch.log; exit 1; }
+	grep '^eco_clip_patch: [0-9]' $(ECO_LOGS)/eco_patch.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_patch.txt $(ECO_BASE)/6_final.odb flow/eco_clip.tcl \
+    flow/corners.tcl flow/platform.tcl constraints/ric.sdc
+	$(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_THREADS=$(ECO_THREADS) $(if $(ECO_FULL_ROUTE),ECO_FULL_ROUTE=1) \
+	  $(OPENROAD) -log $(ECO_LOGS)/6_final.log flow/eco_clip.tcl
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
+
+# Setup and hold at both corners, and the L3 update error inputs
+$(ECO_RESULTS)/reports/6_final_l3.txt: $(ECO_RESULTS)/6_final.spef flow/eco_clip_timing.tcl
+	$(ECO_ENV) ECO_THREADS=$(ECO_THREADS) $(OPENROAD) -log $(ECO_LOGS)/6_final_timing.log flow/eco_clip_timing.tcl
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/gds.py
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py --def $(ECO_RESULTS)/6_final.def --out $@ \
+	  > $(ECO_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/6_final_gds.log; exit 1; }
+
+# The ECO layout against the base: cells added and moved, macros, pins and
+# the clock tree
+CHECK_ECO := FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_eco.py
+
+.PHONY: eco-clip check-eco check-eco-selftest
+eco-clip: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/reports/6_final_l3.txt
+	$(CHECK_ECO) --base $(ECO_BASE)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb > $(ECO_LOGS)/check_eco.log 2>&1; \
+	  status=$$?; cat $(ECO_LOGS)/check_eco.log; exit $$status
+
+check-eco: $(ECO_RESULTS)/6_final.odb scripts/check_eco.py
+	@mkdir -p $(ECO_LOGS)
+	$(CHECK_ECO) --base $(ECO_BASE)/6_final.odb --eco $< > $(ECO_LOGS)/check_eco.log 2>&1; \
+	  status=$$?; cat $(ECO_LOGS)/check_eco.log; exit $$status
+
+# The check must reject a layout with known faults, made from the base by
+# tests/cases/eco/make_bad_eco.tcl, and for those faults. The flop that joins
+# an existing leaf is allowed and must not be reported.
+ECO_SELFTEST_DB := $(ECO_RESULTS)/bad_eco.odb
+ECO_SELFTEST_LOG := $(ECO_LOGS)/check_eco_selftest.log
+check-eco-selftest: $(ECO_BASE)/6_final.odb scripts/check_eco.py tests/cases/eco/make_bad_eco.tcl
+	@mkdir -p $(ECO_LOGS)
+	ECO_BASE=$(ECO_BASE) BAD_ECO_DB=$(ECO_SELFTEST_DB) $(OPENROAD) -log $(ECO_LOGS)/make_bad_eco.log \
+	  tests/cases/eco/make_bad_eco.tcl > /dev/null
+	@if $(CHECK_ECO) --base $(ECO_BASE)/6_final.odb --eco $(ECO_SELFTEST_DB) > $(ECO_SELFTEST_LOG) 2>&1; then \
+	  cat $(ECO_SELFTEST_LOG); echo "check-eco-selftest: the bad ECO layout passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(ECO_SELFTEST_LOG)
+	@for fault in '403 cells added and 1 moved, 404 against the limit of 400' '^FAIL macro .* moved from' \
+	    'pin in_i\[0\] moved or reshaped' '^FAIL clock cell clkbuf_.* moved from' \
+	    '^FAIL clock sink .*/CLK moved from net clknet_leaf_' 'new clock sink bad_flop_root/CLK on net clk,' \
+	    '1 new flops on existing leaves' 'nets: .* rerouted' 'check_eco: FAIL ([0-9]*)$$'; do \
+	  grep -q -- "$$fault" $(ECO_SELFTEST_LOG) || { echo "check-eco-selftest: no report for '$$fault'"; exit 1; }; \
+	done
+	@! grep -q '^FAIL.*bad_flop_leaf' $(ECO_SELFTEST_LOG) || { echo "check-eco-selftest: the flop on a leaf was reported"; exit 1; }
+	@echo "check-eco-selftest: PASS, the bad ECO layout fails for each of its faults"
+	@rm -f $(ECO_SELFTEST_DB)
