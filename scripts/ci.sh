@@ -26,6 +26,9 @@ step sec make sec
 step reset4 make reset4 reset4-selftest
 step flow make ci-flow
 step names make check-register-names
+step eco-function bash -c 'make eco-rtl && signoff run signoff/ric_eco.toml --only lock,design,bench --out build/signoff/ci-eco -j 8'
+step eco-sec make sec-eco
+step clip make bench-clip
 step early make early
 
 echo "$passed passed, $failed failed"
