@@ -104,8 +104,8 @@ Findings
      - The ECO gates the L3 update copy of e, in copies of both the engine
        and its reference, and the pair is proved again. The netlist ECO
        gates the same register's input.
-     - ``make sec`` on the patched pair; sign-off equivalence of the ECO
-       revision
+     - ``make sec-eco`` on the patched pair (PASS at TAPS = 3, 4 and 5);
+       sign-off equivalence of the ECO revision, not yet run on its layout
    * - R10
      - medium
      - After uncertainty, setup, clock-to-output and 5% OCV a stage has
@@ -113,7 +113,8 @@ Findings
        selects, against the 870 ps first assumed.
      - Stage budgets restated at 810 and 780 ps, with L2 held to 700 ps.
      - placed timing at SS with scan flops, clock gates, OCV and uncertainty,
-       reported per loop stage (runs/)
+       reported per loop stage (runs/); routed slack per loop stage from
+       ``make report-corners-6_5_eco`` (runs/route_third.rst)
    * - R11
      - high
      - The unit estimates sum to 43,500 cells at TAPS = 4, so the size target

@@ -90,3 +90,40 @@ to 496 ps, mean 469 ps). The aim of 35 ps of register skew is not met
 either. The spread comes from the builder's own tree: before any of the
 steps above the ungated registers alone spread over 440 to 479 ps (p5 to
 p95). The figures of the routed layout are in the record of its run.
+
+The routed build
+----------------
+
+The build of runs/route_third.rst (commit 4284836, the netlist with the
+RTL's register names, so a placement of its own) put in more than the
+experiments:
+
+=================================== =========
+hold buffers, clock tree stage      4284836
+=================================== =========
+scan input (QN to SI)               412
+SRAM write data                     165
+other functional pins               1,376
+  of them after an input port       191
+total                               1,953
+=================================== =========
+
+The global route stage added 353 and the two timing ECO rounds 151 and 96,
+2,553 in all against 6,727 in the second pass. The largest single group is
+the capture word: 274 buffers start at its registers and most end on the
+window SRAMs' write data, because the word's clock gate now clocks those
+registers with their fan-in, later than the SRAMs.
+
+On the routed layout the register clock arrivals spread over 211 ps at SS
+(416 to 628 ps), and sign-off's register skew is 198 ps, against 66 ps in the
+second pass. Most of it is routing: the timing ECO rounds route the clock
+nets again (runs/route_third.rst). Three changes follow from these figures,
+and none is in this build:
+
+* keep the clock wires in the timing ECO rounds;
+* run the tree builder's clock net repair after the gates and SRAM buffers
+  move, since they now hang on long upper tree nets (a wire buffer ahead of
+  two leaves added about 90 ps at FF);
+* leave a gate early when no register of its own clock feeds it (the
+  command gate, whose registers launch the register read path), and feed
+  the window SRAMs from the capture word gate's input net.

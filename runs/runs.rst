@@ -18,4 +18,7 @@ place-4 c0c0bce    3         place  +2.8         0         not run   n/a    n/a 
 route-2 d3f55b6    3         route  -13.9        -22.9     -4.7 FF   0      0 (drt)  n/a    n/a       route_second.rst
 eco-1   f7b1cb6    3         eco    -22.8        -144.4    +7.8 FF   0      0 (drc)  62,363 8,792     route_second.rst
 eco-2   a565b33    3         eco    -2.5         -2.5      +7.7 FF   0      0 (drc)  62,388 8,795     route_second.rst
+route-3 4284836    3         route  -38.2        -67.8     -2.1      0      0 (drt)  n/a    n/a       route_third.rst
+eco-3a  4284836    3         eco    -34.0        -147.3    -3.4      0      0 (drt)  n/a    n/a       route_third.rst
+eco-3b  4284836    3         eco    -6.7         -6.7      -15.7 FF  0      0 (drc)  58,113 8,474     route_third.rst
 ======= ========== ========= ====== ============ ========= ========= ====== ======== ===== ========== =========================
