@@ -140,7 +140,8 @@ global_route -congestion_iterations 50 -allow_congestion
 # inputs of untouched flops far from the patch. Then the pin and its place are
 # reported, every signal wire goes and the block is routed again from its
 # guides. ECO_FULL_ROUTE takes that way from the start. The clock nets keep
-# their wires either way, so the clock tree stays as the base has it.
+# their wires when the signal wires go, but the router may still move some
+# of them (8 on the layout of 4284836).
 proc route {} {
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::reports/6_final_drc.rpt
 }

@@ -225,3 +225,26 @@ What failed and what it asks for
   ``--record`` (27 minutes, six jobs), whose verdict and figures equal the
   first run's (setup -6.746 ps, hold -15.678 ps).
 * Not run on this layout: ``make views``.
+
+Clip ECO on this layout
+-----------------------
+
+``make eco-clip`` ran from a clone at 866ee08 with ECO_BASE pointing at this
+build (63 minutes at six threads, while the ``--record`` sign-off ran)::
+
+   eco_clip_patch: 9857 register and macro inputs compared, 32 changed
+   eco_clip_patch: 31 spares used, 5 cells added, 75 cells removed, 36 nets added, 75 nets removed
+   eco_clip: all 58585 signal wires removed, the block is routed again from its guides
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_clip: 32 L3 update error inputs, worst setup slack 64.8 ps, worst hold slack 58.0 ps
+   cells: 5 added, 0 moved, 75 removed, 0 resized
+   clock tree: 990 cells, 992 nets, 8057 sinks, 0 new flops on existing leaves
+   nets: 36 added, 75 removed, 31122 rerouted, 8 of them clock nets
+   check_eco: PASS
+
+The patch took the incremental path first in the trial on a565b33 and
+stopped with DRT-1231 there, so this run routed every signal net again from
+the start. The router still moved 8 clock nets that kept their wires. On
+the ECO's extracted wires the block has -10.1 ps of setup and -16.6 ps of
+hold, the base's misses, and the gated L3 inputs keep 64.8 ps. The ECO's
+sign-off (signoff/ric_eco.toml) and its views were not run.

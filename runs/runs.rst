@@ -21,4 +21,5 @@ eco-2   a565b33    3         eco    -2.5         -2.5      +7.7 FF   0      0 (d
 route-3 4284836    3         route  -38.2        -67.8     -2.1      0      0 (drt)  n/a    n/a       route_third.rst
 eco-3a  4284836    3         eco    -34.0        -147.3    -3.4      0      0 (drt)  n/a    n/a       route_third.rst
 eco-3b  4284836    3         eco    -6.7         -6.7      -15.7 FF  0      0 (drc)  58,113 8,474     route_third.rst
+clip    866ee08    3         eco    -10.1        -11.5     -16.6     0      0 (drt)  n/a    n/a       route_third.rst
 ======= ========== ========= ====== ============ ========= ========= ====== ======== ===== ========== =========================
