@@ -128,22 +128,11 @@ foreach inst $locked {
 check_placement
 global_connect
 
-# Wires of changed nets go, and so do those of every net on a cell next to a
-# new or moved one: a neighbour can take a pin's only access point, and the
-# router then stops with DRT-1231 when it reroutes that pin's old wire.
-proc near_cells {block inst margin} {
-  set box [$inst getBBox]
-  set found {}
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] isBlock] || $other eq $inst} continue
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
-    if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
-    lappend found $other
-  }
-  return $found
-}
-
+# Wires of changed nets go, and so do those of every signal net on a cell
+# next to a new or moved one: a neighbour can take a pin's only access point,
+# and the router then stops with DRT-1231 when it reroutes that pin's old
+# wire. The clock leaves of those neighbours keep their wires, so the clock
+# arrivals that the repair timed stand.
 proc destroy_wire {net} {
   if {[$net getSigType] in {POWER GROUND}} { return 0 }
   if {[$net getWire] eq "NULL"} { return 0 }
@@ -190,16 +179,9 @@ dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     dict set nets [$net getName] $net
   }
-}
-# With ECO_FULL_ROUTE set, every signal wire goes and the whole block is
-# routed again from the guides. An incremental route of the second round
-# stopped with DRT-1231, and a second try in the same run left 196
-# violations that no pass could clear.
-if {[info exists ::env(ECO_FULL_ROUTE)]} {
-  foreach net [$block getNets] { dict set nets [$net getName] $net }
 }
 set cleared 0
 dict for {name net} $nets { incr cleared [destroy_wire $net] }
@@ -210,51 +192,9 @@ puts "eco: [llength $changed] nets changed, [llength $moved] cells new or resize
 # The block is routed globally in full once the edits are made, since an
 # incremental global route stopped with an edge usage underflow (GRT-0228) in
 # the global route stage, and a database that an earlier round routed keeps
-# guides that miss some pins (RSZ-0074). Detailed wires stay as they are, and
-# the detailed router routes only the nets without them.
+# guides that miss some pins (RSZ-0074). Detailed wires stay as they are.
 global_route -congestion_iterations 50 -allow_congestion
 
-# Routing. Should a pin still lose its access (DRT-1231), that pin's net and
-# every net of its cell and the cells beside it lose their wires, and the
-# route runs again; at the third stop every signal wire goes, and the routing
-# is redone from the global route's guides. The router names the pin only in
-# its messages, so they are kept.
-proc route_eco {} {
-  detailed_route -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(REPORT_DIR)/${::to}_drc.rpt
-}
-if {[llength $changed]} {
-  for {set attempt 1} {1} {incr attempt} {
-    set route_messages ""
-    if {![catch {tee -variable route_messages route_eco} message]} break
-    puts "eco: routing attempt $attempt stopped: $message"
-    if {$attempt >= 3} {
-      if {$attempt > 3} { error "eco: routing failed with every wire removed: $message" }
-      foreach net [$block getNets] { destroy_wire $net }
-      continue
-    }
-    set pin ""
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin
-    if {$pin eq "" || ![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
-      error "eco: routing stopped for another cause: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "eco: no cell $inst_name" }
-    set cleared 0
-    foreach other [concat [list $inst] [near_cells $block $inst [$block getDbUnitsPerMicron]]] {
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} { incr cleared [destroy_wire $net] }
-      }
-    }
-    puts "eco: $pin had no access point; $cleared wires on its cell and the cells beside it removed"
-  }
-}
-
-write_db $::env(RESULT_DIR)/$to.odb
-
-# Parasitics for the stage report, after the database write
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULT_DIR)/$to.spef
+# The detailed route follows in sessions of its own (flow/eco_route.sh),
+# which keep the wires of untouched nets and the clock's.
+write_db $::env(RESULT_DIR)/${to}_edit.odb

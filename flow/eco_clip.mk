@@ -4,10 +4,9 @@
 ECO_BASE ?= $(RIC_RESULTS)
 ECO_RESULTS ?= $(BUILD)/ric_eco
 ECO_THREADS ?= 8
-# Every signal net is routed again by default, as in the base's timing ECO
-# rounds: an incremental route of this patch stopped with DRT-1231 on an
-# untouched scan input. ECO_FULL_ROUTE= (empty) tries the incremental route.
-ECO_FULL_ROUTE ?= 1
+# The detailed route keeps untouched wires and the clock's, as in the base's
+# timing ECO rounds (flow/eco_route.sh). ECO_FULL_ROUTE=1 reroutes every
+# signal net at once.
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_ENV := ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) RESULT_DIR=$(ECO_RESULTS) REPORT_DIR=$(ECO_RESULTS)/reports TMPDIR=/tmp
 
@@ -46,9 +45,12 @@ $(ECO_RESULTS)/eco_patch.txt: $(ECO_RESULTS)/1_synth.v $(ECO_BASE)/6_final.odb f
 	grep '^eco_clip_patch: [0-9]' $(ECO_LOGS)/eco_patch.log
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_patch.txt $(ECO_BASE)/6_final.odb flow/eco_clip.tcl \
-    flow/corners.tcl flow/platform.tcl constraints/ric.sdc
-	$(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_THREADS=$(ECO_THREADS) $(if $(ECO_FULL_ROUTE),ECO_FULL_ROUTE=1) \
+    flow/eco_clip_finish.tcl flow/eco_route.tcl flow/eco_route.sh flow/corners.tcl flow/platform.tcl constraints/ric.sdc
+	$(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_THREADS=$(ECO_THREADS) \
 	  $(OPENROAD) -log $(ECO_LOGS)/6_final.log flow/eco_clip.tcl
+	$(ECO_ENV) ECO_THREADS=$(ECO_THREADS) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ROUTE_FINISH=$(ROOT)/flow/eco_clip_finish.tcl \
+	  ROUTE_SPEF=$(ECO_RESULTS)/6_final.spef flow/eco_route.sh $(ECO_RESULTS)/6_edit.odb $@ \
+	  $(ECO_RESULTS)/reports/6_final_drc.rpt $(ECO_LOGS)/6_final_route
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
 

@@ -1,5 +1,5 @@
 # Clip ECO on the routed base layout: the netlist patch, placement of new
-# cells, incremental routing, fill and the final views
+# cells and the global route; flow/eco_route.sh routes it in detail
 source $::env(ROOT)/flow/platform.tcl
 source $::env(ROOT)/flow/corners.tcl
 if {[info exists ::env(ECO_THREADS)]} {
@@ -134,94 +134,8 @@ puts "eco_clip: [dict size $touched] nets touched, $cleared wires removed"
 # with an edge usage underflow (GRT-0228) on this block
 global_route -congestion_iterations 50 -allow_congestion
 
-# Routing
-# The router keeps the wires of the untouched nets and routes the rest from
-# the guides. On this block it has stopped with DRT-1231 on scan
-# inputs of untouched flops far from the patch. Then the pin and its place are
-# reported, every signal wire goes and the block is routed again from its
-# guides. ECO_FULL_ROUTE takes that way from the start. The clock nets keep
-# their wires when the signal wires go, but the router may still move some
-# of them (8 on the layout of 4284836).
-proc route {} {
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::reports/6_final_drc.rpt
-}
-
-proc report_pin {pin} {
-  global block
-  set micron [$block getDbUnitsPerMicron]
-  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} { return }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { return }
-  set box [$inst getBBox]
-  set nearest ""
-  foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    set macro_box [$macro getBBox]
-    set dx [expr {max([$macro_box xMin] - [$box xMax], [$box xMin] - [$macro_box xMax], 0)}]
-    set dy [expr {max([$macro_box yMin] - [$box yMax], [$box yMin] - [$macro_box yMax], 0)}]
-    set gap [expr {max($dx, $dy)}]
-    if {$nearest eq "" || $gap < [lindex $nearest 1]} { set nearest [list [$macro getName] $gap] }
-  }
-  set row_end ""
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$box yMin] < [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
-    if {[$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} continue
-    set row_end [expr {min([$box xMin] - [$row_box xMin], [$row_box xMax] - [$box xMax])}]
-  }
-  puts [format "eco_clip: %s (%s %s) at (%.3f, %.3f) um, %.2f um from macro %s, %.2f um from its row end" \
-    $pin [[$inst getMaster] getName] [$inst getOrient] [expr {double([$box xMin]) / $micron}] \
-    [expr {double([$box yMin]) / $micron}] [expr {double([lindex $nearest 1]) / $micron}] [lindex $nearest 0] \
-    [expr {double($row_end) / $micron}]]
-  set net [[$inst findITerm $pin_name] getNet]
-  if {$net ne "NULL"} {
-    puts "eco_clip: its net [$net getName] was [expr {[dict exists $::touched [$net getName]] ? "" : "not "}]touched by the patch"
-  }
-}
-
-set full_route [info exists ::env(ECO_FULL_ROUTE)]
-if {!$full_route} {
-  set route_messages ""
-  if {[catch {tee -variable route_messages route} message]} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin]} {
-      error "eco_clip: routing stopped: $message"
-    }
-    puts "eco_clip: incremental routing stopped with DRT-1231"
-    report_pin $pin
-    set full_route 1
-  }
-}
-if {$full_route} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  puts "eco_clip: all $cleared signal wires removed, the block is routed again from its guides"
-  route
-}
-
-# Fill and the final database, DEF and netlist, as for the base
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
-
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-write_db $out/6_final.odb
-write_def $out/6_final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $out/6_final.v
-
-# Parasitics for the timing report, which reads the written database in a
-# session of its own. After the netlist edits this session's timer gave
-# +114.6 ps of setup slack on global-route estimates, and a fresh read of the
-# same database -14.5 ps.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
+# The detailed route, fill and the final database follow in sessions of
+# their own (flow/eco_route.sh with flow/eco_clip_finish.tcl), which keep the
+# wires of untouched nets and the clock's, and reroute every signal net only
+# after two stops at a pin without access (DRT-1231).
+write_db $out/6_edit.odb

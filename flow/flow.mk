@@ -18,10 +18,10 @@ OPENROAD := openroad -no_init -no_splash -exit
 # RTL sources: design.json when it exists, else our own ordered list
 ifneq ($(wildcard $(ROOT)/design.json),)
 RIC_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')
-RIC_SOURCE_LIST := $(ROOT)/design.json
+RIC_SOURCE_LIST := design.json
 else
 RIC_SOURCES := $(shell sed -e 's/\#.*//' $(ROOT)/flow/rtl.list)
-RIC_SOURCE_LIST := $(ROOT)/flow/rtl.list
+RIC_SOURCE_LIST := flow/rtl.list
 endif
 
 # Settings stamps
@@ -61,7 +61,8 @@ RIC_INPUTS_6_1_cts := flow/cts.tcl flow/cts_gates.tcl flow/scan_leaves.tcl flow/
   constraints/ric.sdc
 RIC_INPUTS_6_2_grt := flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_6_3_route := flow/drt.tcl flow/platform.tcl
-RIC_INPUTS_6_4_eco := flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc flow/flow.mk
+RIC_INPUTS_6_4_eco := flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/corners.tcl flow/platform.tcl \
+  constraints/ric.sdc
 RIC_INPUTS_6_5_eco := $(RIC_INPUTS_6_4_eco)
 RIC_INPUTS_6_final := flow/final.tcl flow/platform.tcl
 RIC_INPUTS_6_gds := flow/gds.py
@@ -164,17 +165,25 @@ $(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_3_route.log flow/drt.tcl
 
 # Two rounds of timing ECO, the second on the first one's extracted wires,
-# with the slow clock leaves split. Both route the whole block again from the
-# guides: an incremental detailed route has stopped with DRT-1231 on an
-# untouched scan input pin in two of the three ECO routes tried so far.
-$(RIC_RESULTS)/6_4_eco.odb: $(RIC_RESULTS)/6_4_eco.inputs $(RIC_RESULTS)/6_3_route.odb
-	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco ECO_FULL_ROUTE=1 \
-	  $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
+# with the slow clock leaves split. Each round edits and routes globally in
+# one session, then routes in detail in attempts (flow/eco_route.sh) that
+# keep untouched wires and the clock's, and reroute every signal net only
+# after two stops. ECO_FULL_ROUTE=1 reroutes every signal net at once.
+ECO_FULL_ROUTE ?=
+$(RIC_RESULTS)/eco.settings: ric-force
+	$(call ric_stamp,ECO_FULL_ROUTE=$(ECO_FULL_ROUTE))
 
-$(RIC_RESULTS)/6_5_eco.odb: $(RIC_RESULTS)/6_5_eco.inputs $(RIC_RESULTS)/6_4_eco.odb
-	$(RIC_ENV) ECO_FROM=6_4_eco ECO_TO=6_5_eco \
-	  ECO_CLOCK_SLEW=55 ECO_FULL_ROUTE=1 \
+$(RIC_RESULTS)/6_4_eco.odb: $(RIC_RESULTS)/6_4_eco.inputs $(RIC_RESULTS)/eco.settings $(RIC_RESULTS)/6_3_route.odb
+	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco \
+	  $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
+	$(RIC_ENV) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ROUTE_SPEF=$(RIC_RESULTS)/6_4_eco.spef flow/eco_route.sh \
+	  $(RIC_RESULTS)/6_4_eco_edit.odb $@ $(RIC_REPORTS)/6_4_eco_drc.rpt $(RIC_LOGS)/6_4_eco_route
+
+$(RIC_RESULTS)/6_5_eco.odb: $(RIC_RESULTS)/6_5_eco.inputs $(RIC_RESULTS)/eco.settings $(RIC_RESULTS)/6_4_eco.odb
+	$(RIC_ENV) ECO_FROM=6_4_eco ECO_TO=6_5_eco ECO_CLOCK_SLEW=55 \
 	  $(OPENROAD) -log $(RIC_LOGS)/6_5_eco.log flow/eco.tcl
+	$(RIC_ENV) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ROUTE_SPEF=$(RIC_RESULTS)/6_5_eco.spef flow/eco_route.sh \
+	  $(RIC_RESULTS)/6_5_eco_edit.odb $@ $(RIC_REPORTS)/6_5_eco_drc.rpt $(RIC_LOGS)/6_5_eco_route
 
 $(RIC_RESULTS)/6_final.odb: $(RIC_RESULTS)/6_final.inputs $(RIC_RESULTS)/6_5_eco.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_final.log flow/final.tcl
