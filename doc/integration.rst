@@ -90,25 +90,77 @@ the same for both.
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout to
-build/ric/views/:
+``make views`` writes the hand-off views of both revisions, each from its own
+final layout: build/ric/views/ for the base and build/ric_eco/views/ for the
+clip ECO revision. ``make views-ric`` and ``make views-ric_eco`` build one
+revision alone. The ECO netlist keeps the top module ``ric``, so the ECO's
+files are named ``ric_eco*`` but hold the same cell ``ric`` in the netlist,
+the LEF macro, the Liberty cell and the GDS top cell. The chip reads the views
+of one revision, and all eight instances take that one.
 
-=============== ===========================================================
-file            contents
-=============== ===========================================================
-ric.gds         the filled layout, streamed with the platform's layer map
-ric.lef         abstract with pins and obstructions on M1 to M7
-ric.v           netlist, without fill and tap cells
-ric.spef        extracted parasitics, one RC set for every corner
-ric.sdc         the ``func`` constraints as the timer read them
-ric_SS.lib      timing model at SS
-ric_TT.lib      timing model at TT
-ric_FF.lib      timing model at FF
-=============== ===========================================================
+================= ========================================================= ============
+file (base)       contents                                                  corner, mode
+================= ========================================================= ============
+ric.gds           filled layout, streamed with the platform's layer map     all
+ric.lef           abstract of 442.368 x 114.48 um, signal pins on M4 and    all
+                  M5, VDD and VSS on M9
+ric.v             netlist without fill and tap cells                        all
+ric_SS.spef       parasitics of every routed net                            SS
+ric_TT.spef       the same parasitics                                       TT
+ric_FF.spef       the same parasitics                                       FF
+ric_SS.lib        timing model, library ``ric_SS``                          SS, func
+ric_TT.lib        timing model, library ``ric_TT``                          TT, func
+ric_FF.lib        timing model, library ``ric_FF``                          FF, func
+ric_func.sdc      constraints as the timer read them on the final layout    func
+ric_shift.sdc     constraints as the timer read them on the final layout    shift
+================= ========================================================= ============
 
-Each timing model is written in an OpenROAD run with only its own corner's
-libraries loaded, because with several corners in one run the fast model
-takes the slow clock-to-output and hides hold misses at the chip level. The
-models are timed without the input driving cell of the block's constraints,
-since a model counts that cell into every arc. The SRAMs have only a typical
-view, so every model uses it.
+The corners are those of the platform's cell libraries (SS at 0.63 V and
+100 C, TT at 0.7 V and 25 C, FF at 0.77 V and 0 C). The LEF obstructs every
+layer from M1 to M9 over the block's shapes, which leave only a 2.16 um strip
+free along the west edge, so no chip wire crosses the block.
+
+ASAP7 has one extraction rule set, the platform's ``rcx_patterns.rules``. The
+views extract each layout once with it, so the three SPEF files of a revision
+are identical, and the corners differ only in their cell libraries. The
+sign-off run extracts with the same rules, and on the final layouts of both
+revisions its SPEF and the views' were identical but for the date line.
+
+Each timing model is written in an OpenROAD session with only its own
+corner's libraries and SPEF loaded, because with several corners in one
+session the fast model takes the slow clock-to-output and hides hold misses at
+the chip level. The models are timed in functional mode from the constraints
+without the input driving cell, since a model counts that cell into every arc.
+They include the block's own derates. Each has the clock-to-output arcs of
+every output, setup and hold arcs of the inputs, and the clock tree's shortest
+and longest insertion delays. The arcs count from the clock pin, so they
+include the insertion delay. ``rst_n`` has a setup arc only, because its hold
+check is false. ``scan_en``, ``test_mode`` and ``htrans[0]`` have no arcs,
+because the first two are held by case analysis in functional mode and the
+last is not read. VDD and VSS appear as inputs without arcs, as OpenROAD
+writes them.
+
+Every port meets a flop before any SRAM, so no arc of the models runs through
+an SRAM's own timing arcs. The SRAMs have only a typical view, which every
+corner reads, and it still sets their pin loads on the clock tree and on the
+nets that reach them. The models' SS and FF figures are estimates to that
+extent, and so are the block's internal SS and FF paths through the SRAMs.
+
+The constraint files are the block's constraints of each mode as written back
+by the timer, with the driving cell. Their port delays refer to the register
+nearest the mean clock arrival, which is found at SS on the extracted wires.
+
+Chip integration uses the views as follows:
+
+- The LEF places and routes the block, and the GDS replaces it at stream-out.
+  The SRAMs have no layout in the platform and stay empty cells in the GDS.
+- The Liberty at SS and FF times the chip's paths to and from the block, with
+  the chip's own drivers and loads on the ports.
+- The netlist and the SPEF time the block flat in the chip, for example in
+  scan shift with the ``shift`` constraints, where the models have no arcs on
+  the scan enable.
+- The netlist is the block's source for chip LVS and gate-level simulation.
+
+``make views`` builds a revision's layout first where it is missing, and
+fails when an input script is missing or a session fails. A view is rebuilt
+only when its layout, or the content of its scripts and constraints, changes.

@@ -93,3 +93,16 @@ eco-bench-selftest: $(ECO_BENCH_PROGRAM)
 # on its own.
 bench-clip:
 	@$(MAKE) --no-print-directory bench-one TEST=clip
+
+# Four-state reset simulation of the patched RTL, as make reset4 for the base
+ECO_RESET4_BUILD := $(ECO_BUILD)/reset4
+
+.PHONY: reset4-eco
+$(ECO_RESET4_BUILD)/ric_reset4.vvp: $(ECO_SRC)/design.json $(wildcard sim/*.v) tests/reset4/ric_reset4_tb.sv
+	mkdir -p $(ECO_RESET4_BUILD)
+	iverilog -g2012 -o $@ -s ric_reset4_tb $$(cat $(ECO_SRC)/rtl/files.f) sim/*.v tests/reset4/ric_reset4_tb.sv \
+	  > $(ECO_RESET4_BUILD)/build.log 2>&1 || { grep -i error $(ECO_RESET4_BUILD)/build.log | head; exit 1; }
+
+reset4-eco: $(ECO_RESET4_BUILD)/ric_reset4.vvp
+	timeout 900 vvp -n $< > $(ECO_RESET4_BUILD)/run.log 2>&1; tail -n 3 $(ECO_RESET4_BUILD)/run.log
+	grep -q '^RESET4 PASS' $(ECO_RESET4_BUILD)/run.log

@@ -107,8 +107,11 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
 # shift paths and its setup is left out of this session.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+# Setup is repaired with 5 ps to spare, since the reroute after the repair
+# moves the slack: the third pass's second round ended its repair at +0.1 ps
+# and was routed at -6.7 ps.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # Only new and resized cells move: the others are locked while the new ones

@@ -4,9 +4,10 @@
 ECO_BASE ?= $(RIC_RESULTS)
 ECO_RESULTS ?= $(BUILD)/ric_eco
 ECO_THREADS ?= 8
-# The detailed route keeps untouched wires and the clock's, as in the base's
-# timing ECO rounds (flow/eco_route.sh). ECO_FULL_ROUTE=1 reroutes every
-# signal net at once.
+# The detailed route keeps untouched wires and the clock's
+# (flow/eco_route.sh). After two stops at a pin without access it reroutes
+# every signal net, and ECO_CLIP_FULL_ROUTE=1 does so at once.
+ECO_CLIP_FULL_ROUTE ?=
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_ENV := ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) RESULT_DIR=$(ECO_RESULTS) REPORT_DIR=$(ECO_RESULTS)/reports TMPDIR=/tmp
 
@@ -48,7 +49,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_patch.txt $(ECO_BASE)/6_final.odb
     flow/eco_clip_finish.tcl flow/eco_route.tcl flow/eco_route.sh flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 	$(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_THREADS=$(ECO_THREADS) \
 	  $(OPENROAD) -log $(ECO_LOGS)/6_final.log flow/eco_clip.tcl
-	$(ECO_ENV) ECO_THREADS=$(ECO_THREADS) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ROUTE_FINISH=$(ROOT)/flow/eco_clip_finish.tcl \
+	$(ECO_ENV) ECO_THREADS=$(ECO_THREADS) ECO_FULL_ROUTE=$(ECO_CLIP_FULL_ROUTE) ROUTE_FINISH=$(ROOT)/flow/eco_clip_finish.tcl \
 	  ROUTE_SPEF=$(ECO_RESULTS)/6_final.spef flow/eco_route.sh $(ECO_RESULTS)/6_edit.odb $@ \
 	  $(ECO_RESULTS)/reports/6_final_drc.rpt $(ECO_LOGS)/6_final_route
 
@@ -98,3 +99,24 @@ check-eco-selftest: $(ECO_BASE)/6_final.odb scripts/check_eco.py tests/cases/eco
 	@! grep -q '^FAIL.*bad_flop_leaf' $(ECO_SELFTEST_LOG) || { echo "check-eco-selftest: the flop on a leaf was reported"; exit 1; }
 	@echo "check-eco-selftest: PASS, the bad ECO layout fails for each of its faults"
 	@rm -f $(ECO_SELFTEST_DB)
+
+# Own checks of the ECO layout: scan shift through every chain of its netlist,
+# floorplan, and setup, hold and clock arrivals at both corners
+.PHONY: check-scan-eco check-floorplan-eco report-corners-eco
+check-scan-eco: $(ECO_RESULTS)/6_final.v $(RIC_RESULTS)/6_1_cts.chains scripts/check_scan.py
+	python3 scripts/check_scan.py --netlist $(ECO_RESULTS)/6_final.v --chains $(RIC_RESULTS)/6_1_cts.chains
+
+check-floorplan-eco: $(ECO_RESULTS)/6_final.odb scripts/check_floorplan.py
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py --db $< --utilization $(CORE_UTILIZATION)
+
+report-corners-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef flow/stage_report.tcl
+	$(ECO_ENV) REPORT_STAGE=6_final $(OPENROAD) -log $(ECO_LOGS)/report_corners_6_final.log flow/stage_report.tcl
+
+# Sign-off run of the ECO revision
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/ric_eco
+.PHONY: signoff-run-eco
+signoff-run-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds eco-rtl
+	signoff run signoff/ric_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Hand-off views of the ECO layout, named ric_eco* with the cell still ric
+$(eval $(call view_rules,ric_eco,$(ECO_RESULTS)))

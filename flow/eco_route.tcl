@@ -1,22 +1,14 @@
-# Detailed route of an edited, globally routed database, one attempt
-#
-# ROUTE_IN      database after the edits and a global route (guides in it)
-# ROUTE_OUT     database written once the route ends without violations
-# ROUTE_PINS    pins at which earlier attempts stopped, one a line
-# ROUTE_FULL    1: every signal wire goes first; clock wires stay
-# ROUTE_DRC     the router's violation report
-# ROUTE_SPEF    parasitics written from ROUTE_OUT, if set
-# ROUTE_FINISH  script sourced after a clean route, ahead of the write
+# One detailed route attempt on an edited, globally routed ECO database
 #
 # The router keeps the wires that the edits left and routes the nets without
 # them. It has stopped with DRT-1231 (a pin without an access point) on scan
-# inputs of cells that no edit touched. Then the pin is appended to
-# ROUTE_PINS and the session exits with 3; the next attempt starts again from
-# ROUTE_IN and removes the wires of every net on that pin's cell and on the
-# cells within 1 um of it, so the router lays those pins' access again. Routing
-# again in the session that stopped left 196 violations that no pass cleared
-# (second pass, second round), so each attempt is a session of its own. A
-# route that ends with violations exits with 4.
+# inputs of cells that no edit touched. The pin then goes into ROUTE_PINS and
+# the session exits with 3. The next attempt starts again from ROUTE_IN and
+# also removes the wires of that pin's net and of every signal net on its
+# cell and the cells within 1 um of it. Routing again in the session that
+# stopped once left 196 violations that no pass cleared, so each attempt is a
+# session of its own. Clock wires stay in every attempt, also when ROUTE_FULL
+# takes every signal wire away.
 source $::env(ROOT)/flow/platform.tcl
 if {[info exists ::env(ECO_THREADS)]} {
   set_thread_count $::env(ECO_THREADS)
@@ -62,9 +54,12 @@ foreach pin $pins {
     incr near
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL"} { incr cleared [destroy_wire $net] }
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      incr cleared [destroy_wire $net]
     }
   }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net ne "NULL"} { incr cleared [destroy_wire $net] }
   puts [format "eco_route: %s (%s) at (%.3f, %.3f) um stopped an earlier attempt; %d cells within 1 um" \
     $pin [[$inst getMaster] getName] [expr {double([$box xMin]) / $micron}] \
     [expr {double([$box yMin]) / $micron}] $near]

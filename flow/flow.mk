@@ -166,10 +166,14 @@ $(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2
 
 # Two rounds of timing ECO, the second on the first one's extracted wires,
 # with the slow clock leaves split. Each round edits and routes globally in
-# one session, then routes in detail in attempts (flow/eco_route.sh) that
-# keep untouched wires and the clock's, and reroute every signal net only
-# after two stops. ECO_FULL_ROUTE=1 reroutes every signal net at once.
-ECO_FULL_ROUTE ?=
+# one session, then routes in detail in sessions of their own
+# (flow/eco_route.sh), which keep the clock's wires. The rounds reroute every
+# signal net (ECO_FULL_ROUTE=1): the incremental route of the first round
+# stopped with DRT-1231 at the scan input of an untouched capture register
+# after 22 minutes, in the router's third pass. ECO_FULL_ROUTE= (empty) tries
+# the incremental route, with a second attempt that also reroutes the nets
+# around the pin that stopped the first.
+ECO_FULL_ROUTE ?= 1
 $(RIC_RESULTS)/eco.settings: ric-force
 	$(call ric_stamp,ECO_FULL_ROUTE=$(ECO_FULL_ROUTE))
 
@@ -206,19 +210,62 @@ route: $(RIC_RESULTS)/6_3_route.odb
 eco: $(RIC_RESULTS)/6_5_eco.odb
 final: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
 
-# Hand-off views: GDS, abstract LEF, netlist, SPEF and SDC, and a timing
-# model at each corner, each corner in a run of its own
-RIC_VIEWS := $(RIC_RESULTS)/views
-$(RIC_VIEWS)/ric_SS.lib: $(RIC_RESULTS)/views.inputs $(RIC_RESULTS)/6_final.odb
-	$(RIC_ENV) VIEW_CORNER=SS $(OPENROAD) -log $(RIC_LOGS)/views_SS.log flow/views.tcl
+# Hand-off views
+# A revision's views come from its final layout. The platform has one
+# extraction rule set, the one that the sign-off run uses too, so a single
+# extraction gives the SPEF of every corner. Each corner's timing model and
+# each mode's constraints are written in a session of their own.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_THREADS ?= 2
+RIC_INPUTS_views_layout := flow/views_layout.tcl flow/platform.tcl
+RIC_INPUTS_views_sdc := flow/views_sdc.tcl flow/platform.tcl constraints/ric.sdc
 
-$(RIC_VIEWS)/ric_TT.lib $(RIC_VIEWS)/ric_FF.lib: $(RIC_VIEWS)/ric_%.lib: $(RIC_RESULTS)/views.inputs $(RIC_VIEWS)/ric_SS.lib
-	$(RIC_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(RIC_LOGS)/views_$*.log flow/views.tcl
+# view_rules NAME,LAYOUT: the views of one revision, named NAME*, from its
+# layout folder
+# Every revision keeps the cell name ric in its netlist, LEF, Liberty and
+# GDS, so the chip reads the views of one revision only.
+define view_rules
+$(2)/views.inputs $(2)/views_layout.inputs $(2)/views_sdc.inputs: $(2)/%.inputs: ric-force
+	@mkdir -p $$(@D)
+	@sha256sum $$(RIC_INPUTS_$$*) > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
 
+$(2)/views/$(1).gds: $(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/views/$(1).lef $(2)/views/$(1).v $(2)/views/$(1)_SS.spef &: $(2)/views_layout.inputs $(2)/6_final.odb
+	@mkdir -p $(2)/views $(2)/logs
+	ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) RESULT_DIR=$(2) TMPDIR=/tmp VIEW_THREADS=$(VIEW_THREADS) \
+	  VIEW_LEF=$(2)/views/$(1).lef VIEW_NETLIST=$(2)/views/$(1).v VIEW_SPEF=$(2)/views/$(1)_SS.spef \
+	  $(OPENROAD) -log $(2)/logs/views_layout.log flow/views_layout.tcl
+
+$(2)/views/$(1)_TT.spef $(2)/views/$(1)_FF.spef: $(2)/views/$(1)_SS.spef
+	cp $$< $$@
+
+$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib): $(2)/views/$(1)_%.lib: $(2)/views.inputs $(2)/6_final.odb $(2)/views/$(1)_%.spef
+	@mkdir -p $(2)/logs
+	ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) RESULT_DIR=$(2) TMPDIR=/tmp VIEW_THREADS=$(VIEW_THREADS) \
+	  VIEW_CORNER=$$* VIEW_SPEF=$(2)/views/$(1)_$$*.spef VIEW_LIBRARY=$(1)_$$* VIEW_CELL=ric VIEW_OUT=$$@ \
+	  $(OPENROAD) -log $(2)/logs/views_$$*.log flow/views.tcl
+
+$(foreach mode,$(VIEW_MODES),$(2)/views/$(1)_$(mode).sdc): $(2)/views/$(1)_%.sdc: $(2)/views_sdc.inputs $(2)/6_final.odb $(2)/views/$(1)_SS.spef
+	@mkdir -p $(2)/logs
+	ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) RESULT_DIR=$(2) TMPDIR=/tmp VIEW_THREADS=$(VIEW_THREADS) \
+	  VIEW_MODE=$$* VIEW_SPEF=$(2)/views/$(1)_SS.spef VIEW_OUT=$$@ \
+	  $(OPENROAD) -log $(2)/logs/views_$$*.log flow/views_sdc.tcl
+
+.PHONY: views-$(1)
+views-$(1): $(addprefix $(2)/views/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+endef
+
+$(eval $(call view_rules,ric,$(RIC_RESULTS)))
+
+# The clip ECO revision's rules stand at the end of flow/eco_clip.mk.
 .PHONY: views
-views: $(RIC_RESULTS)/6_final.gds $(RIC_VIEWS)/ric_SS.lib $(RIC_VIEWS)/ric_TT.lib $(RIC_VIEWS)/ric_FF.lib
-	mkdir -p $(RIC_VIEWS)
-	cp $(RIC_RESULTS)/6_final.gds $(RIC_VIEWS)/ric.gds
+views: views-ric views-ric_eco
 
 # Scan shift through every chain of a netlist, against the order stitched
 # along the clock tree

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Full rebuild to GDS, the sign-off run and the project's own checks; prints a pass/fail count
+# Full rebuild to GDS of both revisions, their sign-off runs and the project's own checks; prints a pass/fail count
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-steps
 passed=0
@@ -28,6 +28,17 @@ step floorplan make check-floorplan-6_final check-floorplan-selftest
 step names make check-register-names
 step clock make report-corners-6_5_eco
 grep -E '^(slow|fast) ' build/signoff-steps/clock.log | sed 's/^/      /'
+
+# Clip ECO revision on the base's final layout
+step eco-layout make eco-clip
+grep -E '^eco_clip|^check_eco|^FAIL' build/signoff-steps/eco-layout.log | sed 's/^/      /'
+step eco-signoff make signoff-run-eco
+grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff-steps/eco-signoff.log | sed 's/^/      /'
+step eco-scan make check-scan-eco
+step eco-reset4 make reset4-eco
+step eco-floorplan make check-floorplan-eco
+step eco-clock make report-corners-eco
+grep -E '^(slow|fast) ' build/signoff-steps/eco-clock.log | sed 's/^/      /'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
