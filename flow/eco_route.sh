@@ -17,16 +17,16 @@ for attempt in 1 2 3; do
     echo "eco_route: attempt $attempt, full route $full"
     ROUTE_IN=$in ROUTE_OUT=$out ROUTE_PINS=$pins ROUTE_FULL=$full ROUTE_DRC=$drc \
         openroad -no_init -no_splash -exit -log "$log.attempt$attempt.log" \
-        "$ROOT/flow/eco_route.tcl" > /dev/null
+        "$ROOT/flow/eco_route.tcl" > "$log.attempt$attempt.out" 2>&1
     status=$?
-    grep '^eco_route:' "$log.attempt$attempt.log"
+    grep '^eco_route:' "$log.attempt$attempt.out"
     case $status in
         0) [ -f "$out" ] || { echo "eco_route: $out not written"; exit 1; }
            echo "eco_route: routed at attempt $attempt"; exit 0 ;;
         3) ;;
         4) [ "$full" = 1 ] && { echo "eco_route: violations left with every signal wire rerouted"; exit 1; }
            full=1 ;;
-        *) echo "eco_route: attempt $attempt failed ($status)"; exit 1 ;;
+        *) echo "eco_route: attempt $attempt failed ($status)"; tail -n 5 "$log.attempt$attempt.out"; exit 1 ;;
     esac
 done
 echo "eco_route: no clean route in three attempts"

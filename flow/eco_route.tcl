@@ -81,9 +81,11 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $unrouted nets without wires"
 
+proc route {} {
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ROUTE_DRC)
+}
 set route_messages ""
-if {[catch {tee -variable route_messages {detailed_route -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(ROUTE_DRC)}} message]} {
+if {[catch {tee -variable route_messages route} message]} {
   if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin]} {
     puts "eco_route: stopped with DRT-1231 at $pin"
     set handle [open $::env(ROUTE_PINS) a]

@@ -19,7 +19,21 @@ step() {
     fi
 }
 
+# A step that a failed build leaves without its inputs counts as failed and is
+# not run, since its make would start the build again.
+skip() {
+    for name in "$@"; do
+        failed=$((failed + 1))
+        echo "FAIL  $name  not run"
+    done
+}
+
 step final make final
+if [ ! -f build/ric/6_final.gds ]; then
+    skip signoff scan reset4 floorplan names clock eco-layout eco-signoff eco-scan eco-reset4 eco-floorplan eco-clock
+    echo "$passed passed, $failed failed"
+    exit 1
+fi
 step signoff make signoff-run
 grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff-steps/signoff.log | sed 's/^/      /'
 step scan make check-scan check-scan-selftest
@@ -31,7 +45,12 @@ grep -E '^(slow|fast) ' build/signoff-steps/clock.log | sed 's/^/      /'
 
 # Clip ECO revision on the base's final layout
 step eco-layout make eco-clip
-grep -E '^eco_clip|^check_eco|^FAIL' build/signoff-steps/eco-layout.log | sed 's/^/      /'
+grep -E '^eco_clip|^eco_route|^check_eco|^FAIL' build/signoff-steps/eco-layout.log | sed 's/^/      /'
+if [ ! -f build/ric_eco/6_final.gds ]; then
+    skip eco-signoff eco-scan eco-reset4 eco-floorplan eco-clock
+    echo "$passed passed, $failed failed"
+    exit 1
+fi
 step eco-signoff make signoff-run-eco
 grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff-steps/eco-signoff.log | sed 's/^/      /'
 step eco-scan make check-scan-eco
