@@ -64,6 +64,7 @@ RIC_INPUTS_6_3_route := flow/drt.tcl flow/platform.tcl
 RIC_INPUTS_6_4_eco := flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/corners.tcl flow/platform.tcl \
   constraints/ric.sdc
 RIC_INPUTS_6_5_eco := $(RIC_INPUTS_6_4_eco)
+RIC_INPUTS_6_6_vt := flow/eco_vt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_6_final := flow/final.tcl flow/platform.tcl
 RIC_INPUTS_6_gds := flow/gds.py
 RIC_INPUTS_views := flow/views.tcl flow/platform.tcl constraints/ric.sdc
@@ -189,7 +190,11 @@ $(RIC_RESULTS)/6_5_eco.odb: $(RIC_RESULTS)/6_5_eco.inputs $(RIC_RESULTS)/eco.set
 	$(RIC_ENV) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ROUTE_SPEF=$(RIC_RESULTS)/6_5_eco.spef flow/eco_route.sh \
 	  $(RIC_RESULTS)/6_5_eco_edit.odb $@ $(RIC_REPORTS)/6_5_eco_drc.rpt $(RIC_LOGS)/6_5_eco_route
 
-$(RIC_RESULTS)/6_final.odb: $(RIC_RESULTS)/6_final.inputs $(RIC_RESULTS)/6_5_eco.odb
+# The last setup misses, by threshold swaps that keep every wire
+$(RIC_RESULTS)/6_6_vt.odb: $(RIC_RESULTS)/6_6_vt.inputs $(RIC_RESULTS)/6_5_eco.odb
+	$(RIC_ENV) ECO_FROM=6_5_eco ECO_TO=6_6_vt $(OPENROAD) -log $(RIC_LOGS)/6_6_vt.log flow/eco_vt.tcl
+
+$(RIC_RESULTS)/6_final.odb: $(RIC_RESULTS)/6_final.inputs $(RIC_RESULTS)/6_6_vt.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_final.log flow/final.tcl
 
 PYTHON_EXE ?= python3
@@ -207,7 +212,7 @@ spares: $(RIC_RESULTS)/5_2_spares.odb
 cts: $(RIC_RESULTS)/6_1_cts.odb
 grt: $(RIC_RESULTS)/6_2_grt.odb
 route: $(RIC_RESULTS)/6_3_route.odb
-eco: $(RIC_RESULTS)/6_5_eco.odb
+eco: $(RIC_RESULTS)/6_6_vt.odb
 final: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
 
 # Hand-off views
@@ -299,6 +304,19 @@ signoff-run: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
 	signoff run signoff/ric.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Setup, hold and clock arrivals of a stage at both corners
-.PHONY: report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco report-corners-6_5_eco
-report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco report-corners-6_5_eco: report-corners-%: $(RIC_RESULTS)/%.odb flow/stage_report.tcl
+.PHONY: report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco report-corners-6_5_eco report-corners-6_6_vt
+report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco report-corners-6_5_eco report-corners-6_6_vt: report-corners-%: $(RIC_RESULTS)/%.odb flow/stage_report.tcl
 	$(RIC_ENV) REPORT_STAGE=$* $(OPENROAD) -log $(RIC_LOGS)/report_corners_$*.log flow/stage_report.tcl
+
+# The swap stage must stop when a cell changes size.
+.PHONY: eco-vt-selftest
+eco-vt-selftest: $(RIC_RESULTS)/6_5_eco.odb flow/eco_vt.tcl tests/cases/eco/bad_vt_swap.tcl
+	@mkdir -p $(RIC_LOGS)
+	@if $(RIC_ENV) ECO_FROM=6_5_eco ECO_TO=6_6_bad $(OPENROAD) tests/cases/eco/bad_vt_swap.tcl \
+	    > $(RIC_LOGS)/eco_vt_selftest.log 2>&1; then \
+	  echo "eco-vt-selftest: the resized cell passed"; rm -f $(RIC_RESULTS)/6_6_bad.*; exit 1; \
+	fi
+	@grep -q 'eco_vt: .* changed size, NAND2x1_ASAP7_75t_L to NAND2x2_ASAP7_75t_L' $(RIC_LOGS)/eco_vt_selftest.log \
+	  || { tail -5 $(RIC_LOGS)/eco_vt_selftest.log; echo "eco-vt-selftest: no report of the resized cell"; exit 1; }
+	@test ! -f $(RIC_RESULTS)/6_6_bad.odb || { echo "eco-vt-selftest: a database was written"; exit 1; }
+	@echo "eco-vt-selftest: PASS, the resized cell stops the stage"

@@ -40,7 +40,7 @@ step scan make check-scan check-scan-selftest
 step reset4 make reset4 reset4-selftest
 step floorplan make check-floorplan-6_final check-floorplan-selftest
 step names make check-register-names
-step clock make report-corners-6_5_eco
+step clock make report-corners-6_6_vt
 grep -E '^(slow|fast) ' build/signoff-steps/clock.log | sed 's/^/      /'
 
 # Clip ECO revision on the base's final layout
