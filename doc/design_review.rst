@@ -105,7 +105,8 @@ Findings
        and its reference, and the pair is proved again. The netlist ECO
        gates the same register's input.
      - ``make sec-eco`` on the patched pair (PASS at TAPS = 3, 4 and 5);
-       sign-off equivalence of the ECO revision, not yet run on its layout
+       sign-off equivalence and rtl checks of the ECO revision on its
+       layout (PASS, runs/route_fourth.rst)
    * - R10
      - medium
      - After uncertainty, setup, clock-to-output and 5% OCV a stage has

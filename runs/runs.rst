@@ -7,19 +7,24 @@ the clock tree (ideal clocks), with scan flops and clock gates in. Rows from
 the route on have the built tree and extracted parasitics, and hold is the
 worst at FF. Area is the standard-cell area without macros.
 
-======= ========== ========= ====== ============ ========= ========= ====== ======== ===== ========== =========================
-run     commit     TAPS      stage  WNS (ps)     TNS (ps)  hold      overf. DRC      cells area (um2) record
-======= ========== ========= ====== ============ ========= ========= ====== ======== ===== ========== =========================
-synth   8d50b7d    3, 4, 5   synth  n/a          n/a       n/a       n/a    n/a      53,590 to 67,971  cell_count.rst
-trial   3aa303c    4         place  -94.2        -2,914    not run   n/a    n/a      60,646 n/a       placement.rst
-place-3 5206a76    3         place  -20.2        -21.7     not run   n/a    n/a      53,801 7,848     placement.rst
-route-1 f790c5e    3         route  -52.6        -607.0    -0.7 FF   0      0 (drt)  n/a    8,852     route_first.rst
-place-4 c0c0bce    3         place  +2.8         0         not run   n/a    n/a      54,465 n/a       placement.rst
-route-2 d3f55b6    3         route  -13.9        -22.9     -4.7 FF   0      0 (drt)  n/a    n/a       route_second.rst
-eco-1   f7b1cb6    3         eco    -22.8        -144.4    +7.8 FF   0      0 (drc)  62,363 8,792     route_second.rst
-eco-2   a565b33    3         eco    -2.5         -2.5      +7.7 FF   0      0 (drc)  62,388 8,795     route_second.rst
-route-3 4284836    3         route  -38.2        -67.8     -2.1      0      0 (drt)  n/a    n/a       route_third.rst
-eco-3a  4284836    3         eco    -34.0        -147.3    -3.4      0      0 (drt)  n/a    n/a       route_third.rst
-eco-3b  4284836    3         eco    -6.7         -6.7      -15.7 FF  0      0 (drc)  58,113 8,474     route_third.rst
-clip    866ee08    3         eco    -10.1        -11.5     -16.6     0      0 (drt)  n/a    n/a       route_third.rst
-======= ========== ========= ====== ============ ========= ========= ====== ======== ===== ========== =========================
+======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
+run     commit  TAPS    stage WNS (ps) TNS (ps) hold     overf. DRC     cells            area (um2) record
+======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
+synth   8d50b7d 3, 4, 5 synth n/a      n/a      n/a      n/a    n/a     53,590 to 67,971 n/a        cell_count.rst
+trial   3aa303c 4       place -94.2    -2,914   not run  n/a    n/a     60,646           n/a        placement.rst
+place-3 5206a76 3       place -20.2    -21.7    not run  n/a    n/a     53,801           7,848      placement.rst
+route-1 f790c5e 3       route -52.6    -607.0   -0.7 FF  0      0 (drt) n/a              8,852      route_first.rst
+place-4 c0c0bce 3       place +2.8     0        not run  n/a    n/a     54,465           n/a        placement.rst
+route-2 d3f55b6 3       route -13.9    -22.9    -4.7 FF  0      0 (drt) n/a              n/a        route_second.rst
+eco-1   f7b1cb6 3       eco   -22.8    -144.4   +7.8 FF  0      0 (drc) 62,363           8,792      route_second.rst
+eco-2   a565b33 3       eco   -2.5     -2.5     +7.7 FF  0      0 (drc) 62,388           8,795      route_second.rst
+route-3 4284836 3       route -38.2    -67.8    -2.1     0      0 (drt) n/a              n/a        route_third.rst
+eco-3a  4284836 3       eco   -34.0    -147.3   -3.4     0      0 (drt) n/a              n/a        route_third.rst
+eco-3b  4284836 3       eco   -6.7     -6.7     -15.7 FF 0      0 (drc) 58,113           8,474      route_third.rst
+clip    866ee08 3       eco   -10.1    -11.5    -16.6    0      0 (drt) n/a              n/a        route_third.rst
+route-4 798f609 3       route -37.7    -111.1   -1.2     0      0 (drt) n/a              n/a        route_fourth.rst
+eco-4a  407e560 3       eco   -4.7     -9.8     +6.8 FF  0      0 (drt) n/a              n/a        route_fourth.rst
+eco-4b  407e560 3       eco   -2.9     -4.3     +1.8 FF  0      0 (drc) 58,058           8,469      route_fourth.rst
+swap-4  6bf56d4 3       swap  +13.1    0        +1.8 FF  0      0 (drc) 58,058           8,469      route_fourth.rst
+clip-4  6bf56d4 3       eco   +13.1    0        +1.9 FF  0      0 (drc) 57,988           8,464      route_fourth.rst
+======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================

@@ -15,3 +15,20 @@ ric,setup_slack_ns,-0.006746
 ric,synth_cells,54028
 ric,timed_endpoints,35944
 ric,wire_length_um,541344
+ric_eco,bench_cycles,99865
+ric_eco,bench_latency_cycles,3
+ric_eco,bench_samples_per_cycle,1
+ric_eco,cell_area_um2,8464.43
+ric_eco,core_area_um2,48255.4
+ric_eco,die_area_um2,50642.3
+ric_eco,eco_instances,5
+ric_eco,excepted_endpoints,348
+ric_eco,exceptions,8
+ric_eco,hold_slack_ns,0.001947
+ric_eco,max_delays_ns,11.0173
+ric_eco,period_ns,1.01725
+ric_eco,power_mw,120.053
+ric_eco,setup_slack_ns,0.013079
+ric_eco,synth_cells,53914
+ric_eco,timed_endpoints,35944
+ric_eco,wire_length_um,539836
