@@ -115,7 +115,7 @@ Findings
      - Stage budgets restated at 810 and 780 ps, with L2 held to 700 ps.
      - placed timing at SS with scan flops, clock gates, OCV and uncertainty,
        reported per loop stage (runs/); routed slack per loop stage from
-       ``make report-corners-6_5_eco`` (runs/route_third.rst)
+       ``make report-corners-6_6_vt`` (runs/route_fourth.rst)
    * - R11
      - high
      - The unit estimates sum to 43,500 cells at TAPS = 4, so the size target

@@ -292,6 +292,14 @@ block's TAPS = 3 unless ``SEC_TAPS`` is given, and took about a minute each.
 engine that gates only the I component, and the unclipped proof with
 ``smp_clip`` left free.
 
+On the layout, the ECO netlist is held to the patched RTL by the sign-off
+run of signoff/ric_eco.toml (its equivalence and rtl checks, both passing on
+the layout of runs/route_fourth.rst), and ``make check-eco`` compares the ECO
+database with the base's. ``make signoff`` also runs scan shift through every
+chain of the ECO netlist (``make check-scan-eco``), the four-state reset
+simulation of the patched RTL (``make reset4-eco``), the floorplan check and
+the clock arrivals on the ECO layout.
+
 Make targets
 ------------
 
