@@ -135,6 +135,8 @@ set ::clock_tree_built 1
 read_constraints
 source $::env(ROOT)/flow/cts_gates.tcl
 hook_gates_on_register_tree
+rehang_leaves
+rehang_leaves
 source $::env(ROOT)/flow/scan_leaves.tcl
 stitch_by_leaf $::env(RESULT_DIR)/5_1_scan.chains $::env(RESULT_DIR)/6_1_cts.chains
 
@@ -148,6 +150,7 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_port_registers
 
 # Setup and hold repair
 # The scan enable is freed, so shift paths from QN to SI get hold repair

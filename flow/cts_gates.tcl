@@ -83,6 +83,24 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# {cost miss output arrival distance} of the candidate net between rmin and
+# rmax um away that weighs least, or {}
+proc nearest_arrival {candidates x0 y0 wanted rmin rmax} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate x y arrival output
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$distance > $rmax || ($rmin > 0 && $distance <= $rmin)} continue
+    set miss [expr {abs(($arrival - $wanted) * 1e12 + 0.2 * $distance)}]
+    set cost [expr {$miss + $distance / 3.0}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $miss $output $arrival $distance]
+    }
+  }
+  return $best
+}
+
 proc hook_gates_on_register_tree {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -158,21 +176,20 @@ proc hook_gates_on_register_tree {} {
 
       # The wire to the gate adds about 0.2 ps a micron at SS. A net that
       # misses the wanted arrival by 1 ps weighs as much as 3 um of wire, and
-      # no net further than 60 um is taken, to keep the gate's clock slew low.
-      set best ""
-      foreach candidate $candidates {
-        lassign $candidate x y arrival output
-        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-        if {$distance > 60.0} continue
-        set miss [expr {abs(($arrival - $wanted) * 1e12 + 0.2 * $distance)}]
-        set cost [expr {$miss + $distance / 3.0}]
-        if {$best eq "" || $cost < $best} {
-          set best $cost
-          set choice $output
-          set choice_arrival $arrival
-          set choice_distance $distance
+      # no net further than 60 um is taken, to keep the gate's clock slew low,
+      # unless every net within 60 um misses by more than 20 ps: then a net
+      # within 100 um that misses by 10 ps less is taken. The odd stage gate
+      # of the store, whose registers include port registers, found no net
+      # within 60 um less than 60 ps late on the fourth pass.
+      set near [nearest_arrival $candidates $gate_x $gate_y $wanted 0.0 60.0]
+      if {![llength $near] || [lindex $near 1] > 20.0} {
+        set far [nearest_arrival $candidates $gate_x $gate_y $wanted 60.0 100.0]
+        if {[llength $far] && (![llength $near] || [lindex $far 1] < [lindex $near 1] - 10.0)} {
+          set near $far
         }
       }
+      set best [lindex $near 0]
+      lassign $near - - choice choice_arrival choice_distance
       if {$best eq ""} {
         puts "cts: [$gate getName] stays on its own tree, no register tree net within 60 um"
         continue
@@ -204,5 +221,221 @@ proc remove_idle_tree {net} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     set net $input_net
+  }
+}
+
+# Leaves hung back onto the tree by arrival
+#
+# The builder's leaves do not all sit below the tree node that drives them.
+# On the fourth pass, nine leaves at x = 129 to 215 um hung on a level-6
+# node at x = 113 um through a long-wire buffer that the builder's own
+# clock net repair added after its balancing (wire10182): one buffer level
+# and about 100 um of wire more than their neighbours, and their 110
+# registers, among them the sample input and time base registers at the
+# ports, were clocked 50 to 60 ps after the mean at SS. Each leaf whose
+# registers sit more than 20 ps from the mean of the ungated registers is
+# hung instead on the tree buffer output near it that brings its registers
+# nearest the mean, with the same weights as the gates (0.2 ps a micron of
+# wire, 1 ps of miss against 3 um, at most 100 um). A leaf moves only where
+# that gains 10 ps, and no net takes more than three such leaves, so that
+# its own arrival stays as measured. The nets of the SRAM clock buffers take
+# no leaf. This runs after the gates are hung, whose wires load the tree
+# nets they hang on and delay the leaves below them (the level-3 net that
+# took four gates on the fourth pass clocked its leaves 55 to 60 ps late),
+# and a second time on the arrivals that the first one leaves. Tree buffers
+# left idle go.
+proc rehang_leaves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  set leaves {}
+  set tree_nets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set clock_pin [$inst findITerm CLK]
+      set net [$clock_pin getNet]
+      if {$net eq "NULL"} continue
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+      dict lappend leaves [[$driver getInst] getName] $clock_pin
+    } elseif {[regexp {^(clkbuf_|delaybuf_|wire)} [$inst getName]] && ![string match clkbuf_macro_* [$inst getName]]
+              && [regexp {^BUF} $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} continue
+      dict set tree_nets [[$output getNet] getName] $output
+    }
+  }
+
+  estimate_parasitics -placement
+  report_worst_slack -max
+
+  # Targets by clock origin: the mean of the ungated registers
+  set by_origin {}
+  set leaf_info {}
+  dict for {name pins} $leaves {
+    set inst [$block findInst $name]
+    set output [$inst findITerm Y]
+    # A leaf drives registers only
+    set pure 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} { set pure 0 }
+    }
+    if {!$pure} continue
+    set origin [clock_origin [$output getNet]]
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [iterm_arrival $pin]
+      if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} continue
+    dict lappend by_origin $origin {*}$arrivals
+    dict set leaf_info $name [list $origin [mean $arrivals] [llength $arrivals]]
+    if {[dict exists $tree_nets [[$output getNet] getName]]} {
+      dict unset tree_nets [[$output getNet] getName]
+    }
+  }
+
+  set candidates {}
+  dict for {net_name output} $tree_nets {
+    set arrival [iterm_arrival $output]
+    if {$arrival eq ""} continue
+    set origin [clock_origin [$output getNet]]
+    dict lappend candidates $origin [concat [iterm_centre $output] [list $arrival $output]]
+  }
+
+  set taken {}
+  set old_nets {}
+  set moved 0
+  dict for {name info} $leaf_info {
+    lassign $info origin leaf_mean count
+    set target [mean [dict get $by_origin $origin]]
+    set off [expr {($leaf_mean - $target) * 1e12}]
+    if {abs($off) <= 20.0} continue
+    if {![dict exists $candidates $origin]} continue
+    set inst [$block findInst $name]
+    set input [$inst findITerm A]
+    set insertion [expr {$leaf_mean - [iterm_arrival $input]}]
+    set wanted [expr {$target - $insertion}]
+    lassign [iterm_centre $input] leaf_x leaf_y
+    set best ""
+    foreach candidate [dict get $candidates $origin] {
+      lassign $candidate x y arrival output
+      set net [$output getNet]
+      if {[$net getName] eq [[$input getNet] getName]} continue
+      if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 3} continue
+      set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+      if {$distance > 100.0} continue
+      set miss [expr {($arrival - $wanted) * 1e12 + 0.2 * $distance}]
+      set cost [expr {abs($miss) + $distance / 3.0}]
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        set choice $net
+        set choice_miss $miss
+        set choice_distance $distance
+      }
+    }
+    if {$best eq "" || abs($choice_miss) > abs($off) - 10.0} {
+      puts [format "cts: leaf %s stays, %d registers %+.0f ps from the mean" $name $count $off]
+      continue
+    }
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $choice
+    dict incr taken [$choice getName]
+    lappend old_nets [$old_net getName]
+    incr moved
+    puts [format "cts: leaf %s from %s to %s, %d registers %+.0f ps from the mean, expected %+.0f ps, %.1f um away" \
+      $name [$old_net getName] [$choice getName] $count $off $choice_miss $choice_distance]
+  }
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { remove_idle_tree $net }
+  }
+  puts "cts: $moved leaves hung again"
+  return $moved
+}
+
+# Port registers against the mean arrival
+#
+# Sign-off bounds the clock arrival of each register at a port against the
+# mean of all registers. This report lists, from the flow's own estimate at
+# the slow corner, the registers that an input port reaches through logic
+# alone or that reach an output port so, with their distance from the mean
+# of the registers on the same clock port. It decides nothing: it shows
+# after the tree whether the leaves of those registers are placed right.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] in {clk hclk scan_en}} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list $net]
+    set visited {}
+    while {[llength $todo]} {
+      set net [lindex $todo end]
+      set todo [lrange $todo 0 end-1]
+      if {[dict exists $visited [$net getName]]} continue
+      dict set visited [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        if {[string match SDFH* $master]} {
+          if {!$input || [[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] 1 }
+          continue
+        }
+        if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+        foreach other [$inst getITerms] {
+          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend todo [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# The clock port behind a clock net, through buffers and gates
+proc clock_port {net} {
+  set block [ord::get_db_block]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set origin [clock_origin $net]
+    if {$origin eq "" || [$block findBTerm $origin] ne "NULL"} { return $origin }
+    set net [[[$block findInst $origin] findITerm CLK] getNet]
+  }
+  return ""
+}
+
+proc report_port_registers {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set by_clock {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set arrival [iterm_arrival $pin]
+    if {$arrival eq ""} continue
+    set clock [clock_port [$pin getNet]]
+    dict lappend by_clock $clock $arrival
+    dict set arrival_of [$inst getName] [list $clock $arrival]
+  }
+  set rows {}
+  foreach name [port_registers] {
+    if {![info exists arrival_of] || ![dict exists $arrival_of $name]} continue
+    lassign [dict get $arrival_of $name] clock arrival
+    set off [expr {($arrival - [mean [dict get $by_clock $clock]]) * 1e12}]
+    lappend rows [list $off $name $clock]
+  }
+  set rows [lsort -real -index 0 $rows]
+  set worst 0.0
+  foreach row $rows { set worst [expr {max($worst, abs([lindex $row 0]))}] }
+  puts [format "cts: %d port registers, worst %.1f ps from the mean (latest arrival, slow corner)" [llength $rows] $worst]
+  foreach row [concat [lrange $rows 0 4] [lrange $rows end-9 end]] {
+    puts [format "cts:   %+6.1f ps %s (%s)" {*}$row]
   }
 }
