@@ -442,17 +442,28 @@ own clustering search takes ten sinks within 50 um for a leaf, about 480
 leaves that span two to four rows each. Fixed clusters of 16, 24 or 30 sinks
 gave more hold buffers and worse setup after repair.
 
-Three steps follow the builder:
+Four steps follow the builder:
 
 * The builder puts the 25 clock gates on a short tree of their own, so their
   registers were clocked about 130 ps before the ungated registers that feed
-  them. Each gate is moved onto a register tree net within 60 um whose
-  arrival puts its registers at the mean arrival of the ungated registers in
-  their fan-in.
+  them. Each gate is moved onto a register tree net whose arrival puts its
+  registers at the mean arrival of the ungated registers in their fan-in,
+  or at the mean of all ungated registers where none feeds them. The net is
+  taken within 60 um, or within 100 um where every net within 60 um misses
+  by more than 20 ps.
 * Each SRAM gets a BUFx12 at its clock pin, fed from the tree two levels
   above the leaf of the nearest register. The SRAM is then clocked about one
   level (30 ps at SS) ahead of its neighbours, because its inputs need 50 ps
   of hold where a register needs about 10.
+* Leaves whose registers sit more than 20 ps from the mean arrival of the
+  ungated registers are hung on the tree net near them (within 100 um) that
+  brings them nearest the mean, at most three on one net, twice, after the
+  gates have loaded the tree. The builder leaves some leaves far from the
+  node that drives them: on the fourth pass nine leaves hung 100 um away
+  behind a long-wire buffer of the builder's own clock net repair, and their
+  registers, among them the sample input and time base registers at the
+  ports, were clocked 50 to 60 ps late. Sign-off bounds the registers at
+  the ports to 5% of the period from the mean.
 * The scan chains are stitched again along the leaves (see below).
 
 The clock tree and hold figures of each build are in the run records.

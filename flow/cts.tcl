@@ -139,6 +139,7 @@ rehang_leaves
 rehang_leaves
 source $::env(ROOT)/flow/scan_leaves.tcl
 stitch_by_leaf $::env(RESULT_DIR)/5_1_scan.chains $::env(RESULT_DIR)/6_1_cts.chains
+align_port_gates
 
 # Propagated clocks
 # Port delays count from the mean register clock arrival once the tree is

@@ -361,7 +361,8 @@ proc rehang_leaves {} {
 # Sign-off bounds the clock arrival of each register at a port against the
 # mean of all registers. This report lists, from the flow's own estimate at
 # the slow corner, the registers that an input port reaches through logic
-# alone or that reach an output port so, with their distance from the mean
+# alone (at D, or at SI for the first register of a scan chain) or that
+# reach an output port so, with their distance from the mean
 # of the registers on the same clock port. It decides nothing: it shows
 # after the tree whether the leaves of those registers are placed right.
 proc port_registers {} {
@@ -384,7 +385,7 @@ proc port_registers {} {
         set master [[$inst getMaster] getName]
         if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
         if {[string match SDFH* $master]} {
-          if {!$input || [[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] 1 }
+          if {!$input || [[$iterm getMTerm] getName] in {D SI}} { dict set found [$inst getName] 1 }
           continue
         }
         if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
@@ -405,7 +406,9 @@ proc clock_port {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set origin [clock_origin $net]
     if {$origin eq "" || [$block findBTerm $origin] ne "NULL"} { return $origin }
-    set net [[[$block findInst $origin] findITerm CLK] getNet]
+    set inst [$block findInst $origin]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} { return $origin }
+    set net [[$inst findITerm CLK] getNet]
   }
   return ""
 }
@@ -437,5 +440,119 @@ proc report_port_registers {} {
   puts [format "cts: %d port registers, worst %.1f ps from the mean (latest arrival, slow corner)" [llength $rows] $worst]
   foreach row [concat [lrange $rows 0 4] [lrange $rows end-9 end]] {
     puts [format "cts:   %+6.1f ps %s (%s)" {*}$row]
+  }
+}
+
+# Gates of port registers moved by measured arrival
+#
+# A gate is hung by the arrival estimated before it moves, with an allowance
+# for its wire, and the leaves that move after it shift the mean. On the
+# build of d865b97 that left the store's odd stage registers, among them the
+# first register of a scan chain, 44 to 54 ps before the mean after the tree
+# and 50 to 68 ps before it once routed, and the correlator's slice 7
+# result registers, aimed at the chain that feeds them, 34 and then 44 ps
+# early. Once the tree and the chains stand, each gate whose registers
+# include port registers at more than 15 ps from the mean is tried on the
+# four tree nets within 100 um whose arrival fits best, each timed after the
+# move, and stays on the one that brings its port registers nearest the mean.
+proc port_offset {members clock} {
+  set block [ord::get_db_block]
+  set all {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {[clock_port [$pin getNet]] ne $clock} continue
+    set arrival [iterm_arrival $pin]
+    if {$arrival ne ""} { lappend all $arrival }
+  }
+  set own {}
+  foreach pin $members {
+    set arrival [iterm_arrival $pin]
+    if {$arrival ne ""} { lappend own $arrival }
+  }
+  if {![llength $own] || ![llength $all]} { return "" }
+  return [expr {([mean $own] - [mean $all]) * 1e12}]
+}
+
+proc align_port_gates {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ports {}
+  foreach name [port_registers] { dict set ports $name 1 }
+
+  set tree_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_macro_* [$inst getName]]
+        && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { lappend tree_nets $output }
+    }
+  }
+
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set old_nets {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set members {}
+    foreach pin [registers_below [[$gate findITerm GCLK] getNet]] {
+      if {[dict exists $ports [[$pin getInst] getName]]} { lappend members $pin }
+    }
+    if {![llength $members]} continue
+    set clock_pin [$gate findITerm CLK]
+    set clock [clock_port [$clock_pin getNet]]
+    set off [port_offset $members $clock]
+    if {$off eq ""} {
+      puts "cts: [$gate getName] has port registers without a clock arrival, stays"
+      continue
+    }
+    if {abs($off) <= 15.0} {
+      puts [format "cts: %s, %d port registers %+.1f ps from the mean, stays" [$gate getName] [llength $members] $off]
+      continue
+    }
+    set needed [expr {[iterm_arrival $clock_pin] - $off * 1e-12}]
+    lassign [iterm_centre $clock_pin] gate_x gate_y
+    set ranked {}
+    foreach output $tree_nets {
+      # Ungated nets of the same clock only: a gate behind another gate
+      # would gate its registers twice.
+      if {[clock_origin [$output getNet]] ne $clock} continue
+      if {[$output getNet] eq [$clock_pin getNet]} continue
+      lassign [iterm_centre $output] x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      if {$distance > 100.0} continue
+      set arrival [iterm_arrival $output]
+      if {$arrival eq ""} continue
+      lappend ranked [list [expr {abs(($arrival - $needed) * 1e12 + 0.2 * $distance)}] $output $distance]
+    }
+    set start_net [$clock_pin getNet]
+    set best_net $start_net
+    set best_off $off
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+      lassign $entry - output distance
+      $clock_pin disconnect
+      $clock_pin connect [$output getNet]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set tried [port_offset $members $clock]
+      if {$tried eq ""} continue
+      puts [format "cts: %s on %s (%.1f um) puts its port registers %+.1f ps from the mean" \
+        [$gate getName] [[$output getNet] getName] $distance $tried]
+      if {abs($tried) < abs($best_off)} {
+        set best_off $tried
+        set best_net [$output getNet]
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    if {$best_net ne $start_net} { lappend old_nets [$start_net getName] }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    puts [format "cts: %s, %d port registers from %+.1f to %+.1f ps from the mean, on %s" \
+      [$gate getName] [llength $members] $off $best_off [$best_net getName]]
+  }
+  foreach name $old_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { remove_idle_tree $net }
   }
 }

@@ -110,8 +110,12 @@ set_false_path -setup -from [get_ports scan_en]
 # Setup is repaired with 5 ps to spare, since the reroute after the repair
 # moves the slack: the third pass's second round ended its repair at +0.1 ps
 # and was routed at -6.7 ps.
+# Buffers are not removed: each removal joins two routed nets and leaves a
+# larger rewired net behind, and on the build of d865b97 the resizer's
+# buffer removal move stopped the first round with a segmentation fault
+# (rsz::UnbufferMove::doMove, in its slack estimate).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # Only new and resized cells move: the others are locked while the new ones
