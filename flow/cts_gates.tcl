@@ -233,17 +233,18 @@ proc remove_idle_tree {net} {
 # and about 100 um of wire more than their neighbours, and their 110
 # registers, among them the sample input and time base registers at the
 # ports, were clocked 50 to 60 ps after the mean at SS. Each leaf whose
-# registers sit more than 20 ps from the mean of the ungated registers is
+# registers sit more than 20 ps after the mean of the ungated registers is
 # hung instead on the tree buffer output near it that brings its registers
 # nearest the mean, with the same weights as the gates (0.2 ps a micron of
 # wire, 1 ps of miss against 3 um, at most 100 um). A leaf moves only where
 # that gains 10 ps, and no net takes more than three such leaves, so that
 # its own arrival stays as measured. The nets of the SRAM clock buffers take
-# no leaf. This runs after the gates are hung, whose wires load the tree
-# nets they hang on and delay the leaves below them (the level-3 net that
-# took four gates on the fourth pass clocked its leaves 55 to 60 ps late),
-# and a second time on the arrivals that the first one leaves. Tree buffers
-# left idle go.
+# no leaf. Early leaves stay: the build of 1ac9652 also moved leaves more
+# than 20 ps before the mean, among them the leaf of the sample bus register
+# that feeds all 32 correlator lanes, and the correlator's chain paths then
+# missed setup by up to 50 ps after the first ECO round. This runs after the
+# gates are hung, whose wires load the tree nets they hang on, and a second
+# time on the arrivals that the first one leaves. Tree buffers left idle go.
 proc rehang_leaves {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -311,7 +312,7 @@ proc rehang_leaves {} {
     lassign $info origin leaf_mean count
     set target [mean [dict get $by_origin $origin]]
     set off [expr {($leaf_mean - $target) * 1e12}]
-    if {abs($off) <= 20.0} continue
+    if {$off <= 20.0} continue
     if {![dict exists $candidates $origin]} continue
     set inst [$block findInst $name]
     set input [$inst findITerm A]
