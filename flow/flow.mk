@@ -160,9 +160,11 @@ $(RIC_RESULTS)/6_1_cts.odb: $(RIC_RESULTS)/6_1_cts.inputs $(RIC_RESULTS)/5_2_spa
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_1_cts.log flow/cts.tcl
 
 $(RIC_RESULTS)/6_2_grt.odb: $(RIC_RESULTS)/6_2_grt.inputs $(RIC_RESULTS)/6_1_cts.odb
+	@mkdir -p $(RIC_REPORTS)
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_2_grt.log flow/grt.tcl
 
 $(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2_grt.odb
+	@mkdir -p $(RIC_REPORTS)
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_3_route.log flow/drt.tcl
 
 # Two rounds of timing ECO, the second on the first one's extracted wires,
