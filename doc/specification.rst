@@ -442,7 +442,7 @@ own clustering search takes ten sinks within 50 um for a leaf, about 480
 leaves that span two to four rows each. Fixed clusters of 16, 24 or 30 sinks
 gave more hold buffers and worse setup after repair.
 
-Four steps follow the builder:
+Five steps follow the builder:
 
 * The builder puts the 25 clock gates on a short tree of their own, so their
   registers were clocked about 130 ps before the ungated registers that feed
@@ -455,16 +455,22 @@ Four steps follow the builder:
   above the leaf of the nearest register. The SRAM is then clocked about one
   level (30 ps at SS) ahead of its neighbours, because its inputs need 50 ps
   of hold where a register needs about 10.
-* Leaves whose registers sit more than 20 ps from the mean arrival of the
-  ungated registers are hung on the tree net near them (within 100 um) that
-  brings them nearest the mean, at most three on one net, twice, after the
-  gates have loaded the tree. The builder leaves some leaves far from the
+* Leaves whose registers are clocked more than 20 ps after the mean arrival
+  of the ungated registers are hung on the tree net near them (within
+  100 um) that brings them nearest the mean, at most three on one net,
+  twice, after the gates have loaded the tree. Early leaves stay where the
+  builder put them: moving them later cost the correlator's chain paths up
+  to 50 ps of setup, since one early leaf clocks the sample bus register
+  that feeds all 32 lanes. The builder leaves some leaves far from the
   node that drives them: on the fourth pass nine leaves hung 100 um away
   behind a long-wire buffer of the builder's own clock net repair, and their
   registers, among them the sample input and time base registers at the
   ports, were clocked 50 to 60 ps late. Sign-off bounds the registers at
   the ports to 5% of the period from the mean.
 * The scan chains are stitched again along the leaves (see below).
+* Once the chains stand, each gate whose registers include port registers
+  more than 15 ps from the mean is tried on the four best ungated tree nets
+  within 100 um, each move timed, and stays on the best.
 
 The clock tree and hold figures of each build are in the run records.
 
