@@ -127,3 +127,26 @@ and none is in this build:
 * leave a gate early when no register of its own clock feeds it (the
   command gate, whose registers launch the register read path), and feed
   the window SRAMs from the capture word gate's input net.
+
+Fifth pass
+----------
+
+The fifth pass (runs/route_fifth.rst) changed the tree stage for the port
+registers: late leaves hung again by arrival, a wider gate search, and the
+gates of port registers moved by measured arrival. Hold buffers of its
+third build (commit fe52a48 for the stage inputs):
+
+=================================== ========= =========
+stage                               fourth    fifth
+=================================== ========= =========
+clock tree                          1,953     1,707
+global route                        352       219
+first timing ECO round              134       190
+second timing ECO round             59        21
+=================================== ========= =========
+
+The aim of no more than 1,000 is still missed, and the leaf step did not
+aim at the register skew: it leaves early leaves where the builder put
+them, since one of them clocks the sample bus register of all 32 lanes and
+the correlator's chain paths need that register early (runs/route_fifth.rst,
+second build).

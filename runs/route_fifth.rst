@@ -10,9 +10,9 @@ clock tree stage, and builds the layout again from the tree on.
 Where the port skew came from
 -----------------------------
 
-We read the clock paths of the fourth pass's final layout at SS (sign-off's
-own sink list and OpenSTA on its extracted wires). The late port registers
-fell into two groups.
+The clock paths of the fourth pass's final layout at SS were read from
+sign-off's own sink list and with OpenSTA on its extracted wires. The late
+port registers fell into two groups.
 
 * The sample input and time base registers (``smp_valid``, ``slot``,
   ``smp_ant``, ``n``, ``u_time_base``), 51 to 53 ps late. Their nine leaves,
@@ -36,9 +36,9 @@ fell into two groups.
 Across all 7,943 registers of ``clk``, 135 of the 712 leaves sat more than
 30 ps from the mean. Among the late ones were the leaves below
 ``clkbuf_4_2_0_clk_regs`` (54 to 62 ps), whose parent net also carried two
-clock gates; we did not split that delay into its causes.
+clock gates; that delay was not split into its causes.
 
-To check our own reading, the flow's estimate of each port register's clock
+As a check of that reading, the flow's estimate of each port register's clock
 arrival (midway between early and late, on the flow's extraction of the
 fourth pass's layout) equals sign-off's to 0.1 ps where both list it
 (``u_correlator.chain[1273]`` -34.7 ps, ``n[4]`` +53.4 ps).
@@ -168,3 +168,69 @@ setup +1.8 ps and hold +8.6 ps after its repair::
    cts: u_store.u_odd_stage_gate.u_icg, 1 port registers from -53.7 to +12.1 ps from the mean, on clknet_3_4_0_clk_regs
    cts: u_tracker.u_best_gate.u_icg, 3 port registers from -23.5 to +17.0 ps from the mean, on clknet_3_6_0_clk_regs
    cts: 201 port registers, worst 29.6 ps from the mean (latest arrival, slow corner)
+
+=========== ======= ============================================================
+stage       time    result
+=========== ======= ============================================================
+cts         5 min   66 leaves hung again; 1,707 hold buffers
+grt         10 min  219 hold buffers; no overflow
+route       30 min  0 violations (setup -28.1 ps, TNS -242.6 ps, hold -22.3 ps)
+eco 1       35 min  24 cells resized, 190 hold buffers; every signal net routed
+                    again, clock wires kept, 0 violations; setup -7.5 ps
+eco 2       30 min  2 clock leaves split, 3 cells resized, 21 hold buffers;
+                    the same route, 0 violations; setup -3.4 ps
+swap        1.5 min 58 cells from LVT to SLVT on 5 paths
+final       3 min   fill, GDS
+=========== ======= ============================================================
+
+The first attempt at this build's route stopped after 24 minutes when it
+wrote its DRC report into a folder that the copied placement results did
+not have (ODB-0269); the route rules now make the folder (fe52a48), and the
+route ran again. The steps after the GDS ran by hand as make targets:
+``make signoff-run SIGNOFF_FLAGS=--record`` (18 minutes), and beside it the
+own checks (check-scan, reset4, check-floorplan, check-register-names,
+report-corners-6_6_vt), all of which passed.
+
+Port registers on the routed wires (flow extraction, midway between early
+and late at SS): worst 32.6 ps (``smp_ant[0]``, ``la_running``,
+``u_time_base.state[2]`` at +32.6 ps; ``out_i[15]`` and ``out_q[15]`` at
+-28.3 ps).
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF PASS ric: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Record was not compared, since this run wrote its 16 figures to
+runs/signoff.csv (``--record``). Lock had nothing to compare in the
+checkout's location.
+
+======================== ==================== =====================
+figure                   fourth pass          fifth pass
+======================== ==================== =====================
+setup at SS              +13.1 ps             +3.4 ps
+hold at SS, TT, FF       +16.3, +11.3, +1.8   +20.8, +14.6, +7.0 ps
+clock-pin slew at TT     45.9 ps              46.9 ps
+port skew                63.4 ps, 10 regs.    34.1 ps
+register skew (sign-off) 193.9 ps             195.4 ps
+hold buffers             2,498                2,137
+placed cells             58,058               57,702
+cell area                8,469 um2            8,443 um2
+wire length              540 mm               540 mm
+loop L3 (flow report)    +78.7 ps             +74.2 ps
+======================== ==================== =====================
+
+The own corner report reads setup +3.4 ps and hold +20.8 ps at SS, and hold
++7.0 ps at FF, as sign-off does. Register clock arrivals at SS spread from
+413.3 to 621.8 ps: the port registers are within the bound, the block's
+register skew is not nearer its aim.
+
+What is left
+------------
+
+* The clip ECO on this base, its sign-off and the views of both revisions:
+  not run in this pass.
+* Hold buffers and register skew (runs/clock_tree.rst).
+* The incremental route of a timing ECO round (runs/route_fourth.rst).

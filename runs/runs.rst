@@ -27,4 +27,10 @@ eco-4a  407e560 3       eco   -4.7     -9.8     +6.8 FF  0      0 (drt) n/a     
 eco-4b  407e560 3       eco   -2.9     -4.3     +1.8 FF  0      0 (drc) 58,058           8,469      route_fourth.rst
 swap-4  6bf56d4 3       swap  +13.1    0        +1.8 FF  0      0 (drc) 58,058           8,469      route_fourth.rst
 clip-4  6bf56d4 3       eco   +13.1    0        +1.9 FF  0      0 (drc) 57,988           8,464      route_fourth.rst
+route-5 1ac9652 3       route -38.8    -232.6   -9.0     0      0 (drt) n/a              n/a        route_fifth.rst
+eco-5a  1ac9652 3       eco   -50.3    -1,594.7 +8.3     0      0 (drt) n/a              n/a        route_fifth.rst
+route-6 fe52a48 3       route -28.1    -242.6   -22.3    0      0 (drt) n/a              n/a        route_fifth.rst
+eco-6a  fe52a48 3       eco   -7.5     -9.0     +4.9     0      0 (drt) n/a              n/a        route_fifth.rst
+eco-6b  fe52a48 3       eco   -3.4     n/a      +7.0 FF  0      0 (drt) n/a              n/a        route_fifth.rst
+swap-6  fe52a48 3       swap  +3.4     0        +7.0 FF  0      0 (drc) 57,702           8,443      route_fifth.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
