@@ -106,7 +106,7 @@ Findings
        gates the same register's input.
      - ``make sec-eco`` on the patched pair (PASS at TAPS = 3, 4 and 5);
        sign-off equivalence and rtl checks of the ECO revision on its
-       layout (PASS, runs/route_fourth.rst)
+       layout (PASS, runs/release.rst)
    * - R10
      - medium
      - After uncertainty, setup, clock-to-output and 5% OCV a stage has
@@ -115,7 +115,7 @@ Findings
      - Stage budgets restated at 810 and 780 ps, with L2 held to 700 ps.
      - placed timing at SS with scan flops, clock gates, OCV and uncertainty,
        reported per loop stage (runs/); routed slack per loop stage from
-       ``make report-corners-6_6_vt`` (runs/route_fourth.rst)
+       ``make report-corners-6_6_vt`` (runs/release.rst)
    * - R11
      - high
      - The unit estimates sum to 43,500 cells at TAPS = 4, so the size target

@@ -150,11 +150,11 @@ The constraint files are the block's constraints of each mode as written back
 by the timer, with the driving cell. Their port delays refer to the register
 nearest the mean clock arrival, which is found at SS on the extracted wires.
 
-The models' sessions time the block without that driving cell, and there
-the fast corner reads hold at about -4 ps on the input sample registers
-(``slot``, ``smp_ant``), against +1.8 ps at sign-off with the constraints'
-BUFx2 on every input. The chip must drive these inputs no faster than that
-buffer at FF, or give them a little more delay.
+The models' sessions time the block without that driving cell, which is the
+fastest an input can be driven. On the release layouts of both revisions
+the fast corner still reads +6.5 ps of hold there, as sign-off does with the
+constraints' BUFx2 on every input, so a strong chip driver costs no hold
+margin inside the block.
 
 Chip integration uses the views as follows:
 

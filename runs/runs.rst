@@ -33,4 +33,8 @@ route-6 fe52a48 3       route -28.1    -242.6   -22.3    0      0 (drt) n/a     
 eco-6a  fe52a48 3       eco   -7.5     -9.0     +4.9     0      0 (drt) n/a              n/a        route_fifth.rst
 eco-6b  fe52a48 3       eco   -3.4     n/a      +7.0 FF  0      0 (drt) n/a              n/a        route_fifth.rst
 swap-6  fe52a48 3       swap  +3.4     0        +7.0 FF  0      0 (drc) 57,702           8,443      route_fifth.rst
+route-7 48f8ab8 3       route -23.2    -219.7   -22.2    0      0 (drt) n/a              n/a        release.rst
+eco-7a  48f8ab8 3       eco   -16.8    -37.6    +5.8     0      0 (drt) n/a              n/a        release.rst
+eco-7b  48f8ab8 3       eco   +7.6     0        +6.5 FF  0      0 (drc) 57,712           8,444      release.rst
+clip-7  48f8ab8 3       eco   +7.6     0        +6.5 FF  0      0 (drc) 57,642           8,439      release.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
