@@ -3,7 +3,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 
-set_thread_count 8
+# Results repeat exactly only at one thread count, so a trial that runs
+# beside another sets FLOW_THREADS and compares only with runs at that count.
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+} else {
+  set_thread_count 8
+}
 suppress_message STA 1212
 
 proc read_views {} {
