@@ -24,10 +24,14 @@ if {[file exists $design_file]} {
   set include_dirs {}
   set defines {}
 }
+# The sources are read by paths relative to the root, since the paths go into
+# the netlist's attributes, and abc's result follows their order: the same
+# RTL read from two checkouts gave 54,028 and 54,051 cells.
+cd $root
 set slang_args [list --top ric -G TAPS=$::env(TAPS) --ignore-assertions]
-foreach dir $include_dirs { lappend slang_args -I [file join $root $dir] }
+foreach dir $include_dirs { lappend slang_args -I $dir }
 foreach define $defines { lappend slang_args -D $define }
-foreach source $sources { lappend slang_args [file join $root $source] }
+foreach source $sources { lappend slang_args $source }
 
 # Libraries
 # The first flavour in SYNTH_VT gives the flops, ties and buffers.
@@ -102,6 +106,19 @@ foreach cell [split [tee -q -s result.string select -list t:\$mem_v2] "\n"] {
   }
   dict set merged $memory [list $width $factor]
 }
+
+# Sample bus copies
+# read_slang drops (* keep *) on the correlator's bus stages, and opt_merge
+# then leaves one register per stage to drive all 32 lanes along the
+# detection zone. We map those arrays here and mark their flops keep, so that
+# each slice pair and slice keeps its own copy, as the RTL places them. Kept
+# flops are skipped by opt_dff, so their reset stays a gate ahead of D.
+select -set bus_memories t:\$mem_v2 r:MEMID=*u_correlator.middle_* r:MEMID=*u_correlator.slice_* %u %i
+select -assert-count 7 @bus_memories
+memory_map @bus_memories
+select -set bus_flops w:u_correlator.middle_* w:u_correlator.slice_* %u %ci1 t:\$dff %i
+select -assert-min 1 @bus_flops
+setattr -set keep 1 @bus_flops
 
 # Fine synthesis
 synth {*}$synth_args -run fine:
