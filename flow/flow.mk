@@ -57,7 +57,7 @@ RIC_INPUTS_4_gplace := flow/gplace.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_5_place := flow/place.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_5_1_scan := flow/scan_stitch.tcl flow/platform.tcl
 RIC_INPUTS_5_2_spares := flow/spares.tcl flow/platform.tcl
-RIC_INPUTS_6_1_cts := flow/cts.tcl flow/cts_gates.tcl flow/scan_leaves.tcl flow/corners.tcl flow/platform.tcl \
+RIC_INPUTS_6_1_cts := flow/cts.tcl flow/clock_tree.tcl flow/cts_gates.tcl flow/scan_leaves.tcl flow/corners.tcl flow/platform.tcl \
   constraints/ric.sdc
 RIC_INPUTS_6_2_grt := flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_6_3_route := flow/drt.tcl flow/platform.tcl
@@ -322,3 +322,62 @@ eco-vt-selftest: $(RIC_RESULTS)/6_5_eco.odb flow/eco_vt.tcl tests/cases/eco/bad_
 	  || { tail -5 $(RIC_LOGS)/eco_vt_selftest.log; echo "eco-vt-selftest: no report of the resized cell"; exit 1; }
 	@test ! -f $(RIC_RESULTS)/6_6_bad.odb || { echo "eco-vt-selftest: a database was written"; exit 1; }
 	@echo "eco-vt-selftest: PASS, the resized cell stops the stage"
+
+# Clock tree, register clock arrivals and power of a stage
+# Each corner is timed in a session of its own, since several loaded corners
+# can mix their clock latencies. The reports read the databases as they stand
+# in CLOCK_REPORT_RESULTS and build no stage, so that another build folder
+# can be read in place.
+CLOCK_REPORT_RESULTS ?= $(RIC_RESULTS)
+CLOCK_REPORT_STAGES := 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_5_eco 6_6_vt 6_final
+CLOCK_REPORT_THREADS ?= 4
+HOLD_REPORT_STAGES ?= 5_2_spares 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_5_eco
+# Power of release 1.0 at sign-off, total and SRAMs
+SIGNOFF_POWER_MW ?= 120.1
+SIGNOFF_MACRO_POWER_MW ?= 100.3
+CLOCK_REPORT_ENV = ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp SIGNOFF_MODE=func \
+  FLOW_THREADS=$(CLOCK_REPORT_THREADS) SIGNOFF_POWER_MW=$(SIGNOFF_POWER_MW) SIGNOFF_MACRO_POWER_MW=$(SIGNOFF_MACRO_POWER_MW)
+
+.PHONY: $(addprefix clock-report-,$(CLOCK_REPORT_STAGES)) clock-report-hold clock-report-selftest
+$(addprefix clock-report-,$(CLOCK_REPORT_STAGES)): clock-report-%: flow/clock_report.tcl
+	@mkdir -p $(RIC_REPORTS) $(RIC_LOGS)
+	@rm -f $(RIC_REPORTS)/$*_clock_tree.txt $(RIC_REPORTS)/$*_clock_{SS,FF,TT}.{keys,table}
+	for corner in SS FF TT; do \
+	  $(CLOCK_REPORT_ENV) RESULT_DIR=$(CLOCK_REPORT_RESULTS) REPORT_DIR=$(RIC_REPORTS) REPORT_STAGE=$* REPORT_CORNER=$$corner \
+	    $(OPENROAD) -log $(RIC_LOGS)/clock_report_$*_$$corner.log flow/clock_report.tcl || exit 1; \
+	done
+	{ echo "stage $*"; cat $(RIC_REPORTS)/$*_clock_{SS,FF,TT}.keys; echo; cat $(RIC_REPORTS)/$*_clock_{SS,FF,TT}.table; } \
+	  > $(RIC_REPORTS)/$*_clock_tree.txt
+
+clock-report-hold: flow/clock_report.tcl
+	@mkdir -p $(RIC_REPORTS) $(RIC_LOGS)
+	@rm -f $(RIC_REPORTS)/hold_buffers.{keys,table,txt}
+	$(CLOCK_REPORT_ENV) RESULT_DIR=$(CLOCK_REPORT_RESULTS) REPORT_DIR=$(RIC_REPORTS) HOLD_STAGES="$(HOLD_REPORT_STAGES)" \
+	  $(OPENROAD) -log $(RIC_LOGS)/clock_report_hold.log flow/clock_report.tcl
+	{ echo "stages $(HOLD_REPORT_STAGES)"; cat $(RIC_REPORTS)/hold_buffers.keys; echo; cat $(RIC_REPORTS)/hold_buffers.table; } \
+	  > $(RIC_REPORTS)/hold_buffers.txt
+
+# The report must stop on a routed stage without its SPEF, and on a register
+# whose clock pin is open. Both cases are made from the clock tree database.
+CLOCK_SELFTEST_DIR := $(RIC_RESULTS)/clock_report_selftest
+clock-report-selftest: flow/clock_report.tcl tests/cases/clock_report/open_clock_pin.tcl
+	@test -f $(CLOCK_REPORT_RESULTS)/6_1_cts.odb || { echo "clock-report-selftest: no $(CLOCK_REPORT_RESULTS)/6_1_cts.odb"; exit 1; }
+	@rm -rf $(CLOCK_SELFTEST_DIR)
+	@mkdir -p $(CLOCK_SELFTEST_DIR)/no_spef $(CLOCK_SELFTEST_DIR)/open_pin
+	ln -s $(CLOCK_REPORT_RESULTS)/6_1_cts.odb $(CLOCK_SELFTEST_DIR)/no_spef/6_3_route.odb
+	@if $(CLOCK_REPORT_ENV) RESULT_DIR=$(CLOCK_SELFTEST_DIR)/no_spef REPORT_DIR=$(CLOCK_SELFTEST_DIR)/no_spef \
+	    REPORT_STAGE=6_3_route REPORT_CORNER=SS $(OPENROAD) flow/clock_report.tcl > $(CLOCK_SELFTEST_DIR)/no_spef.log 2>&1; then \
+	  echo "clock-report-selftest: the stage without a SPEF passed"; exit 1; \
+	fi
+	@grep 'clock_report: FAIL no SPEF .*/6_3_route.spef for 6_3_route' $(CLOCK_SELFTEST_DIR)/no_spef.log \
+	  || { tail -5 $(CLOCK_SELFTEST_DIR)/no_spef.log; echo "clock-report-selftest: no report of the missing SPEF"; exit 1; }
+	SELFTEST_FROM=$(CLOCK_REPORT_RESULTS)/6_1_cts.odb SELFTEST_TO=$(CLOCK_SELFTEST_DIR)/open_pin/6_1_cts.odb \
+	  $(OPENROAD) -threads $(CLOCK_REPORT_THREADS) tests/cases/clock_report/open_clock_pin.tcl > $(CLOCK_SELFTEST_DIR)/open_pin_case.log 2>&1
+	@grep '^open_clock_pin:' $(CLOCK_SELFTEST_DIR)/open_pin_case.log
+	@if $(CLOCK_REPORT_ENV) RESULT_DIR=$(CLOCK_SELFTEST_DIR)/open_pin REPORT_DIR=$(CLOCK_SELFTEST_DIR)/open_pin \
+	    REPORT_STAGE=6_1_cts REPORT_CORNER=SS $(OPENROAD) flow/clock_report.tcl > $(CLOCK_SELFTEST_DIR)/open_pin.log 2>&1; then \
+	  echo "clock-report-selftest: the open clock pin passed"; exit 1; \
+	fi
+	@grep 'clock_report: FAIL .*/CLK (SDFH.*) has no clock arrival' $(CLOCK_SELFTEST_DIR)/open_pin.log \
+	  || { tail -5 $(CLOCK_SELFTEST_DIR)/open_pin.log; echo "clock-report-selftest: no report of the open clock pin"; exit 1; }
+	@echo "clock-report-selftest: PASS, the missing SPEF and the open clock pin each stop the report"

@@ -1,0 +1,547 @@
+# Clock arrivals, clock tree, hold buffers and power of a stage database
+source $::env(ROOT)/flow/platform.tcl
+set result_dir $::env(RESULT_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+proc fail {message} {
+  puts "clock_report: FAIL $message"
+  exit 1
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc database {stage} {
+  set path $::result_dir/$stage.odb
+  if {![file exists $path]} { fail "no database $path" }
+  return $path
+}
+
+# Key and table lines, written once the session has measured everything
+set keys {}
+set table {}
+proc key {name value} {
+  lappend ::keys "$name $value"
+}
+proc row {args} {
+  lappend ::table [format {*}$args]
+}
+
+proc write_parts {name} {
+  foreach {suffix lines} [list keys $::keys table $::table] {
+    set channel [open $::report_dir/$name.$suffix w]
+    puts $channel [join $lines \n]
+    close $channel
+  }
+  puts [join $::table \n]
+}
+
+# Hold buffers by stage and by the endpoints they serve
+#
+# The resizer's hold repair names its buffers hold<number>, and the name
+# stays with the cell through later stages, so a buffer is charged to the
+# first stage database on the list that has it.
+set endpoint_kinds {sram d si se enable output other}
+array set kind_label {
+  sram "SRAM input" d "register D" si "register SI" se "register SE"
+  enable "gate enable" output "output port" other "other"
+}
+
+# The endpoints that a buffer serves: the register, SRAM and port pins
+# nearest to it in its fanout cone, counted in cells other than buffers and
+# inverters on the way. Returns the first of their kinds in the list, the
+# number of kinds, and the number of such cells passed. SRAM inputs come
+# first because they need about 50 ps of hold, against 10 ps at a register.
+proc endpoint_kind {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  set visited {}
+  for {set logic 0} {[llength $nets]} {incr logic} {
+    set kinds {}
+    set beyond {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $visited [$net getName]]} continue
+      dict set visited [$net getName] 1
+      if {[llength [$net getBTerms]]} { dict set kinds output 1 }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[[$load getMaster] isBlock]} {
+          dict set kinds sram 1
+        } elseif {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} $master]} {
+          dict set kinds [expr {$pin in {D SI SE} ? [string tolower $pin] : "other"}] 1
+        } elseif {[string match ICG* $master]} {
+          dict set kinds [expr {$pin in {ENA SE} ? "enable" : "other"}] 1
+        } else {
+          foreach output [$load getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+              lappend nets [$output getNet]
+            } else {
+              lappend beyond [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    foreach kind $::endpoint_kinds {
+      if {[dict exists $kinds $kind]} { return [list $kind [dict size $kinds] $logic] }
+    }
+    set nets $beyond
+  }
+  return [list other 0 0]
+}
+
+if {[info exists ::env(HOLD_STAGES)]} {
+  set stages $::env(HOLD_STAGES)
+  if {[llength $stages] < 2} { fail "HOLD_STAGES needs at least two stage databases" }
+  foreach stage $stages { database $stage }
+  set header [format "%-11s %6s %6s %7s" stage new gone present]
+  foreach kind $endpoint_kinds { append header [format " %11s" $kind_label($kind)] }
+  row "Hold buffers (hold<number>) new in each stage database, by the endpoints they serve"
+  row "$header %5s %6s" mixed logic
+  set previous {}
+  set totals {new 0 gone 0 mixed 0 logic 0}
+  foreach kind $endpoint_kinds { dict set totals $kind 0 }
+  foreach stage $stages {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db [database $stage]
+    set block [[$db getChip] getBlock]
+    set present {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        fail "$stage: [$inst getName] is a [[$inst getMaster] getName], not a buffer"
+      }
+      dict set present [$inst getName] $inst
+    }
+    set counts {}
+    foreach kind $endpoint_kinds { dict set counts $kind 0 }
+    set new 0
+    set gone 0
+    set mixed 0
+    set logic 0
+    if {$stage ne [lindex $stages 0]} {
+      dict for {name inst} $present {
+        if {[dict exists $previous $name]} continue
+        lassign [endpoint_kind $inst] kind served cells
+        dict incr counts $kind
+        if {$served > 1} { incr mixed }
+        if {$cells} { incr logic }
+        incr new
+      }
+      foreach name [dict keys $previous] {
+        if {![dict exists $present $name]} { incr gone }
+      }
+      foreach {name count} [concat [list new $new gone $gone mixed $mixed logic $logic] $counts] {
+        dict incr totals $name $count
+      }
+      key "hold.$stage.new" $new
+      key "hold.$stage.removed" $gone
+      foreach kind $endpoint_kinds { key "hold.$stage.$kind" [dict get $counts $kind] }
+      key "hold.$stage.mixed" $mixed
+      key "hold.$stage.through_logic" $logic
+      set line [format "%-11s %6d %6d %7d" $stage $new $gone [dict size $present]]
+      foreach kind $endpoint_kinds { append line [format " %11d" [dict get $counts $kind]] }
+      row "$line %5d %6d" $mixed $logic
+    } else {
+      row "%-11s %6s %6s %7d" $stage - - [dict size $present]
+    }
+    key "hold.$stage.present" [dict size $present]
+    set previous [dict map {name inst} $present { set inst 1 }]
+    odb::dbDatabase_destroy $db
+  }
+  set line [format "%-11s %6d %6d %7d" total [dict get $totals new] [dict get $totals gone] [dict size $present]]
+  foreach kind $endpoint_kinds {
+    append line [format " %11d" [dict get $totals $kind]]
+    key "hold.total.$kind" [dict get $totals $kind]
+  }
+  row "$line %5d %6d" [dict get $totals mixed] [dict get $totals logic]
+  key "hold.total.new" [dict get $totals new]
+  key "hold.total.removed" [dict get $totals gone]
+  row "Each buffer counts under the leftmost kind among its nearest endpoints. Mixed: those endpoints are of"
+  row "several kinds. Logic: they lie beyond a cell other than a buffer or an inverter."
+  write_parts hold_buffers
+  exit 0
+}
+
+# Stage and corner
+set stage $::env(REPORT_STAGE)
+set corner $::env(REPORT_CORNER)
+if {$corner ni {SS FF TT}} { fail "unknown corner $corner" }
+set odb [database $stage]
+
+# Parasitics source
+# Stages from the detailed route on carry their own extraction. Fill adds no
+# wires and the swap stage keeps every wire, so a final layout without a SPEF
+# of its own takes the second ECO round's.
+if {[info exists ::env(REPORT_SPEF)]} {
+  set parasitics $::env(REPORT_SPEF)
+} elseif {$stage eq "6_1_cts"} {
+  set parasitics placement
+} elseif {$stage eq "6_2_grt"} {
+  set parasitics global_routing
+} elseif {$stage eq "6_final" && ![file exists $result_dir/6_final.spef]} {
+  set parasitics $result_dir/6_5_eco.spef
+} else {
+  set parasitics $result_dir/$stage.spef
+}
+if {$parasitics ni {placement global_routing} && ![file exists $parasitics]} {
+  fail "no SPEF $parasitics for $stage"
+}
+
+read_db $odb
+foreach flavour {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+  }
+}
+# The macros have only a typical view, which every corner reads.
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+set ::clock_tree_built 1
+read_constraints
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+if {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+  set parasitics_text "estimated from placement, clock wires on M5"
+} elseif {$parasitics eq "global_routing"} {
+  # The stage writes its global route guides into the database.
+  set guided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]]} { incr guided }
+  }
+  if {!$guided} { fail "$stage has no global route guides" }
+  estimate_parasitics -global_routing
+  set parasitics_text "estimated from the stage's global route guides ($guided nets)"
+} else {
+  read_spef $parasitics
+  set parasitics_text "extracted, $parasitics"
+}
+key "parasitics.$corner" $parasitics
+
+# Drivers that the SPEF leaves out. Spare cells and unread ports are among
+# them, and a clock net must never be.
+set unannotated {}
+if {$parasitics ni {placement global_routing}} {
+  tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+  foreach line [split $annotation \n] {
+    if {[regexp {^ (\S+)$} $line -> pin]} { dict set unannotated [plain $pin] 1 }
+  }
+  key "parasitics.$corner.unannotated_drivers" [dict size $unannotated]
+  append parasitics_text ", [dict size $unannotated] drivers without parasitics"
+}
+
+proc check_annotated {net} {
+  if {![dict size $::unannotated]} return
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [plain "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[dict exists $::unannotated $pin]} { fail "clock net [plain [$net getName]] has no parasitics in the SPEF" }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[dict exists $::unannotated [plain [$bterm getName]]]} { fail "clock net [plain [$net getName]] has no parasitics in the SPEF" }
+  }
+}
+row "Stage %s, %s corner, parasitics %s" $stage $corner $parasitics_text
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+key "slack.$corner.setup_ps" [format %.1f $setup]
+key "slack.$corner.hold_ps" [format %.1f $hold]
+row "Worst slack at %s, functional mode: setup %.1f ps, hold %.1f ps" $corner $setup $hold
+
+# Register clock arrivals
+# Latest arrival of the rising edge at each clock pin, for each clock that
+# reaches it, in ps
+proc clock_arrivals {pin} {
+  set latest {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \S+ \(clock prop\)} [$path tag] -> clock]} continue
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
+      dict set latest $clock $arrival
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# What drives a clock net, past buffers and inverters: a gate, a port or
+# another cell
+proc clock_source {net} {
+  set start [$net getName]
+  if {[info exists ::source_of($start)]} { return $::source_of($start) }
+  set source ""
+  for {set depth 0} {$depth < 64 && $source eq ""} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      set source [list port [[lindex [$net getBTerms] 0] getName]]
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { set source [list none ""]; break }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set source [list gate [plain [$inst getName]]]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set source [list cell [plain [$inst getName]] $master]
+    }
+  }
+  set ::source_of($start) $source
+  return $source
+}
+
+proc percentile {sorted fraction} {
+  set index [expr {max(0, int(ceil($fraction * [llength $sorted])) - 1)}]
+  return [lindex $sorted $index]
+}
+
+proc summary {prefix label values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$sorted] / double([llength $sorted])}]
+  set figures [list [lindex $sorted 0] [percentile $sorted 0.05] $mean [percentile $sorted 0.95] [lindex $sorted end]]
+  foreach name {min p5 mean p95 max} value $figures {
+    key "$prefix.${name}_ps" [format %.1f $value]
+  }
+  key "$prefix.count" [llength $sorted]
+  row "%-50s %6d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $label [llength $sorted] {*}$figures \
+    [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+}
+
+if {$corner in {SS FF}} {
+  set groups {}
+  set registers {}
+  set spares 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    dict set registers [plain [get_full_name $inst]] 1
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set arrivals [clock_arrivals $pin]
+    if {![dict size $arrivals]} {
+      # Spare flops wait with their clock pin tied low.
+      if {$net ne "NULL" && [lindex [clock_source $net] 0] eq "cell" && [string match TIE* [lindex [clock_source $net] 2]]} {
+        incr spares
+        continue
+      }
+      fail "[get_full_name $pin] ($master) has no clock arrival"
+    }
+    check_annotated $net
+    if {[string match fakeram* $master]} {
+      set group sram
+    } else {
+      lassign [clock_source $net] kind name
+      set group [expr {$kind eq "gate" ? "gate.$name" : "ungated"}]
+    }
+    dict for {clock arrival} $arrivals {
+      dict lappend groups $clock $group $arrival
+    }
+  }
+  if {![dict exists $groups clk]} { fail "no register is clocked by clk" }
+  if {![dict exists $groups hclk]} { fail "no register is clocked by hclk" }
+  key "arrival.$corner.unclocked_spares" $spares
+
+  row ""
+  row "Register clock arrivals at %s, rising edge, latest, propagated clock, ps (%d spare flops with no clock left out)" $corner $spares
+  row "%-50s %6s %7s %7s %7s %7s %7s %7s" "clock and sinks" count min p5 mean p95 max spread
+  foreach clock {clk hclk} {
+    set by_group {}
+    foreach {group arrival} [dict get $groups $clock] { dict lappend by_group $group $arrival }
+    set flops {}
+    set prefix "arrival.$corner.$clock"
+    if {[dict exists $by_group ungated]} {
+      summary $prefix.ungated "$clock ungated registers" [dict get $by_group ungated]
+      lappend flops {*}[dict get $by_group ungated]
+    }
+    foreach group [lsort [dict keys $by_group gate.*]] {
+      summary $prefix.$group "$clock [string range $group 5 end]" [dict get $by_group $group]
+      lappend flops {*}[dict get $by_group $group]
+    }
+    if {[dict exists $by_group sram]} {
+      summary $prefix.sram "$clock SRAM clock pins" [dict get $by_group sram]
+    }
+    if {![llength $flops]} { fail "no register of $clock outside the SRAMs" }
+    summary $prefix.registers "$clock all registers" $flops
+    set skew [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]
+    key "skew.$corner.$clock.registers_ps" [format %.1f $skew]
+    row "%-50s %.1f ps" "$clock register skew (max - min)" $skew
+  }
+}
+
+# Tree structure of clk
+# Levels count the buffers, inverters and gates from the clk port, so a
+# sink at depth 3 is clocked through three of them.
+if {$corner eq "SS"} {
+  set port clk
+  set levels {}
+  set depths {}
+  set leaves {}
+  set tree_nets {}
+  set sram_buffers 0
+  set others 0
+  set nets [list [list [[$block findBTerm $port] getNet] 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    lappend tree_nets $net
+    check_annotated $net
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set level [expr {$depth + 1}]
+      if {[[$inst getMaster] isBlock] || [dict exists $registers [plain [$inst getName]]]} {
+        dict incr depths $depth
+        incr sinks
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master -> type]} {
+        dict incr levels "$level [expr {$type eq "BUF" ? "buffers" : "inverters"}]"
+        if {[string match clkbuf_macro_* [$inst getName]]} { incr sram_buffers }
+        lappend nets [list [[$inst findITerm Y] getNet] $level]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict incr levels "$level gates"
+        lappend nets [list [[$inst findITerm GCLK] getNet] $level]
+      } else {
+        incr others
+      }
+    }
+    if {$sinks} { lappend leaves $sinks }
+  }
+
+  row ""
+  row "Clock tree of %s: cells by level from the port" $port
+  row "%5s %8s %9s %6s %7s" level buffers inverters gates sinks
+  set top [tcl::mathfunc::max {*}[concat [dict keys $depths] [lmap entry [dict keys $levels] { lindex $entry 0 }]]]
+  set totals {buffers 0 inverters 0 gates 0}
+  for {set level 0} {$level <= $top} {incr level} {
+    set line [format %5d $level]
+    foreach type {buffers inverters gates} width {8 9 6} {
+      set count [expr {[dict exists $levels "$level $type"] ? [dict get $levels "$level $type"] : 0}]
+      dict incr totals $type $count
+      append line [format " %${width}d" $count]
+      if {$count} { key "tree.$port.level.$level.$type" $count }
+    }
+    set count [expr {[dict exists $depths $level] ? [dict get $depths $level] : 0}]
+    if {$count} { key "tree.$port.depth.$level.sinks" $count }
+    row "%s %7d" $line $count
+  }
+  set sink_count [tcl::mathop::+ {*}[dict values $depths]]
+  row "%5s %8d %9d %6d %7d" total [dict get $totals buffers] [dict get $totals inverters] [dict get $totals gates] $sink_count
+  key "tree.$port.buffers" [dict get $totals buffers]
+  key "tree.$port.inverters" [dict get $totals inverters]
+  key "tree.$port.clock_buffers" [expr {[dict get $totals buffers] + [dict get $totals inverters]}]
+  key "tree.$port.sram_clock_buffers" $sram_buffers
+  key "tree.$port.gates" [dict get $totals gates]
+  key "tree.$port.sinks" $sink_count
+  key "tree.$port.other_loads" $others
+  set mean [expr {$sink_count / double([llength $leaves])}]
+  key "tree.$port.leaf_nets" [llength $leaves]
+  key "tree.$port.sinks_per_leaf.min" [tcl::mathfunc::min {*}$leaves]
+  key "tree.$port.sinks_per_leaf.mean" [format %.1f $mean]
+  key "tree.$port.sinks_per_leaf.max" [tcl::mathfunc::max {*}$leaves]
+  row "%d clock buffers and inverters (%d of them SRAM clock buffers), %d gates, %d other loads on tree nets" \
+    [expr {[dict get $totals buffers] + [dict get $totals inverters]}] $sram_buffers [dict get $totals gates] $others
+  row "%d leaf nets, sinks per leaf net min %d, mean %.1f, max %d" [llength $leaves] \
+    [tcl::mathfunc::min {*}$leaves] $mean [tcl::mathfunc::max {*}$leaves]
+
+  # Wire length of the tree nets that have detailed wires, from the centre
+  # lines of their segments
+  set length 0
+  set routed 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net $tree_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} continue
+        incr length [expr {abs([$box getDX] - [$box getDY])}]
+      }
+    }
+  }
+  if {$routed} {
+    key "tree.$port.wire_length_um" [format %.1f [expr {$length / double($dbu)}]]
+    key "tree.$port.routed_nets" "$routed/[llength $tree_nets]"
+    row "clock wire length %.1f um on %d of %d tree nets" [expr {$length / double($dbu)}] $routed [llength $tree_nets]
+  } else {
+    key "tree.$port.wire_length_um" none
+    row "clock wire length left out: none of the %d tree nets has detailed wires" [llength $tree_nets]
+  }
+}
+
+# Power at TT
+# Sign-off sets the activity of every pin from a zero-delay simulation of
+# the bench's workload run on the final netlist, which this session cannot
+# run. The power here rests on OpenSTA's default activity instead, and the
+# report says so.
+if {$corner eq "TT"} {
+  tee -variable power_log -quiet {report_power -digits 6}
+  puts $power_log
+  row ""
+  row "Power at TT in mW, functional mode. Activity: OpenSTA default (0.1 transitions a clock period at"
+  row "the input ports, propagated through the logic), not the simulated workload that sign-off uses."
+  key "power.activity" opensta_default
+  row "%-14s %9s %9s %9s %9s" group internal switching leakage total
+  set power {}
+  foreach group {Sequential Combinational Clock Macro Pad Total} {
+    if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $power_log -> internal switching leakage total]} {
+      fail "report_power gives no $group group"
+    }
+    set figures {}
+    foreach value [list $internal $switching $leakage $total] {
+      if {![string is double -strict $value]} { fail "report_power: $group reads '$value'" }
+      lappend figures [expr {$value * 1e3}]
+    }
+    dict set power $group [lindex $figures 3]
+    key "power.[string tolower $group]_mw" [format %.2f [lindex $figures 3]]
+    row "%-14s %9.2f %9.2f %9.2f %9.2f" $group {*}$figures
+  }
+
+  # Against the sign-off figures
+  if {[info exists ::env(SIGNOFF_POWER_MW)] && [info exists ::env(SIGNOFF_MACRO_POWER_MW)]} {
+    set total [dict get $power Total]
+    set macro [dict get $power Macro]
+    set signoff_total $::env(SIGNOFF_POWER_MW)
+    set signoff_macro $::env(SIGNOFF_MACRO_POWER_MW)
+    key "power.signoff_total_mw" $signoff_total
+    key "power.signoff_macro_mw" $signoff_macro
+    key "power.total_difference_mw" [format %.2f [expr {$total - $signoff_total}]]
+    key "power.macro_difference_mw" [format %.2f [expr {$macro - $signoff_macro}]]
+    key "power.other_difference_mw" [format %.2f [expr {($total - $macro) - ($signoff_total - $signoff_macro)}]]
+    row "%-14s %9.2f mW here, %9.2f mW at sign-off, %+9.2f mW" total $total $signoff_total [expr {$total - $signoff_total}]
+    row "%-14s %9.2f mW here, %9.2f mW at sign-off, %+9.2f mW" SRAMs $macro $signoff_macro [expr {$macro - $signoff_macro}]
+    row "%-14s %9.2f mW here, %9.2f mW at sign-off, %+9.2f mW" "the rest" [expr {$total - $macro}] \
+      [expr {$signoff_total - $signoff_macro}] [expr {($total - $macro) - ($signoff_total - $signoff_macro)}]
+  }
+}
+
+row ""
+write_parts ${stage}_clock_$corner
