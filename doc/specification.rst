@@ -251,9 +251,9 @@ The weights of the eight antennas travel in a ring of eight register stages,
 each antenna's weights with its own computation, and come back to the first
 stage exactly eight cycles later, when that antenna's next sample arrives.
 
-==== ================================================================ ==========
+===== =============================================================== ==========
 stage work                                                            budget
-==== ================================================================ ==========
+===== =============================================================== ==========
 L1    w x x partial products, first cross-tap 3:2 level, carry-save   750 ps
 L2    remaining compression, carry-propagate add, y                   700 ps
 L3    e = d - y, rounding, saturation; output copy and update copy    450 ps
@@ -262,7 +262,7 @@ L5    carry-propagate add of the update products                      600 ps
 L6    shift by MU_SHIFT + NORM with rounding                          400 ps
 L7    w + delta with saturation                                       500 ps
 L8    ring register, clear multiplexer                                100 ps
-==== ================================================================ ==========
+===== =============================================================== ==========
 
 A sample that sits in the input register in cycle t has its L1 work done in
 cycle t - 2 and its error registered at the end of cycle t, and its output
@@ -434,45 +434,76 @@ control    400 to 440    AHB bridge, registers, reset synchronizers, clock entry
 ``clk`` drives every core register and all 23 macros. The bridge is the only
 ``hclk`` logic.
 
-The ``clk`` tree is built from BUFx12 in LVT only, so that every level has the
-same buffer, with its wires estimated on M5, where it is routed. The clock
-enters on the east edge, and the tree builder's H-tree over the long register
-region branches along the long axis first (segments of 80, 40 and 20 um). Its
-own clustering search takes ten sinks within 50 um for a leaf, about 480
-leaves that span two to four rows each. Fixed clusters of 16, 24 or 30 sinks
-gave more hold buffers and worse setup after repair.
+The ``clk`` tree is built by the flow's own script, not by the tree
+builder, so that every register sits below the same number of buffers on
+wires of the same length. We build it as an H-tree over the register region
+(438 x 110 um), whose upper levels carry the long wires and are cut by
+geometry, and whose lower levels are cut by register count.
 
-Five steps follow the builder:
+===== ======= ============================== ============ ======================
+level nodes   region                         wire to      buffer
+                                             children
+===== ======= ============================== ============ ======================
+root  1       clock pin, east edge           220 um, one  BUFx24
+                                             repeater
+1     1       whole register region          110 um       BUFx24
+2     2       219 x 110 um halves            55 um        BUFx24
+3     4       110 x 110 um                   55 um        BUFx12, sized
+4     16      55 x 55 um                     27 um        BUFx12, sized
+tap   52      27 x 27 um, one tap for every  up to 15 um  BUFx12, sized
+              200 registers                  a leaf
+leaf  275     about 22 registers, cut by     inside the   BUFx3 to BUFx16f by
+              count within the tap           tap          register count
+===== ======= ============================== ============ ======================
 
-* The builder puts the 25 clock gates on a short tree of their own, so their
-  registers were clocked about 130 ps before the ungated registers that feed
-  them. Each gate is moved onto a register tree net whose arrival puts its
-  registers at the mean arrival of the ungated registers in their fan-in,
-  or at the mean of all ungated registers where none feeds them. The net is
-  taken within 60 um, or within 100 um where every net within 60 um misses
-  by more than 20 ps.
-* Each SRAM gets a BUFx12 at its clock pin, fed from the tree two levels
-  above the leaf of the nearest register. The SRAM is then clocked about one
-  level (30 ps at SS) ahead of its neighbours, because its inputs need 50 ps
-  of hold where a register needs about 10.
-* Leaves whose registers are clocked more than 20 ps after the mean arrival
-  of the ungated registers are hung on the tree net near them (within
-  100 um) that brings them nearest the mean, at most three on one net,
-  twice, after the gates have loaded the tree. Early leaves stay where the
-  builder put them: moving them later cost the correlator's chain paths up
-  to 50 ps of setup, since one early leaf clocks the sample bus register
-  that feeds all 32 lanes. The builder leaves some leaves far from the
-  node that drives them: on the fourth pass nine leaves hung 100 um away
-  behind a long-wire buffer of the builder's own clock net repair, and their
-  registers, among them the sample input and time base registers at the
-  ports, were clocked 50 to 60 ps late. Sign-off bounds the registers at
-  the ports to 5% of the period from the mean.
-* The scan chains are stitched again along the leaves (see below).
-* Once the chains stand, each gate whose registers include port registers
-  more than 15 ps from the mean is tried on the four best ungated tree nets
-  within 100 um, each move timed, and stays on the best.
+Every level below level 2 cuts a region in four. A node stands at the centre
+of its region, so the wires of one level are alike, and where the centre
+falls on a macro the node moves out across the nearest macro edge. A tap
+stands at the centre of its registers. A last region that holds fewer than
+half a leaf joins the fullest of its siblings, because its one small leaf
+would come early. Wires are estimated on M5 and routed on M4 to M7. No wire
+between two tree buffers is longer than 110 um.
 
-The clock tree and hold figures of each build are in the run records.
+The aims on the routed base are a register skew (the spread of all
+``clk`` register arrivals) of at most 50 ps at SS and at FF, and a latest
+register arrival of at most 450 ps at SS. The flow's estimate after the
+tree stage of the first attempt gave 74.6 ps of skew at SS and 55.2 ps at
+FF, with a mean arrival of 432 ps at SS and 287 ps at FF
+(runs/clock_tree_designed.rst). The run records give the figures of each
+build.
+
+The levels are then sized, top down, to the mean of their level: a buffer
+whose output comes more than 4 ps after the mean takes the next stronger
+size, and one that comes early the next weaker. A tap is judged by the mean
+arrival of its registers against that of all ungated registers. The leaves
+keep their size, because a leaf's input load moves the tap that feeds it.
+
+Clock gates hang at the depth that brings their registers to the arrival of
+the ungated registers. Each gate is an ICGx8DC placed at the centre of its
+leaves and drives up to twelve leaves of about 22 registers, or its
+registers directly where it has no more than one leaf. It hangs on the
+level 4 or tap net within 100 um whose arrival, plus the gate's own delay to
+its registers, comes nearest the mean of the ungated registers. The gates'
+wires on one net stay within 60 um, since a gate's wire slows every branch
+of the net that it hangs on. The choice is made twice, the second time on
+the arrivals that the first leaves, and the gate's size then takes up the
+last miss as for a tap. The gates' own leaves are one size stronger than
+ungated leaves of the same count.
+
+Each SRAM gets a buffer of its own beside the macro edge that carries its
+clock pin. The inputs of an SRAM need 50 ps of hold (the macro's typical
+view, which every corner reads), against about 10 ps at a register, so each
+SRAM is clocked ahead of the registers by a lead that is sized from its
+worst input hold slack at FF with the SRAM clocked at the mean, plus 10 ps.
+The buffer hangs on the tree net whose arrival gives that lead, and the
+input setup at SS with the lead is reported beside it. Where the lead
+cannot be given, the hold repair adds buffers on those inputs.
+
+The ``hclk`` tree is built the same way: a root at its pin and one tap over
+the bridge's 12 ungated registers, with its three gates hung on the root net.
+
+The scan chains are stitched again along the leaves (see below). The clock
+tree and hold figures of each build are in the run records.
 
 Scan and clock gating
 ---------------------

@@ -1,4 +1,4 @@
-# Clock arrivals, clock tree, hold buffers and power of a stage database
+# Clock arrivals, clock tree, hold buffers and clock-pin slew of a stage database
 source $::env(ROOT)/flow/platform.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
@@ -497,50 +497,26 @@ if {$corner eq "SS"} {
   }
 }
 
-# Power at TT
-# Sign-off sets the activity of every pin from a zero-delay simulation of
-# the bench's workload run on the final netlist, which this session cannot
-# run. The power here rests on OpenSTA's default activity instead, and the
-# report says so.
+# Clock-pin slew at TT
+# Sign-off limits the slew at the register and SRAM clock pins to 60 ps at
+# TT. The power split is sign-off's own (make signoff-power), since its
+# activity comes from a simulation of the workload.
 if {$corner eq "TT"} {
-  tee -variable power_log -quiet {report_power -digits 6}
-  puts $power_log
-  row ""
-  row "Power at TT in mW, functional mode. Activity: OpenSTA default (0.1 transitions a clock period at"
-  row "the input ports, propagated through the logic), not the simulated workload that sign-off uses."
-  key "power.activity" opensta_default
-  row "%-14s %9s %9s %9s %9s" group internal switching leakage total
-  set power {}
-  foreach group {Sequential Combinational Clock Macro Pad Total} {
-    if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $power_log -> internal switching leakage total]} {
-      fail "report_power gives no $group group"
-    }
-    set figures {}
-    foreach value [list $internal $switching $leakage $total] {
-      if {![string is double -strict $value]} { fail "report_power: $group reads '$value'" }
-      lappend figures [expr {$value * 1e3}]
-    }
-    dict set power $group [lindex $figures 3]
-    key "power.[string tolower $group]_mw" [format %.2f [lindex $figures 3]]
-    row "%-14s %9.2f %9.2f %9.2f %9.2f" $group {*}$figures
+  report_worst_slack -max
+  set slews {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew]} { fail "no slew at [get_full_name $pin]" }
+    lappend slews [list $slew [get_full_name $pin]]
   }
-
-  # Against the sign-off figures
-  if {[info exists ::env(SIGNOFF_POWER_MW)] && [info exists ::env(SIGNOFF_MACRO_POWER_MW)]} {
-    set total [dict get $power Total]
-    set macro [dict get $power Macro]
-    set signoff_total $::env(SIGNOFF_POWER_MW)
-    set signoff_macro $::env(SIGNOFF_MACRO_POWER_MW)
-    key "power.signoff_total_mw" $signoff_total
-    key "power.signoff_macro_mw" $signoff_macro
-    key "power.total_difference_mw" [format %.2f [expr {$total - $signoff_total}]]
-    key "power.macro_difference_mw" [format %.2f [expr {$macro - $signoff_macro}]]
-    key "power.other_difference_mw" [format %.2f [expr {($total - $macro) - ($signoff_total - $signoff_macro)}]]
-    row "%-14s %9.2f mW here, %9.2f mW at sign-off, %+9.2f mW" total $total $signoff_total [expr {$total - $signoff_total}]
-    row "%-14s %9.2f mW here, %9.2f mW at sign-off, %+9.2f mW" SRAMs $macro $signoff_macro [expr {$macro - $signoff_macro}]
-    row "%-14s %9.2f mW here, %9.2f mW at sign-off, %+9.2f mW" "the rest" [expr {$total - $macro}] \
-      [expr {$signoff_total - $signoff_macro}] [expr {($total - $macro) - ($signoff_total - $signoff_macro)}]
-  }
+  if {![llength $slews]} { fail "no register clock pins" }
+  set slews [lsort -real -index 0 $slews]
+  set over 0
+  foreach entry $slews { if {[lindex $entry 0] > 60.0} { incr over } }
+  lassign [lindex $slews end] worst worst_pin
+  key "slew.TT.clock_pin_max_ps" [format %.1f $worst]
+  key "slew.TT.clock_pins_over_60ps" $over
+  row "Clock-pin slew at TT: worst %.1f ps at %s, %d of %d pins over 60 ps" $worst [plain $worst_pin] $over [llength $slews]
 }
 
 row ""

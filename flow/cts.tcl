@@ -14,9 +14,8 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins
-# The tree builder gives macros a tree of their own, clocked well ahead of the
-# registers. Their pins come off the clock net now and join a register leaf
-# next to them once the tree stands.
+# They come off the clock net and get buffers of their own once the register
+# tree stands (hang_macros).
 proc clock_origin {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -32,114 +31,55 @@ proc clock_origin {net} {
   return ""
 }
 
-set macro_clocks {}
+set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  set origin [clock_origin [$pin getNet]]
-  if {$origin eq ""} {
-    error "[$inst getName] has no traceable clock"
+  if {[clock_origin [$pin getNet]] ne "clk"} {
+    error "[$inst getName] is not clocked from clk"
   }
-  lappend macro_clocks [list $inst $origin]
+  lappend macros $inst
   $pin disconnect
 }
 
-# Tree
-# The clock enters on the east edge, and the builder's H-tree over the 4:1
-# register region runs its first branches along the long axis (80, then 40
-# and 20 um segments). BUFx12 alone, in LVT, at root, branches and leaves
-# keeps every level alike. Sink clustering is left to the builder's own
-# search, which takes 10 sinks within 50 um (about 480 leaves, two to four
-# rows each). Fixed clusters of 16 within 30 um, 24 within 40 and 30 within
-# 60 gave more hold buffers after repair (2,242 for 24/40 against 1,963)
-# and worse setup, and -balance_levels changed nothing, since the gates sit
-# on a tree of their own; they are moved below.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-
-# Each SRAM gets a clock buffer of its own at its clock pin, fed from the
-# tree two levels above the leaf of the nearest register on the same clock
-# origin. No leaf drives a long wire to a macro, and the macro is clocked
-# about one tree level (30 ps at SS) ahead of its neighbours, because its
-# inputs need 50 ps of hold where a register needs about 10. That took the
-# hold violations after the tree from 802 to 495 endpoints, most of the
-# difference at SRAM write data pins.
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set pin [$inst findITerm CLK]
-  set net [$pin getNet]
-  if {$net eq "NULL"} continue
-  lassign [pin_centre $pin] x y
-  dict lappend leaves [clock_origin $net] [list $x $y $net]
-}
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach entry $macro_clocks {
-  lassign $entry inst origin
-  set pin [$inst findITerm clk]
-  lassign [pin_centre $pin] pin_x pin_y
-  set best ""
-  foreach leaf [dict get $leaves $origin] {
-    lassign $leaf x y net
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set best_net $net
-    }
-  }
-  set feed $best_net
-  foreach level {1 2} {
-    set driver [net_driver $feed]
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set feed [[[$driver getInst] findITerm A] getNet]
-    }
-  }
-  set name "clkbuf_macro_[string map {\\ {} . _ [ _ ] _} [$inst getName]]"
-  set buffer [odb::dbInst_create $block $macro_buffer $name]
-  set clock_net [odb::dbNet_create $block "${name}_net"]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $clock_net
-  $pin connect $clock_net
-  # Just outside the macro edge that carries the pin; legalised below
+# Trees
+# Every level is a BUFx12 in LVT. The clk schedule cuts the 5,700 ungated
+# registers in two, two, four, four and four, to 256 leaves of about 22, six
+# levels below the trunk. No wire between two tree buffers is longer than
+# 80 um; the trunk from the east edge gets repeaters at that spacing.
+source $::env(ROOT)/flow/cts_gates.tcl
+source $::env(ROOT)/flow/clock_tree.tcl
+set micron [$block getDbUnitsPerMicron]
+set tree_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set core [$block getCoreArea]
+set tree_core [list [$core xMin] [$core yMin] [expr {[$core xMax] - [$tree_buffer getWidth]}] \
+  [expr {[$core yMax] - [$tree_buffer getHeight]}]]
+set tree_macros {}
+foreach inst $macros {
   set box [$inst getBBox]
-  set step [expr {2 * [$block getDbUnitsPerMicron]}]
-  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set buffer_x [expr {[$box xMin] - $step - [$macro_buffer getWidth]}]
-  } else {
-    set buffer_x [expr {[$box xMax] + $step}]
-  }
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s from %s, nearest register %.1f um away" [$inst getName] $name \
-    [$feed getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  lappend tree_macros [list [expr {[$box xMin] - $micron}] [expr {[$box yMin] - $micron}] \
+    [expr {[$box xMax] + $micron}] [expr {[$box yMax] + $micron}]]
 }
-
-# Placement of the tree buffers
+set tree_gates {}
+set tree_level_masters(clk) {1 BUFx24_ASAP7_75t_L 2 BUFx24_ASAP7_75t_L}
+build_clock_tree clk {2 2 4 4} 200 22 [expr {80 * $micron}] [expr {110 * $micron}] BUFx24_ASAP7_75t_L
+build_clock_tree hclk {} 200 32 [expr {80 * $micron}] [expr {110 * $micron}] BUFx12_ASAP7_75t_L
 detailed_placement
 
-# Clock gates and scan chains along the built tree
+# Gates and SRAMs by arrival
 set ::clock_tree_built 1
 read_constraints
-source $::env(ROOT)/flow/cts_gates.tcl
-hook_gates_on_register_tree
-rehang_leaves
-rehang_leaves
+hang_gates clk [expr {100 * $micron}] 4 [expr {60 * $micron}]
+hang_gates hclk [expr {100 * $micron}] 0 [expr {60 * $micron}]
+detailed_placement
+tune_levels clk 4
+tune_levels hclk 4
+hang_macros clk $macros $tree_leaf_level(clk) 10 [expr {100 * $micron}]
+detailed_placement
+
+# Scan chains along the leaves
 source $::env(ROOT)/flow/scan_leaves.tcl
 stitch_by_leaf $::env(RESULT_DIR)/5_1_scan.chains $::env(RESULT_DIR)/6_1_cts.chains
-align_port_gates
 
 # Propagated clocks
 # Port delays count from the mean register clock arrival once the tree is

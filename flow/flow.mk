@@ -297,6 +297,12 @@ check-scan-selftest: scripts/check_scan.py tests/cases/scan/bad_scan.v tests/cas
 	done
 	@echo "check-scan-selftest: PASS, the bad chains fail for each of their faults"
 
+# Sign-off's power figures of the final layout alone, split into clock,
+# registers, other logic and SRAMs in its report.json
+.PHONY: signoff-power
+signoff-power: $(RIC_RESULTS)/6_final.odb
+	signoff run signoff/ric.toml --only power -j 4 --out $(BUILD)/signoff/ric-power
+
 # Full sign-off of the final layout; it takes hours, so start it in the background.
 SIGNOFF_OUT ?= $(BUILD)/signoff/ric
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
@@ -323,7 +329,7 @@ eco-vt-selftest: $(RIC_RESULTS)/6_5_eco.odb flow/eco_vt.tcl tests/cases/eco/bad_
 	@test ! -f $(RIC_RESULTS)/6_6_bad.odb || { echo "eco-vt-selftest: a database was written"; exit 1; }
 	@echo "eco-vt-selftest: PASS, the resized cell stops the stage"
 
-# Clock tree, register clock arrivals and power of a stage
+# Clock tree, register clock arrivals and clock-pin slew of a stage
 # Each corner is timed in a session of its own, since several loaded corners
 # can mix their clock latencies. The reports read the databases as they stand
 # in CLOCK_REPORT_RESULTS and build no stage, so that another build folder
@@ -332,11 +338,7 @@ CLOCK_REPORT_RESULTS ?= $(RIC_RESULTS)
 CLOCK_REPORT_STAGES := 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_5_eco 6_6_vt 6_final
 CLOCK_REPORT_THREADS ?= 4
 HOLD_REPORT_STAGES ?= 5_2_spares 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_5_eco
-# Power of release 1.0 at sign-off, total and SRAMs
-SIGNOFF_POWER_MW ?= 120.1
-SIGNOFF_MACRO_POWER_MW ?= 100.3
-CLOCK_REPORT_ENV = ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp SIGNOFF_MODE=func \
-  FLOW_THREADS=$(CLOCK_REPORT_THREADS) SIGNOFF_POWER_MW=$(SIGNOFF_POWER_MW) SIGNOFF_MACRO_POWER_MW=$(SIGNOFF_MACRO_POWER_MW)
+CLOCK_REPORT_ENV = ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp SIGNOFF_MODE=func FLOW_THREADS=$(CLOCK_REPORT_THREADS)
 
 .PHONY: $(addprefix clock-report-,$(CLOCK_REPORT_STAGES)) clock-report-hold clock-report-selftest
 $(addprefix clock-report-,$(CLOCK_REPORT_STAGES)): clock-report-%: flow/clock_report.tcl

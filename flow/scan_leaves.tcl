@@ -127,10 +127,16 @@ proc stitch_by_leaf {chain_in chain_out} {
     set total [llength $order]
     set leaf_changes 0
     set position 0
+    set start 0
     foreach index $indices {
-      set chain [lrange $order [expr {$position * $total / $chain_count}] \
-        [expr {($position + 1) * $total / $chain_count - 1}]]
       incr position
+      set end [expr {$position * $total / $chain_count - 1}]
+      # A cut between a synchronizer's two stages moves one register on.
+      if {$end < $total - 1 && [string match *first_stage* [[lindex $order $end] getName]]} {
+        incr end
+      }
+      set chain [lrange $order $start $end]
+      set start [expr {$end + 1}]
       if {[string match *first_stage* [[lindex $chain end] getName]]} {
         error "scan: chain $index would end on [[lindex $chain end] getName]"
       }
