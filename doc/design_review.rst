@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below came with a
 failing case worked through the plan step by step. A second reading of the
-plan against the requirements added R13 to R16. The last column names the
+plan against the requirements added R13 to R16, and the plan of the designed
+clock tree of release 1.1 had one review pass of its own, R17 to R21. The last column names the
 test or run in this repository that shows the case, by its bench run name
 (``+test=NAME``), model evaluation or flow step.
 
@@ -173,3 +174,56 @@ Findings
        the engine runs only from the first step that begins at least eight
        cycles after the aligning sample.
      - bench run ``antenna``
+   * - R17
+     - high
+     - A tree balanced and judged at SS skews again at FF, where hold binds:
+       the wire delay of the 440 um trunk stays while the buffers speed up,
+       and the SRAMs' 50 ps input hold comes from a typical-only view, so a
+       lead sized at SS is too short at FF.
+     - Tree figures and the skew aim are given at SS and FF. Each SRAM's
+       clock lead is sized from its input hold at FF, and its input setup is
+       checked at SS with that lead.
+     - the tree stage's lead report, and ``make clock-report-STAGE`` at SS
+       and FF (runs/clock_tree_designed.rst); the routed base's arrival
+       table and SRAM hold at FF are not yet run
+   * - R18
+     - high
+     - A tree with no early leaf clocks the merged sample bus register near
+       the mean, which left 49 correlator endpoints at -50.3 ps on the fifth
+       pass, and the copies' netlist change voids every routed tree attempt
+       made before it.
+     - The bus copies come first. Until they time with a balanced leaf, that
+       leaf stays early as listed useful skew.
+     - placed correlator slack with the copies and ideal clocks, +20.5 ps,
+       and the designed tree built on that netlist
+       (runs/clock_tree_designed.rst)
+   * - R19
+     - high
+     - A scripted trunk with the builder below it: a gated net gets a tree
+       only if it is listed in -clk_nets, gated branches are not balanced,
+       and set_clock_latency is ignored, so gated registers miss the depth
+       and the slew limit.
+     - The whole ``clk`` tree, gates' subtrees included, is built by the
+       flow's script, each gate hung at the depth that meets the ungated
+       arrival and sized to it; slew and gated arrivals are checked at the
+       tree stage.
+     - ``make clock-report-6_1_cts`` (runs/clock_tree_designed.rst)
+   * - R20
+     - medium
+     - The ECO revision keeps the base's tree, so any miss of the base (port
+       skew, the 60 ps L3 margin of the clip gate) is final for it, and a
+       designed tree that misses after three attempts leaves no release.
+     - L3 of at least 60 ps joins the tree's must-pass list, a trial clip ECO
+       runs on the first routed designed base, and release 1.0 stands if the
+       designed tree cannot pass.
+     - not yet run: no designed base has been routed
+   * - R21
+     - medium
+     - Three routed tree attempts and a clean three-hour ``make signoff``
+       exceed an eight-hour session, and a rebuild of 1.0 drifts from the
+       released layout.
+     - Before-figures come from the release records, with a rebuild's
+       breakdowns labelled as such; incremental ECO rounds come first; tree
+       variants are compared at the tree and global-route stages; the clean
+       run starts with at least four hours of a session left.
+     - runs/before_tree.rst, runs/clock_tree_designed.rst

@@ -37,4 +37,9 @@ route-7 48f8ab8 3       route -23.2    -219.7   -22.2    0      0 (drt) n/a     
 eco-7a  48f8ab8 3       eco   -16.8    -37.6    +5.8     0      0 (drt) n/a              n/a        release.rst
 eco-7b  48f8ab8 3       eco   +7.6     0        +6.5 FF  0      0 (drc) 57,712           8,444      release.rst
 clip-7  48f8ab8 3       eco   +7.6     0        +6.5 FF  0      0 (drc) 57,642           8,439      release.rst
+rebuild 17f67f6 3       final +3.4     n/a      +7.0 FF  0      n/a     n/a              n/a        before_tree.rst
+tree-A  03a0d89 3       grt   -19.6    -109.8   -9.7     0      n/a     n/a              n/a        clock_tree_designed.rst
+tree-B  03a0d89 3       grt   -15.2    -106.8   -23.3    0      n/a     n/a              n/a        clock_tree_designed.rst
+tree-C  03a0d89 3       grt   -33.2    -211.0   -17.6    0      n/a     n/a              n/a        clock_tree_designed.rst
+tree-D  73f4c6f 3       grt   -13.6    -63.1    -8.9     0      n/a     56,851           n/a        clock_tree_designed.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================

@@ -1,0 +1,106 @@
+Designed clock tree, first attempt at the tree and global-route stages
+=======================================================================
+
+The ``clk`` tree of release 1.0 came from the stock builder, with its
+gates, SRAM buffers and late leaves hung again afterwards. Its registers
+spread over 413 to 622 ps at SS on a rebuild of 1.0, and hold took 2,171
+buffers there (runs/before_tree.rst). The tree is now built by the flow's
+own script, flow/clock_tree.tcl, as the specification describes (Floorplan
+and clocking). This record covers its first attempt, taken through the
+tree and global-route stages only, on the netlist that keeps the
+correlator's sample bus copies (979341c). No designed tree has been routed
+in detail yet.
+
+Trials of the tree alone
+------------------------
+
+Each trial ran the tree stage up to its repair on the placed database,
+four threads, and read the arrivals on the placement estimate at SS. The
+first four used the netlist of 1.0, the rest the one with the bus copies.
+
+===================================================== ======================= ============================
+tree                                                  all ``clk`` registers   what set the spread
+===================================================== ======================= ============================
+cut by count (2, 2, 4, 4, 4), 256 leaves, gates on    506 to 850 ps           14 gates hung on one level 2
+the nearest net by arrival                                                    net of the east half
+the same, gates left on the root                      ungated 724 to 760 ps   east half's upper wires of 80
+                                                                              um against 24 um in the engine
+cut by geometry, five halvings, one gate a net        478 to 540 ps           gates 20 to 30 ps late
+gate sizes from ICGx1 to ICGx5                        no change beyond 3 ps   the gate drives one buffer
+gates drive their leaves (ICGx8DC), level 4 and below 430 to 512 ps           sparse taps early, dense late
+cuts 2, 2, 4, 4, a tap for every 200 registers,       406 to 474 ps,          gates and SRAM buffers
+small regions joined, leaves sized by count,          p5 to p95 428 to 454    hung on upper nets
+levels sized to their mean
+===================================================== ======================= ============================
+
+Building by count gives every node the same load but not the same wire:
+the engine zone packs half of the ungated registers into its west 120 um,
+so the east half's nodes drove 80 um wires where the west half's drove 24.
+Cutting by geometry gives each level the same wire, and the load left to
+each tap is then evened out by sizing it. A gate's own size hardly moves its
+registers while it drives a single buffer, so each gate now drives its
+leaves itself, as an ICGx8DC, and is sized to the mean.
+
+Tree and global-route stages
+----------------------------
+
+Four variants of the last tree went through ``make grt`` (tree stage with
+its repair, then global route with its repair), at eight threads (A, B, D)
+or four (C). A is the tree above. B adds two changes: a gate's leaves are
+cut until none spans more than 40 um (half the perimeter of its registers'
+box), since A left a 64 x 35 um leaf of the store's feed gate at 69 ps of
+clock-pin slew at TT, and an SRAM buffer is hung by a wire-delay estimate
+with late arrivals weighed three times. C is A with only the first of
+these, and D is A with the span limit at 80 um, which splits that one leaf.
+D is the flow of 73f4c6f.
+
+=================================== =============== =============== =============== =============== ===============
+figure                              rebuild of 1.0  A               B               C               D
+=================================== =============== =============== =============== =============== ===============
+register skew after the tree, SS    170.8 ps        66.8 ps         112.6 ps        104.5 ps        74.6 ps
+register skew after the tree, FF    102.3 ps        55.2 ps         97.9 ps         63.2 ps         55.2 ps
+mean ``clk`` arrival after the      487.0 ps        432.2 ps        464.0 ps        435.7 ps        432.4 ps
+tree, SS
+clock-pin slew at TT, tree stage    n/a             69.0 ps, 4 pins 42.2 ps         42.2 ps         42.4 ps
+                                                    over 60 ps
+clock buffers                       939             484             653             653             493
+hold buffers, tree stage            1,707           840             1,360           987             880
+hold buffers, global route          253             126             234             240             198
+setup after the tree's repair       +1.8 ps         +2.0 ps         +2.4 ps         +4.2 ps         +2.0 ps
+setup, hold at global route         -21.9, -20.9 ps -19.6, -9.7 ps  -15.2, -23.3 ps -33.2, -17.6 ps -13.6, -8.9 ps
+register skew at global route, SS   n/a             79.5 ps         n/a             142.7 ps        88.0 ps
+=================================== =============== =============== =============== =============== ===============
+
+The figures come from ``make clock-report-6_1_cts`` and
+``make clock-report-6_2_grt`` and the stage logs. Those of the rebuild of
+1.0 are its tree stage after repair (runs/before_tree.rst).
+
+B's SRAM rule made things worse: its estimate put several SRAM buffers on
+level 1 to 3 nets with 50 to 74 um wires, which slowed those nets, so the
+ungated registers themselves spread over 431 to 492 ps (p5 to p95), and
+SRAMs that asked no lead came up to 54 ps late, which cost hold buffers on
+their inputs. C keeps A's SRAM rule and B's leaf span, whose extra leaves
+made the slices' gates slower still. D splits only the one long leaf: it
+keeps most of A's skew and passes the slew limit at the tree stage, with the
+fewest hold buffers after A and the best slack at global route. It is the
+base for the next attempt.
+
+What is open
+------------
+
+* The register skew aim (50 ps at SS and FF on the routed base) is not met
+  at the tree stage (D: 74.6 and 55.2 ps) nor at global route (88.0 ps at
+  SS and 64.8 ps at FF). The gates that drive eight leaves of a correlator
+  slice come 10 to 30 ps late at ICGx8DC, the strongest gate, and the SRAM
+  leads land 20 to 50 ps off what they ask, since the SRAM buffers' wires
+  change the arrivals they are chosen by. The next attempt gives each SRAM
+  a branch of its own from a level 2 or 3 node, so that its wire loads no
+  register branch, and hangs the correlator's gates one level higher with
+  their size taking up the rest.
+* The latest register arrival is 476 ps at SS after D's tree stage against
+  the aim of 450 ps.
+* D's global route ends at -13.6 ps of setup and -8.9 ps of hold at FF,
+  which the timing ECO rounds are left to close, as in release 1.0.
+* No designed tree has been routed, so none of the must-pass items has
+  been judged on one, nor has the trial clip ECO been run on a designed
+  base.
