@@ -135,11 +135,12 @@ foreach inst $locked {
 check_placement
 global_connect
 
-# Wires of changed nets go, and so do those of every signal net on a cell
-# next to a new or moved one: a neighbour can take a pin's only access point,
-# and the router then stops with DRT-1231 when it reroutes that pin's old
-# wire. The clock leaves of those neighbours keep their wires, so the clock
-# arrivals that the repair timed stand.
+# Wires of changed nets go
+# These are the nets whose pins changed or moved and every net on a new or
+# resized cell, since a resized cell's pins have new shapes. Nets of the
+# cells beside them keep their wires: the stops at a pin without access
+# point (DRT-1231) that this once guarded against came from kept wires that
+# end on a gcell line inside a pin, which flow/eco_route.tcl clears.
 proc destroy_wire {net} {
   if {[$net getSigType] in {POWER GROUND}} { return 0 }
   if {[$net getWire] eq "NULL"} { return 0 }
@@ -147,59 +148,29 @@ proc destroy_wire {net} {
   return 1
 }
 
-set changed {}
+set nets [dict create]
 dict for {name pins} [net_shapes] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  lappend changed [$block findNet $name]
+  dict set nets $name [$block findNet $name]
 }
-set moved {}
+set changed [dict size $nets]
+set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    lappend moved $inst
-  }
-}
-# Cells in a band around each new or resized cell, found by rows
-set margin [expr {[$block getDbUnitsPerMicron] / 2}]
-set rows [dict create]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  dict lappend rows [expr {[lindex [$inst getLocation] 1] / $row_height}] $inst
-}
-set neighbours [dict create]
-foreach inst $moved {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-    if {![dict exists $rows $r]} continue
-    foreach other [dict get $rows $r] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
-      dict set neighbours [$other getName] $other
-    }
-  }
-}
-set nets [dict create]
-foreach net $changed { dict set nets [$net getName] $net }
-dict for {name inst} $neighbours {
+  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} continue
+  incr moved
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    dict set nets [$net getName] $net
+    if {$net ne "NULL"} { dict set nets [$net getName] $net }
   }
 }
 set cleared 0
 dict for {name net} $nets { incr cleared [destroy_wire $net] }
-puts "eco: [llength $changed] nets changed, [llength $moved] cells new or resized,\
-  [dict size $neighbours] cells beside them, $cleared wires removed"
+puts "eco: $changed nets changed, $moved cells new or resized, [dict size $nets] nets to route, $cleared wires removed"
 
 # Guides
-# The block is routed globally in full once the edits are made, since an
-# incremental global route stopped with an edge usage underflow (GRT-0228) in
-# the global route stage, and a database that an earlier round routed keeps
-# guides that miss some pins (RSZ-0074). Detailed wires stay as they are.
+# The global router passes over nets that have wires, so only the nets
+# without them get new guides, and every kept wire keeps its own.
 global_route -congestion_iterations 50 -allow_congestion
 
 # The detailed route follows in sessions of its own (flow/eco_route.sh),

@@ -5,8 +5,8 @@ ECO_BASE ?= $(RIC_RESULTS)
 ECO_RESULTS ?= $(BUILD)/ric_eco
 ECO_THREADS ?= 8
 # The detailed route keeps untouched wires and the clock's
-# (flow/eco_route.sh). After two stops at a pin without access it reroutes
-# every signal net, and ECO_CLIP_FULL_ROUTE=1 does so at once.
+# (flow/eco_route.sh). If it stops or leaves violations it reroutes every
+# signal net, and ECO_CLIP_FULL_ROUTE=1 does so at once.
 ECO_CLIP_FULL_ROUTE ?=
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_ENV := ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) RESULT_DIR=$(ECO_RESULTS) REPORT_DIR=$(ECO_RESULTS)/reports TMPDIR=/tmp

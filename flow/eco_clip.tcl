@@ -137,5 +137,5 @@ global_route -congestion_iterations 50 -allow_congestion
 # The detailed route, fill and the final database follow in sessions of
 # their own (flow/eco_route.sh with flow/eco_clip_finish.tcl), which keep the
 # wires of untouched nets and the clock's, and reroute every signal net only
-# after two stops at a pin without access (DRT-1231).
+# if the first attempt stops or leaves violations.
 write_db $out/6_edit.odb

@@ -1,14 +1,8 @@
 # One detailed route attempt on an edited, globally routed ECO database
 #
 # The router keeps the wires that the edits left and routes the nets without
-# them. It has stopped with DRT-1231 (a pin without an access point) on scan
-# inputs of cells that no edit touched. The pin then goes into ROUTE_PINS and
-# the session exits with 3. The next attempt starts again from ROUTE_IN and
-# also removes the wires of that pin's net and of every signal net on its
-# cell and the cells within 1 um of it. Routing again in the session that
-# stopped once left 196 violations that no pass cleared, so each attempt is a
-# session of its own. Clock wires stay in every attempt, also when ROUTE_FULL
-# takes every signal wire away.
+# them, or with ROUTE_FULL=1 every signal net. Clock wires stay in every
+# attempt.
 source $::env(ROOT)/flow/platform.tcl
 if {[info exists ::env(ECO_THREADS)]} {
   set_thread_count $::env(ECO_THREADS)
@@ -16,7 +10,6 @@ if {[info exists ::env(ECO_THREADS)]} {
 read_db $::env(ROUTE_IN)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 
 proc destroy_wire {net} {
   if {[$net getSigType] in {POWER GROUND}} { return 0 }
@@ -25,45 +18,104 @@ proc destroy_wire {net} {
   return 1
 }
 
-proc find_cell {name} {
-  global block
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-  return $inst
-}
-
-set pins {}
-if {[file exists $::env(ROUTE_PINS)]} {
-  set handle [open $::env(ROUTE_PINS)]
-  set pins [split [string trim [read $handle]] \n]
-  close $handle
-}
-set cleared 0
-foreach pin $pins {
-  if {$pin eq ""} continue
-  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} { error "eco_route: cannot read pin $pin" }
-  set inst [find_cell $inst_name]
-  if {$inst eq "NULL"} { error "eco_route: no cell $inst_name" }
-  set box [$inst getBBox]
-  set near 0
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] isBlock]} continue
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $micron || [$other_box xMin] > [$box xMax] + $micron} continue
-    if {[$other_box yMax] < [$box yMin] - $micron || [$other_box yMin] > [$box yMax] + $micron} continue
-    incr near
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-      incr cleared [destroy_wire $net]
+# Pin shapes of an instance terminal on one layer, in block coordinates
+proc pin_shapes {iterm layer} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] origin_x origin_y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    error "eco_route: [$inst getName] stands in $orient"
+  }
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set box_layer [$box getTechLayer]
+      if {$box_layer eq "NULL" || [$box_layer getName] ne $layer} continue
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      lappend shapes [list [expr {$x0 + $origin_x}] [expr {$y0 + $origin_y}] \
+        [expr {$x1 + $origin_x}] [expr {$y1 + $origin_y}]]
     }
   }
-  set net [[$inst findITerm $pin_name] getNet]
-  if {$net ne "NULL"} { incr cleared [destroy_wire $net] }
-  puts [format "eco_route: %s (%s) at (%.3f, %.3f) um stopped an earlier attempt; %d cells within 1 um" \
-    $pin [[$inst getMaster] getName] [expr {double([$box xMin]) / $micron}] \
-    [expr {double([$box yMin]) / $micron}] $near]
+  return $shapes
 }
+
+# Kept wires with a vertex on a gcell line inside one of their own pins
+# The router works in windows of gcells whose edges move from pass to pass,
+# and a net that crossed a window edge keeps a vertex on that gcell line.
+# Where the vertex lies inside a wide pin (the M2 shapes of SI, SE and D of
+# SDFHx1, the SRAMs' M4 pins), a later session with a window edge on the
+# same line finds the pin through that vertex in a window that holds none of
+# the pin's access points, and stops with DRT-1231. A via marks an access
+# point, so only plain vertices count. These wires go, and their nets are
+# routed again.
+set grid [$block getGCellGrid]
+foreach x [$grid getGridX] { set line_x($x) 1 }
+foreach y [$grid getGridY] { set line_y($y) 1 }
+set decoder [odb::dbWireDecoder]
+set split_nets 0
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set points {}
+  set vias [dict create]
+  set layer ""
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {[info exists line_x($x)] || [info exists line_y($y)]} {
+        lappend points [list $x $y $layer]
+      }
+    } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } else {
+        set via [$decoder getVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      dict set vias "$x $y" 1
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  if {![llength $points]} continue
+  set hits {}
+  foreach iterm [$net getITerms] {
+    foreach point [lsort -unique $points] {
+      lassign $point x y layer
+      if {[dict exists $vias "$x $y"]} continue
+      foreach shape [pin_shapes $iterm $layer] {
+        lassign $shape x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          lappend hits "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($x, $y) $layer"
+        }
+      }
+    }
+  }
+  if {![llength $hits]} continue
+  incr split_nets
+  incr cleared [destroy_wire $net]
+  foreach hit [lsort -unique $hits] {
+    puts "eco_route: $hit, vertex on a gcell line"
+  }
+}
+puts "eco_route: $split_nets nets with a vertex on a gcell line inside a pin, wires removed"
+
 if {[info exists ::env(ROUTE_FULL)] && $::env(ROUTE_FULL) eq "1"} {
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} continue
@@ -81,16 +133,20 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $unrouted nets without wires"
 
+# An incremental route that has not converged in 20 passes is given up for
+# the full route.
+if {[info exists ::env(ROUTE_FULL)] && $::env(ROUTE_FULL) eq "1"} {
+  set end_iteration 64
+} else {
+  set end_iteration 20
+}
 proc route {} {
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ROUTE_DRC)
+  detailed_route -droute_end_iter $::end_iteration -verbose 1 -output_drc $::env(ROUTE_DRC)
 }
 set route_messages ""
 if {[catch {tee -variable route_messages route} message]} {
   if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin]} {
     puts "eco_route: stopped with DRT-1231 at $pin"
-    set handle [open $::env(ROUTE_PINS) a]
-    puts $handle $pin
-    close $handle
     exit 3
   }
   puts "eco_route: stopped: $message"

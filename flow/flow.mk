@@ -170,13 +170,11 @@ $(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2
 # Two rounds of timing ECO, the second on the first one's extracted wires,
 # with the slow clock leaves split. Each round edits and routes globally in
 # one session, then routes in detail in sessions of their own
-# (flow/eco_route.sh), which keep the clock's wires. The rounds reroute every
-# signal net (ECO_FULL_ROUTE=1): the incremental route of the first round
-# stopped with DRT-1231 at the scan input of an untouched capture register
-# after 22 minutes, in the router's third pass. ECO_FULL_ROUTE= (empty) tries
-# the incremental route, with a second attempt that also reroutes the nets
-# around the pin that stopped the first.
-ECO_FULL_ROUTE ?= 1
+# (flow/eco_route.sh). The detailed route keeps the wires of every net that
+# the round did not change, the clock's included, and falls back to routing
+# every signal net again when it stops or leaves violations.
+# ECO_FULL_ROUTE=1 starts with the full route.
+ECO_FULL_ROUTE ?=
 $(RIC_RESULTS)/eco.settings: ric-force
 	$(call ric_stamp,ECO_FULL_ROUTE=$(ECO_FULL_ROUTE))
 
