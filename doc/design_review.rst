@@ -226,4 +226,5 @@ Findings
        breakdowns labelled as such; incremental ECO rounds come first; tree
        variants are compared at the tree and global-route stages; the clean
        run starts with at least four hours of a session left.
-     - runs/before_tree.rst, runs/clock_tree_designed.rst
+     - runs/before_tree.rst, runs/clock_tree_designed.rst, and the time per
+       ECO round before and after in runs/eco_incremental.rst
