@@ -148,7 +148,7 @@ from zero after ``rst_n``, uses periods 1 + kP to kP + P. Period q of the sweep
 ``SWEEP_PERIODS`` are sampled when a sweep begins, so a write takes effect with
 the next sweep.
 
-For each lane result the tracker computes the magnitude M = |R_I| + |R_Q|
+For each lane result the tracker computes the magnitude M = ``|R_I| + |R_Q|``
 (20 bits unsigned). It keeps, for each candidate, the best magnitude of the
 sweep and its lag. Results are taken in the order of the sweep (period, then
 replay, then d), the first result starts the best, and a later one replaces it
