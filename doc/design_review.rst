@@ -183,9 +183,11 @@ Findings
      - Tree figures and the skew aim are given at SS and FF. Each SRAM's
        clock lead is sized from its input hold at FF, and its input setup is
        checked at SS with that lead.
-     - the tree stage's lead report, and ``make clock-report-STAGE`` at SS
-       and FF (runs/clock_tree_designed.rst); the routed base's arrival
-       table and SRAM hold at FF are not yet run
+     - the tree stage's lead report, and the arrival tables at SS and FF of
+       the tree stage and of the first routed designed base
+       (runs/clock_tree_designed.rst); the SRAM leads still land 20 to
+       50 ps off what they ask, and hold at the SRAM pins at FF is not yet
+       reported on its own
    * - R18
      - high
      - A tree with no early leaf clocks the merged sample bus register near
@@ -216,7 +218,9 @@ Findings
      - L3 of at least 60 ps joins the tree's must-pass list, a trial clip ECO
        runs on the first routed designed base, and release 1.0 stands if the
        designed tree cannot pass.
-     - not yet run: no designed base has been routed
+     - L3 at +89.1 ps on the first routed designed base (flow report,
+       runs/clock_tree_designed.rst); the trial clip ECO on that base is
+       not yet run
    * - R21
      - medium
      - Three routed tree attempts and a clean three-hour ``make signoff``

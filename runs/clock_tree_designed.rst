@@ -6,10 +6,10 @@ gates, SRAM buffers and late leaves hung again afterwards. Its registers
 spread over 413 to 622 ps at SS on a rebuild of 1.0, and hold took 2,171
 buffers there (runs/before_tree.rst). The tree is now built by the flow's
 own script, flow/clock_tree.tcl, as the specification describes (Floorplan
-and clocking). This record covers its first attempt, taken through the
-tree and global-route stages only, on the netlist that keeps the
-correlator's sample bus copies (979341c). No designed tree has been routed
-in detail yet.
+and clocking). This record covers its first attempt, on the netlist that
+keeps the correlator's sample bus copies (979341c): four variants compared
+at the tree and global-route stages, and the chosen one routed with its
+timing ECO rounds.
 
 Trials of the tree alone
 ------------------------
@@ -85,22 +85,86 @@ keeps most of A's skew and passes the slew limit at the tree stage, with the
 fewest hold buffers after A and the best slack at global route. It is the
 base for the next attempt.
 
+Routed
+------
+
+.. image:: clock_tree_designed.png
+
+The picture is D's final layout (``flow/unit_image.py --clock``). D was
+routed in detail (``make route``, eight threads) in 24 minutes,
+20 of them in the router, with 0 violations and a peak of 12.9 GB. On its
+extracted wires (``make clock-report-6_3_route``):
+
+=================================== ======================= =======================
+figure                              rebuild of 1.0, final   D, routed
+=================================== ======================= =======================
+register skew, SS                   208.5 ps                97.3 ps
+register skew, FF                   137.8 ps                73.5 ps
+``clk`` registers, SS, min to max   413.3 to 621.8 ps       420.9 to 518.1 ps
+ungated registers, SS, min to max   449.3 to 541.0 ps       420.9 to 478.8 ps
+SRAM clock pins, SS, min to max     430.0 to 518.2 ps       396.4 to 523.6 ps
+clock-pin slew at TT                47.6 ps (release)       44.2 ps
+setup at SS, hold at FF             +3.4, +7.0 ps           -8.8, -10.3 ps
+=================================== ======================= =======================
+
+The rebuild's column is its final layout, after both timing ECO rounds;
+D's is the routed database before them.
+
+The timing ECO rounds, now incremental (runs/eco_incremental.rst), then
+closed the layout on their own extracted wires. Round 1 started from
+-8.8 ps of setup and -10.3 ps of hold, resized or added 99 cells (90 hold
+buffers) and routed 267 nets in 14 minutes; round 2 added 2 hold buffers
+and routed 50 nets in 15 minutes, and the swap stage found nothing to do::
+
+   worst slack max 5.84
+   worst slack min 10.03
+   eco_vt: 0 cells swapped
+
+=================================== ======================= =======================
+figure                              rebuild of 1.0, final   D, final
+=================================== ======================= =======================
+register skew, SS                   208.5 ps                97.2 ps
+register skew, FF                   137.8 ps                73.4 ps
+latest register arrival, SS         621.8 ps                518.0 ps
+clock buffers                       941                     493
+clock wire                          25,085 um               20,280 um
+hold buffers                        2,171                   1,170
+  at SRAM inputs, D, SI             791, 808, 571           565, 419, 186
+clock-pin slew at TT                47.6 ps (release)       44.2 ps
+loop L3, flow report                +77.2 ps (release)      +89.1 ps
+setup at SS (flow report)           +3.4 ps                 +5.8 ps
+hold at FF (flow report)            +7.0 ps                 +10.0 ps
+hold at FF and TT, one corner a     not run                 -7.6 and -9.9 ps
+session (clock report)
+=================================== ======================= =======================
+
+The last row matters. The flow's corner report and the ECO rounds time both
+corners in one session, and there hold is met with 10 ps to spare. The
+clock report times one corner a session, as sign-off does, and there the
+path from ``scan_in[0]`` to the first register of a scan chain,
+``u_store.odd_stage[6][5]`` behind the store's odd stage gate, misses hold
+by 7.6 ps at FF and 9.9 ps at TT. Its input delay counts from the mean
+register arrival, and the register's clock comes 48 ps after the port's
+reference register at FF. Sign-off was not run on this layout, so whether
+it fails there too is not known. The rebuild of 1.0, timed the same way,
+met hold at FF with 7.0 ps.
+
 What is open
 ------------
 
-* The register skew aim (50 ps at SS and FF on the routed base) is not met
-  at the tree stage (D: 74.6 and 55.2 ps) nor at global route (88.0 ps at
-  SS and 64.8 ps at FF). The gates that drive eight leaves of a correlator
+* The register skew aim (50 ps at SS and FF on the routed base) is not met:
+  D reads 97.2 ps at SS and 73.4 ps at FF once routed (74.6 and 55.2 ps at
+  the tree stage). The gates that drive eight leaves of a correlator
   slice come 10 to 30 ps late at ICGx8DC, the strongest gate, and the SRAM
   leads land 20 to 50 ps off what they ask, since the SRAM buffers' wires
   change the arrivals they are chosen by. The next attempt gives each SRAM
   a branch of its own from a level 2 or 3 node, so that its wire loads no
   register branch, and hangs the correlator's gates one level higher with
   their size taking up the rest.
-* The latest register arrival is 476 ps at SS after D's tree stage against
-  the aim of 450 ps.
-* D's global route ends at -13.6 ps of setup and -8.9 ps of hold at FF,
-  which the timing ECO rounds are left to close, as in release 1.0.
-* No designed tree has been routed, so none of the must-pass items has
-  been judged on one, nor has the trial clip ECO been run on a designed
-  base.
+* The latest register arrival is 518 ps at SS on the routed D against the
+  aim of 450 ps, and the hold buffers, 1,170, against the aim of 1,000.
+* The routed D misses hold on a scan input port path by up to 9.9 ps when
+  each corner is timed alone, which the flow's two-corner repair does not
+  see (above).
+* No sign-off has run on a designed layout, and the trial clip ECO and the
+  L3 check have not been run on a designed base.

@@ -42,4 +42,7 @@ tree-A  03a0d89 3       grt   -19.6    -109.8   -9.7     0      n/a     n/a     
 tree-B  03a0d89 3       grt   -15.2    -106.8   -23.3    0      n/a     n/a              n/a        clock_tree_designed.rst
 tree-C  03a0d89 3       grt   -33.2    -211.0   -17.6    0      n/a     n/a              n/a        clock_tree_designed.rst
 tree-D  73f4c6f 3       grt   -13.6    -63.1    -8.9     0      n/a     56,851           n/a        clock_tree_designed.rst
+route-D 73f4c6f 3       route -8.8     -12.9    -10.3    0      0 (drt) n/a              n/a        clock_tree_designed.rst
+eco-Da  a02e3bf 3       eco   +5.8     0        +9.9     0      0 (drt) n/a              n/a        clock_tree_designed.rst
+eco-Db  a02e3bf 3       eco   +5.8     0        +10.0 FF 0      0 (drt) n/a              n/a        clock_tree_designed.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
