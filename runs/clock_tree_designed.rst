@@ -145,9 +145,43 @@ path from ``scan_in[0]`` to the first register of a scan chain,
 ``u_store.odd_stage[6][5]`` behind the store's odd stage gate, misses hold
 by 7.6 ps at FF and 9.9 ps at TT. Its input delay counts from the mean
 register arrival, and the register's clock comes 48 ps after the port's
-reference register at FF. Sign-off was not run on this layout, so whether
-it fails there too is not known. The rebuild of 1.0, timed the same way,
-met hold at FF with 7.0 ps.
+reference register at FF. Sign-off fails on the same path, by 0.045 ps
+(below). The rebuild of 1.0, timed the same way, met hold at FF with
+7.0 ps.
+
+Sign-off of D
+-------------
+
+``make signoff-run`` on D's final layout (eight jobs, 27 minutes) ended::
+
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -4.5e-05 ns (at least 0), scan_in[0] to u_store.odd_stage[6][5]$_DFF_P_/SI; 1 of 18284 endpoints miss
+           fail hold/shift/FF: -4.5e-05 ns (at least 0), scan_in[0] to u_store.odd_stage[6][5]$_DFF_P_/SI; 1 of 18284 endpoints miss
+   FAIL  record       16 of 18 items passed
+           fail timed_endpoints: 36896, recorded as 35944 (within 719)
+           fail wire_length_um: 5.6507e+05, recorded as 5.3969e+05 (within 1.08e+04)
+   SIGNOFF FAIL ric (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, clocks among them. The hold miss is the scan
+input path above, by 0.045 ps at sign-off against 7.6 ps in the clock
+report, whose port drive differs. The record check compares with release
+1.0's figures, which the new netlist and tree are not meant to repeat: a
+release 1.1 run writes its own with ``--record``.
+
+=================================== ======================= =======================
+sign-off figure                     release 1.0             D
+=================================== ======================= =======================
+register skew                       197.7 ps                91.3 ps
+port skew                           32.2 ps                 20.4 ps
+clock-pin slew                      47.6 ps                 44.2 ps
+mean clock arrival, SS              n/a                     419.4 ps
+setup at SS                         +7.6 ps                 +5.8 ps
+hold at SS, TT, FF                  +23.8, +12.0, +6.5 ps   +16.4, +5.0, -0.045 ps
+clock power                         7.07 mW (rebuild)       5.20 mW
+power                               120.1 mW                118.6 mW
+cell area                           8,444 um2               8,392 um2
+placed cells                        57,712                  56,948
+=================================== ======================= =======================
 
 What is open
 ------------
@@ -163,8 +197,8 @@ What is open
   their size taking up the rest.
 * The latest register arrival is 518 ps at SS on the routed D against the
   aim of 450 ps, and the hold buffers, 1,170, against the aim of 1,000.
-* The routed D misses hold on a scan input port path by up to 9.9 ps when
-  each corner is timed alone, which the flow's two-corner repair does not
-  see (above).
+* D fails sign-off on one hold endpoint at FF (``scan_in[0]`` to the first
+  register of a chain, -0.045 ps), which the flow's two-corner repair sees
+  met (above).
 * No sign-off has run on a designed layout, and the trial clip ECO and the
   L3 check have not been run on a designed base.

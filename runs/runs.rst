@@ -45,4 +45,5 @@ tree-D  73f4c6f 3       grt   -13.6    -63.1    -8.9     0      n/a     56,851  
 route-D 73f4c6f 3       route -8.8     -12.9    -10.3    0      0 (drt) n/a              n/a        clock_tree_designed.rst
 eco-Da  a02e3bf 3       eco   +5.8     0        +9.9     0      0 (drt) n/a              n/a        clock_tree_designed.rst
 eco-Db  a02e3bf 3       eco   +5.8     0        +10.0 FF 0      0 (drt) n/a              n/a        clock_tree_designed.rst
+sign-D  a02e3bf 3       final +5.8     0        -0.05 FF 0      0 (drc) 56,948           8,392      clock_tree_designed.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
