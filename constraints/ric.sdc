@@ -56,49 +56,6 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# Hold references at each corner
-# Sign-off times one corner a session, and at_mean_arrival then takes the
-# register nearest that corner's mean. The flow's repair loads the slow and
-# fast corners together, and at_mean_arrival takes one register for both,
-# which can lie well off the mean at one of them: on the layout of the
-# designed tree (commit 73f4c6f) it came 24 ps after the nearest one at FF,
-# and the flow saw a scan input's hold met by 16.7 ps that sign-off missed.
-# In a session with several corners, the -min port delays below therefore
-# also count from each corner's own nearest register (-add_delay, so the
-# tighter reference holds at each corner). With one corner this adds none.
-proc ric_corner_references {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {[dict size $means] < 2} { return {} }
-  set chosen {}
-  foreach key [array names ::clock_arrival::chosen "$name,*"] {
-    lappend chosen $::clock_arrival::chosen($key)
-  }
-  set found {}
-  dict for {corner mean} $means {
-    set best ""
-    dict for {pin corners} $pins {
-      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {![dict exists $rising $name $corner]} continue
-      set off [expr {abs([dict get $rising $name $corner] - $mean)}]
-      if {$best eq "" || $off < $best_off} {
-        set best $pin
-        set best_off $off
-      }
-    }
-    if {$best ne "" && $best ni $chosen && $best ni $found} {
-      lappend found $best
-    }
-  }
-  return $found
-}
-set core_hold_references [ric_corner_references clk]
-set fabric_hold_references [ric_corner_references hclk]
-proc ric_min_delays {kind clock references ports} {
-  foreach pin $references {
-    set_${kind}_delay -clock $clock -reference_pin $pin -min -add_delay 0 $ports
-  }
-}
-
 # Budgets
 # Functional mode has the interface budgets. Every other port, and every port
 # in shift, gets 30% of its clock's period.
@@ -120,13 +77,11 @@ if {$mode eq "func"} {
 set front_end [get_ports {in_valid in_i* in_q* in_ant* in_clip}]
 set_input_delay {*}$core -max $front_end_input $front_end
 set_input_delay {*}$core -min 0 $front_end
-ric_min_delays input clk $core_hold_references $front_end
 
 # Uplink output bus
 set uplink [get_ports {out_valid out_i* out_q* out_ant* out_clip}]
 set_output_delay {*}$core -max $uplink_output $uplink
 set_output_delay {*}$core -min 0 $uplink
-ric_min_delays output clk $core_hold_references $uplink
 
 # AHB-Lite slave
 # hresetn is deasserted on an hclk edge by the fabric and is timed like the
@@ -135,15 +90,12 @@ set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hres
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 set_input_delay {*}$fabric -max $ahb_input $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
-ric_min_delays input hclk $fabric_hold_references $ahb_inputs
 set_output_delay {*}$fabric -max $ahb_output $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
-ric_min_delays output hclk $fabric_hold_references $ahb_outputs
 
 # Core reset
 set_input_delay {*}$core -max $core_other [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-ric_min_delays input clk $core_hold_references [get_ports rst_n]
 
 # Test ports
 # Chains 0 to 8 shift on clk and chain 9 on hclk.
@@ -156,16 +108,12 @@ for {set chain 0} {$chain < 9} {incr chain} {
 set test_inputs [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core -max $core_other $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-ric_min_delays input clk $core_hold_references $test_inputs
 set_input_delay {*}$fabric -max $fabric_other [get_ports {scan_in[9]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]
-ric_min_delays input hclk $fabric_hold_references [get_ports {scan_in[9]}]
 set_output_delay {*}$core -max $core_other [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-ric_min_delays output clk $core_hold_references [get_ports $core_scan_out]
 set_output_delay {*}$fabric -max $fabric_other [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]
-ric_min_delays output hclk $fabric_hold_references [get_ports {scan_out[9]}]
 
 # Crossings between clk and hclk
 # The AHB bridge hands requests to the core and acknowledges back through

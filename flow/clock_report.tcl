@@ -229,6 +229,16 @@ if {$parasitics eq "placement"} {
   read_spef $parasitics
   set parasitics_text "extracted, $parasitics"
 }
+# Constraints again on these wires (read_constraints in flow/platform.tcl),
+# and the wires again after them
+read_constraints
+if {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+} elseif {$parasitics eq "global_routing"} {
+  estimate_parasitics -global_routing
+} else {
+  read_spef $parasitics
+}
 key "parasitics.$corner" $parasitics
 
 # Drivers that the SPEF leaves out. Spare cells and unread ports are among

@@ -85,6 +85,7 @@ stitch_by_leaf $::env(RESULT_DIR)/5_1_scan.chains $::env(RESULT_DIR)/6_1_cts.cha
 # Port delays count from the mean register clock arrival once the tree is
 # built, so the constraints are read again.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 report_clock_skew
@@ -110,6 +111,7 @@ check_placement
 global_connect
 
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 report_clock_skew

@@ -18,6 +18,12 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULT_DIR)/$from.spef
 }
+# Constraints again on the extracted wires (read_constraints in
+# flow/platform.tcl), and the wires again after them
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULT_DIR)/$from.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -15,6 +15,12 @@ source $platform/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_final.spef
 }
+# Constraints again on the extracted wires (read_constraints in
+# flow/platform.tcl), and the wires again after them
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_final.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -21,6 +21,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULT_DIR)/$from.spef
 }
+# Constraints again on the extracted wires (read_constraints in
+# flow/platform.tcl), and the wires again after them
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULT_DIR)/$from.spef
+}
 
 set block [ord::get_db_block]
 set masters [dict create]

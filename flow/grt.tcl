@@ -17,6 +17,10 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORT_DIR)/6_2_congestion.rpt
 
 estimate_parasitics -global_routing
+# Constraints again on these wires (read_constraints in flow/platform.tcl),
+# and the wires again after them
+read_constraints
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -40,6 +44,7 @@ global_connect
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $::env(REPORT_DIR)/6_2_congestion_repair.rpt
 
+estimate_parasitics -global_routing
 read_constraints
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -38,6 +38,16 @@ proc read_slow_liberty {} {
 
 # Reads the constraints and stops on any warning from the timer, above all a
 # name that matches nothing.
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints find as they are read (at_mean_arrival). Read before
+# a session's parasitics, they judge the arrivals without wires: on the
+# designed tree's layout (commit 73f4c6f) the register taken came 18 ps after
+# the mean at FF, and the flow saw a scan input's hold met by 16.7 ps that
+# sign-off, which takes the register at the mean, missed. Every session that
+# times ports after the tree therefore reads the constraints again once its
+# parasitics are in place, and makes or reads them again after that, since a
+# load set by the constraints after a SPEF is timed wrongly until the SPEF is
+# read again.
 proc read_constraints {} {
   global constraints_log
   set sdc $::env(ROOT)/constraints/ric.sdc

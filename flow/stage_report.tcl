@@ -18,6 +18,16 @@ if {[file exists $spef]} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+# Constraints again on these wires (read_constraints in flow/platform.tcl),
+# and the wires again after them
+read_constraints
+if {[file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Register clock arrivals
 # Latest arrival of the rising edge at the clock pins of flops and, apart
