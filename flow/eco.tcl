@@ -120,13 +120,16 @@ set_false_path -setup -from [get_ports scan_en]
 # larger rewired net behind, and on the build of d865b97 the resizer's
 # buffer removal move stopped the first round with a segmentation fault
 # (rsz::UnbufferMove::doMove, in its slack estimate).
-# Nor are buffers inserted for setup: on the build of 220cfa1 the resizer's
-# buffer move stopped the second round with a segmentation fault
-# (rsz::Rebuffer::rebufferPin), repairing one endpoint at +4.97 ps. On a
-# routed database sizing and threshold swaps serve setup anyway, and the
-# first round of that build used only those.
+# Setup is repaired by sizing and threshold swaps only. On the build of
+# 220cfa1 the second round, repairing one endpoint at +4.97 ps, stopped with
+# a segmentation fault in the setup repair's buffer move
+# (rsz::Rebuffer::rebufferPin), and with buffering left out, in its pin
+# swap move (grt::GlobalRouter::addDirtyNet from rsz::SwapPinsMove). Gate
+# cloning rewires pins as well and is left out with them. The first round
+# of that build had used only sizing and threshold swaps for setup.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering \
+  -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # Only new and resized cells move: the others are locked while the new ones
