@@ -120,13 +120,18 @@ set_false_path -setup -from [get_ports scan_en]
 # larger rewired net behind, and on the build of d865b97 the resizer's
 # buffer removal move stopped the first round with a segmentation fault
 # (rsz::UnbufferMove::doMove, in its slack estimate).
-# Setup is repaired by sizing and threshold swaps only. On the build of
-# 220cfa1 the second round, repairing one endpoint at +4.97 ps, stopped with
-# a segmentation fault in the setup repair's buffer move
-# (rsz::Rebuffer::rebufferPin), and with buffering left out, in its pin
-# swap move (grt::GlobalRouter::addDirtyNet from rsz::SwapPinsMove). Gate
-# cloning rewires pins as well and is left out with them. The first round
-# of that build had used only sizing and threshold swaps for setup.
+# The global router routes first, which sets up its view of the nets. On
+# the build of 220cfa1 the second round stopped with a segmentation fault in
+# grt::GlobalRouter::addDirtyNet at its first change, which a cell swap or a
+# rewired pin reports to the global router: in the setup repair's buffer
+# move, then with buffering left out in its pin swap move, then with that
+# left out too in a threshold swap. With the global route ahead of it, the
+# same round ran through. Nets with wires keep them, so this route only
+# reads the layout.
+# Setup is then repaired by sizing and threshold swaps only, which closed
+# the first round of that build; the moves that rewire pins (buffering, pin
+# swaps, gate cloning) are left out, since they were the first to stop.
+global_route -congestion_iterations 50 -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering \
   -skip_pin_swap -skip_gate_cloning -verbose
