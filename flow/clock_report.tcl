@@ -399,6 +399,45 @@ if {$corner in {SS FF}} {
     key "skew.$corner.$clock.registers_ps" [format %.1f $skew]
     row "%-50s %.1f ps" "$clock register skew (max - min)" $skew
   }
+
+  # SRAM inputs against their clock leads
+  # The SRAMs' inputs need 50 ps of hold, which their leads are sized for at
+  # FF, and the same leads take setup from them at SS. Each SRAM's worst
+  # input slack is listed: hold at FF, setup at SS.
+  set check [expr {$corner eq "FF" ? "hold" : "setup"}]
+  set property [expr {$corner eq "FF" ? "slack_min" : "slack_max"}]
+  set worst_all ""
+  row ""
+  row "SRAM inputs at %s, functional mode: worst %s slack of each SRAM's inputs and its clock pin arrival, ps" $corner $check
+  row "%-50s %7s %9s %9s" "SRAM" inputs slack arrival
+  set sram_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sram_pins [get_full_name $pin]
+    }
+  }
+  foreach pin [lsort $sram_pins] {
+    set inst [get_cells -of_objects [get_pins $pin]]
+    set worst ""
+    set count 0
+    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_full_name $input] eq $pin} continue
+      set iterm [sta::sta_to_db_pin $input]
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      set slack [get_property $input $property]
+      if {$slack eq "INF" || $slack eq ""} continue
+      incr count
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { fail "[get_full_name $inst] has no timed input" }
+    set arrival [dict get [clock_arrivals [get_pins $pin]] clk]
+    row "%-50s %7d %+9.1f %9.1f" [plain [get_full_name $inst]] $count $worst $arrival
+    key "sram.$corner.[plain [get_full_name $inst]].${check}_ps" [format %.1f $worst]
+    if {$worst_all eq "" || $worst < $worst_all} { set worst_all $worst }
+  }
+  if {$worst_all eq ""} { fail "no SRAM clock pin" }
+  key "sram.$corner.worst_${check}_ps" [format %.1f $worst_all]
+  row "%-50s %17.1f ps" "worst SRAM input $check slack at $corner" $worst_all
 }
 
 # Tree structure of clk
