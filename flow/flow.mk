@@ -297,9 +297,25 @@ check-scan-selftest: scripts/check_scan.py tests/cases/scan/bad_scan.v tests/cas
 
 # Sign-off's power figures of the final layout alone, split into clock,
 # registers, other logic and SRAMs in its report.json
-.PHONY: signoff-power
+.PHONY: signoff-power power-split power-split-selftest
 signoff-power: $(RIC_RESULTS)/6_final.odb
 	signoff run signoff/ric.toml --only power -j 4 --out $(BUILD)/signoff/ric-power
+	python3 scripts/power_split.py $(BUILD)/signoff/ric-power
+
+# The same split of a full sign-off run's power, by default the base's
+power-split:
+	python3 scripts/power_split.py $(SIGNOFF_OUT)
+
+# The split must pass on its good case and stop on a total that does not
+# hold the limits' macro powers.
+power-split-selftest: scripts/power_split.py
+	@mkdir -p $(BUILD)
+	python3 scripts/power_split.py tests/cases/power_split/good > /dev/null
+	@if python3 scripts/power_split.py tests/cases/power_split/bad_total > $(BUILD)/power_split_bad.log 2>&1; then \
+	  echo "power-split-selftest: the bad total passed"; exit 1; fi
+	@grep -q "not the limits' macro powers" $(BUILD)/power_split_bad.log \
+	  || { cat $(BUILD)/power_split_bad.log; echo "power-split-selftest: no report of the bad total"; exit 1; }
+	@echo "power-split-selftest: PASS, the bad total fails"
 
 # Full sign-off of the final layout; it takes hours, so start it in the background.
 SIGNOFF_OUT ?= $(BUILD)/signoff/ric
