@@ -183,11 +183,12 @@ Findings
      - Tree figures and the skew aim are given at SS and FF. Each SRAM's
        clock lead is sized from its input hold at FF, and its input setup is
        checked at SS with that lead.
-     - the tree stage's lead report, and the arrival tables at SS and FF of
-       the tree stage and of the first routed designed base
-       (runs/clock_tree_designed.rst); the SRAM leads still land 20 to
-       50 ps off what they ask, and hold at the SRAM pins at FF is not yet
-       reported on its own
+     - the tree stage's lead report, the arrival tables at SS and FF of
+       the tree stage and of the routed designed bases, and the SRAM table
+       of ``make clock-report-6_final``: each SRAM's worst input hold at FF
+       and input setup at SS with its lead (runs/clock_tree_designed.rst,
+       runs/release_1_1.rst); the leads still land 20 to 50 ps off what
+       they ask
    * - R18
      - high
      - A tree with no early leaf clocks the merged sample bus register near
@@ -197,8 +198,8 @@ Findings
      - The bus copies come first. Until they time with a balanced leaf, that
        leaf stays early as listed useful skew.
      - placed correlator slack with the copies and ideal clocks, +20.5 ps,
-       and the designed tree built on that netlist
-       (runs/clock_tree_designed.rst)
+       and the designed tree built on that netlist with no leaf kept early
+       (runs/clock_tree_designed.rst, runs/release_1_1.rst)
    * - R19
      - high
      - A scripted trunk with the builder below it: a gated net gets a tree
@@ -209,7 +210,9 @@ Findings
        flow's script, each gate hung at the depth that meets the ungated
        arrival and sized to it; slew and gated arrivals are checked at the
        tree stage.
-     - ``make clock-report-6_1_cts`` (runs/clock_tree_designed.rst)
+     - ``make clock-report-6_1_cts``: gated and ungated arrivals and
+       clock-pin slew at the tree stage, before global route
+       (runs/clock_tree_designed.rst, runs/release_1_1.rst)
    * - R20
      - medium
      - The ECO revision keeps the base's tree, so any miss of the base (port
@@ -218,9 +221,10 @@ Findings
      - L3 of at least 60 ps joins the tree's must-pass list, a trial clip ECO
        runs on the first routed designed base, and release 1.0 stands if the
        designed tree cannot pass.
-     - L3 at +89.1 ps on the first routed designed base (flow report,
-       runs/clock_tree_designed.rst); the trial clip ECO on that base is
-       not yet run
+     - L3 at +89.1 ps on the first routed designed base (flow report), and
+       the trial ``make eco-clip`` with ``make check-eco`` on that base,
+       which passed (runs/clock_tree_designed.rst); the release build's
+       clip ECO and L3 (runs/release_1_1.rst)
    * - R21
      - medium
      - Three routed tree attempts and a clean three-hour ``make signoff``
@@ -230,5 +234,7 @@ Findings
        breakdowns labelled as such; incremental ECO rounds come first; tree
        variants are compared at the tree and global-route stages; the clean
        run starts with at least four hours of a session left.
-     - runs/before_tree.rst, runs/clock_tree_designed.rst, and the time per
-       ECO round before and after in runs/eco_incremental.rst
+     - runs/before_tree.rst, runs/clock_tree_designed.rst (tree attempts
+       at the tree and global-route stages), the time per ECO round before
+       and after in runs/eco_incremental.rst, and the clean build's time
+       per stage in runs/release_1_1.rst

@@ -22,6 +22,14 @@ the mean clock arrival at its registers, so the chip's clock tree must balance
 ``clk`` at the block's pin against the front end's and the receiver's
 registers. In scan shift both clocks run at 100 MHz.
 
+On the release 1.1 layout the mean ``clk`` arrival at the registers, from
+the block's pin, is 447.7 ps at SS and 302.2 ps at FF, and the registers
+spread over 419.3 to 517.9 ps at SS and 281.9 to 355.3 ps at FF; the SRAM
+clock pins lie within 396.0 to 523.9 ps at SS. ``hclk`` reaches the
+bridge's registers at a mean of 105.3 ps at SS (runs/release_1_1.rst, on
+the final extracted wires, one corner a session). Both revisions share the
+tree.
+
 Resets
 ------
 
@@ -124,7 +132,8 @@ ASAP7 has one extraction rule set, the platform's ``rcx_patterns.rules``. The
 views extract each layout once with it, so the three SPEF files of a revision
 are identical, and the corners differ only in their cell libraries. The
 sign-off run extracts with the same rules, and on the final layouts of both
-revisions its SPEF and the views' were identical but for the date line.
+revisions of release 1.1 its SPEF and the views' were identical but for the
+date line.
 
 Each timing model is written in an OpenROAD session with only its own
 corner's libraries and SPEF loaded, because with several corners in one
@@ -151,10 +160,11 @@ by the timer, with the driving cell. Their port delays refer to the register
 nearest the mean clock arrival, which is found at SS on the extracted wires.
 
 The models' sessions time the block without that driving cell, which is the
-fastest an input can be driven. On the release layouts of both revisions
-the fast corner still reads +6.5 ps of hold there, as sign-off does with the
-constraints' BUFx2 on every input, so a strong chip driver costs no hold
-margin inside the block.
+fastest an input can be driven. On the release 1.1 layouts the fast corner
+still reads +8.4 ps (``ric``) and +9.6 ps (``ric_eco``) of hold there,
+against sign-off's +8.7 and +10.1 ps with the constraints' BUFx2 on every
+input, so a strong chip driver costs at most 0.5 ps of hold margin inside
+the block.
 
 Chip integration uses the views as follows:
 

@@ -199,6 +199,105 @@ What is open
   aim of 450 ps, and the hold buffers, 1,170, against the aim of 1,000.
 * D fails sign-off on one hold endpoint at FF (``scan_in[0]`` to the first
   register of a chain, -0.045 ps), which the flow's two-corner repair sees
-  met (above).
-* No sign-off has run on a designed layout, and the trial clip ECO and the
-  L3 check have not been run on a designed base.
+  met (above). Its cause is found and fixed (below).
+* The trial clip ECO on D passed (below).
+
+Trial clip ECO on D
+-------------------
+
+``make eco-clip`` ran on a copy of D's final layout as its base (four
+threads, its own build folder), as the review asks before a designed base
+is released (R20). The checkout moved from c71e439 to 220cfa1 while it ran;
+those commits change only how the port delays are read, which the patch
+and the L3 figures do not use. Its log::
+
+   eco_clip_patch: 10095 register and macro inputs compared, 32 changed
+   eco_clip_patch: 31 spares used, 5 cells added, 76 cells removed, 36 nets added, 76 nets removed
+   eco_route: 46 nets with a vertex on a gcell line inside a pin, wires removed
+   eco_route: 137 nets without wires
+   eco_route: 0 violations left
+   eco_route: attempt 1 took 23 min
+   eco_clip: 32 L3 update error inputs, worst setup slack 77.1 ps, worst hold slack 53.3 ps
+   cells: 5 added, 0 moved, 76 removed, 0 resized
+   clock tree: 521 cells, 523 nets, 8295 sinks, 0 new flops on existing leaves
+   check_eco: PASS
+
+The whole target took 28 minutes. The patch found the same 32 changed
+inputs as on the base of release 1.0, and the route kept every untouched
+wire at the first attempt.
+
+A further variant at the tree stage
+-----------------------------------
+
+E is D with the gates of 120 registers or more (the eight correlator
+slices' result gates, the capture's two gates and the tracker's best gate)
+free to hang on level 3 nets as well, one level higher than the others,
+since the slices' gates came 10 to 30 ps late on level 4 nets. It ran the
+tree stage up to its repair on D's placed database (four threads, a scratch
+copy of the flow at 220cfa1 with that one change), and D ran the same way
+beside it; both were read on the placement estimate with the scratch
+arrival script of the trials above:
+
+=================================== =============== ===============
+figure, tree stage before repair    D               E
+=================================== =============== ===============
+register skew, SS                   76.0 ps         81.7 ps
+register skew, FF                   56.0 ps         62.0 ps
+``clk`` registers, SS, min to max   406 to 482 ps   414 to 496 ps
+=================================== =============== ===============
+
+No gate took a level 3 net: within 100 um and the 60 um of gate wire that a
+net may carry, a level 3 net's arrival plus the gate's own delay missed the
+mean by more than a level 4 net's did. The slices' gates came +7.6 to
++32.4 ps from the mean again, with 91 to 108 ps of their own delay at SS
+(the gate and its leaf buffer), where an ungated register sits two buffers
+(tap and leaf) below a level 4 net. E was not kept. What limits these gates is their own delay, so
+a further attempt would have to clone each slice's gate so that every copy
+drives its registers without a leaf level, which changes the netlist.
+
+Cause of the hold miss
+----------------------
+
+The reading above, that two corners in one session mix the clock
+latencies, was wrong. The port delays count from the register nearest the
+mean clock arrival (``at_mean_arrival`` in the constraints), and the
+constraints pick that register when they are read. Every flow session read
+them before its parasitics, so the register was picked on arrivals
+without wires. A session that times this one path on D's final layout and
+its extracted wires, with the flow's own scripts, was run three ways, and
+sign-off's report of it is beside them. The arrival is the reference
+register's early clock arrival at FF, from which the path counts:
+
+================================ ======================================= =========== ==========
+constraints read                 register taken                          arrival at  hold at FF
+                                                                         FF, early
+================================ ======================================= =========== ==========
+before the wires, SS and FF      ``u_correlator.g_slice[3].g_lane[0].``  281.6 ps    +16.72 ps
+                                 ``u_lane.accumulator_i[0]``
+before the wires, FF alone       ``sign_pairs[0]``                       257.3 ps    -7.61 ps
+sign-off, FF                     ``u_nlms.l6_weight_i[24]``              264.8 ps    -0.045 ps
+again on the wires, SS and FF    ``u_nlms.l5_product_i[53]``             264.9 ps    +0.01 ps
+================================ ======================================= =========== ==========
+
+The first row is how D's ECO rounds and corner report timed, the second how
+its clock report timed, and the last is the flow since 220cfa1.
+
+Midway between early and late, the mean arrival at FF is 283.7 ps in every
+session that has the wires, and sign-off's register sits on it (283.7 ps),
+where the first row's sits at 301.6 ps and the second's at 275.0 ps. So the
+flow's figure was 16.7 ps too good and the clock report's 7.6 ps too bad,
+both from where the constraints were read. Since 220cfa1 every session that
+times ports after the tree (tree stage, global route, the ECO rounds, the
+swap stage, the corner and clock reports, the clip ECO's timing) reads the
+constraints again once its parasitics are in place, and then makes or
+reads the parasitics again, since a port load set after a SPEF is timed
+wrongly until the SPEF is read again (``signoff help timing``). The
+constraints are unchanged. The one-corner figures of the clock report in
+the table above (-7.6 and -9.9 ps) come from the old order and are wrong
+in the same way.
+
+A first fix (c71e439) made the constraints add each corner's nearest
+register as a second ``-min`` reference with ``-add_delay``. OpenSTA keeps
+one delay per port and clock edge, so each added reference replaced the
+port's reference for setup and hold alike. It was taken back, and the
+build started with it was stopped at the tree stage.

@@ -46,4 +46,9 @@ route-D 73f4c6f 3       route -8.8     -12.9    -10.3    0      0 (drt) n/a     
 eco-Da  a02e3bf 3       eco   +5.8     0        +9.9     0      0 (drt) n/a              n/a        clock_tree_designed.rst
 eco-Db  a02e3bf 3       eco   +5.8     0        +10.0 FF 0      0 (drt) n/a              n/a        clock_tree_designed.rst
 sign-D  a02e3bf 3       final +5.8     0        -0.05 FF 0      0 (drc) 56,948           8,392      clock_tree_designed.rst
+tree-E  220cfa1 3       cts   n/a      n/a      n/a      n/a    n/a     n/a              n/a        clock_tree_designed.rst
+route-8 cc447db 3       route -10.2    -25.6    -10.8    0      0 (drt) n/a              n/a        release_1_1.rst
+eco-8a  cc447db 3       eco   +5.0     0        +10.1    0      0 (drt) n/a              n/a        release_1_1.rst
+eco-8b  cc447db 3       eco   +5.3     0        +8.7 FF  0      0 (drc) 56,959           8,393      release_1_1.rst
+clip-8  cc447db 3       eco   +5.3     0        +10.1 FF 0      0 (drc) 56,888           8,388      release_1_1.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
