@@ -154,12 +154,12 @@ The runs, each on eight jobs (the ``--release`` run of ``ric`` on seven)::
    SIGNOFF PASS ric_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    signoff run signoff/ric.toml --release        (34 min)
    SIGNOFF PASS ric: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   signoff run signoff/ric_eco.toml --release
-   (running when this record was first written; the result follows in the next commit)
+   signoff run signoff/ric_eco.toml --release    (28 min)
+   SIGNOFF PASS ric_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The ``--record`` runs wrote their figures to runs/signoff.csv, and the
 ``--release`` runs' record checks compared against them (18 of 18 items
-for ``ric``). The hold miss of the designed tree's first layout is gone:
+for ``ric``, 19 of 19 for ``ric_eco``). The hold miss of the designed tree's first layout is gone:
 the slack check passed 36 of 36 items on both revisions.
 
 ======================== ==================== ==================== ====================
