@@ -386,10 +386,10 @@ nothing of a sample taken before the reset reaches the output.
 ======== =================================== ===========================================
 reset    minimum length                       what sets it
 ======== =================================== ===========================================
-rst_n    64 ``clk`` cycles and 8 ``hclk``     synchronizer (2), copy and read-merge-write
+rst_n    64 ``clk`` cycles and 8 ``hclk``    synchronizer (2), copy and read-merge-write
          cycles                              drain (16), bridge sees it (3 ``hclk``) and
                                              drops its request
-hresetn  8 ``hclk`` cycles and 8 ``clk``      bridge registers and synchronizers (2 +
+hresetn  8 ``hclk`` cycles and 8 ``clk``     bridge registers and synchronizers (2 +
          cycles                              2), core's handshake sees the request fall
 ======== =================================== ===========================================
 

@@ -192,20 +192,20 @@ placement, macros, grid, routing, DRC, LVS, IR drop (1.36%), power (120 mW),
 parasitics, corners, electrical, sdc, constrained, exceptions and goals
 (die 50,642 um2 against at most 50,650).
 
-========================= ================== ==================
-figure                    second pass        third pass
-========================= ================== ==================
+========================= =================== ======================
+figure                    second pass         third pass
+========================= =================== ======================
 setup at SS               -2.5 ps, 1 endpoint -6.7 ps, 1 endpoint
-hold at FF                +7.7 ps            -15.7 ps, 11 endpoints
-clock-pin slew at TT      47.0 ps            70.0 ps, 7 pins
-port skew                 within 50.9 ps     86 ps, 12 registers
-register skew (sign-off)  66.0 ps            198.3 ps
-hold buffers              6,727              2,553
-placed cells              62,388             58,113
-cell area                 8,795 um2          8,474 um2
-wire length               570 mm             541 mm
+hold at FF                +7.7 ps             -15.7 ps, 11 endpoints
+clock-pin slew at TT      47.0 ps             70.0 ps, 7 pins
+port skew                 within 50.9 ps      86 ps, 12 registers
+register skew (sign-off)  66.0 ps             198.3 ps
+hold buffers              6,727               2,553
+placed cells              62,388              58,113
+cell area                 8,795 um2           8,474 um2
+wire length               570 mm              541 mm
 rtl                       28 registers differ pass
-========================= ================== ==================
+========================= =================== ======================
 
 What failed and what it asks for
 --------------------------------
