@@ -1,24 +1,107 @@
 Release 1.1: the designed clock tree, both revisions from one clean build
 ==========================================================================
 
-The release build is one ``make signoff`` at commit cc447db, with eight
-threads, in the checkout with an empty build folder. It rebuilt the base
-from synthesis to GDS with the designed ``clk`` tree (the specification,
-Floorplan and clocking), ran the own checks, and took the clip ECO onto the
-base's final layout. It was given ``SIGNOFF_FLAGS="--record --release"``,
-which sign-off refuses together ("CI and releases compare figures with the
-record; write it in a run of your own"), so its two sign-off steps stopped
-at once and ``make signoff`` ended ``11 passed, 2 failed``, the two being
-those steps. They were then run as ``make signoff-run SIGNOFF_FLAGS=--record``
-and ``make signoff-run-eco SIGNOFF_FLAGS=--record`` on the same build
-folder at the same commit, which is what ``make signoff`` runs with
-``SIGNOFF_FLAGS=--record``, and after them ``signoff run --release`` on each
-revision, which compares against the figures just recorded.
+Release 1.1 was built twice at eight threads, each time from an empty
+build folder. The first build was a ``make signoff`` at commit cc447db. It
+rebuilt the base from synthesis to GDS with the designed ``clk`` tree (the
+specification, Floorplan and clocking), ran the own checks, and took the
+clip ECO onto the base's final layout. That build was given
+``SIGNOFF_FLAGS="--record --release"``, and sign-off refuses the two
+together ("CI and releases compare figures with the record; write it in a
+run of your own"). Its two sign-off steps therefore stopped at once, and
+``make signoff`` ended ``11 passed, 2 failed``, those two steps being the
+failures. They were then run on the same build folder at the same commit as
+``make signoff-run SIGNOFF_FLAGS=--record`` and ``make signoff-run-eco
+SIGNOFF_FLAGS=--record``, which is what ``make signoff`` runs with
+``SIGNOFF_FLAGS=--record``. After them, ``signoff run --release`` ran on
+each revision and compared against the figures just recorded.
+
+The second build is a plain ``make signoff``, with no flags, at commit
+38a46d7 (The plain make signoff at 38a46d7, below). Its stage inputs are
+those of cc447db. It ran the whole chain in one command, 13 steps passed,
+and both sign-off steps passed their record checks against the first
+build's figures. It repeated the first build exactly, with the same final
+netlists and layouts and the same sign-off figures.
+
+The plain make signoff at 38a46d7
+---------------------------------
+
+The command was ``make signoff`` in the checkout, with the build folder
+linked to an empty folder. It started at 02:24 and ended at 05:37, after
+192 minutes (11,543 s). Stage times come from the results' file times:
+
+=================== ======== ===================================================
+stage               time     result
+=================== ======== ===================================================
+synthesis           1.0 min  54,863 cells
+scan, floorplan,    0.3 min
+power grid
+global placement    2.8 min
+placement, scan     2.2 min
+stitch, spares
+tree stage          9.6 min  880 hold buffers; setup +1.97 ps, hold +8.35 ps
+global route        8.4 min  203 hold buffers; setup -13.60 ps, hold -8.88 ps
+detailed route      29.4 min 0 violations; setup -10.19 ps, hold -10.79 ps
+ECO round 1         21.1 min 6 cells resized (5 threshold swaps), 3 slew and
+                             100 hold buffers; 295 nets routed; setup +4.97 ps,
+                             hold +10.13 ps
+ECO round 2         20.5 min 1 threshold swap; 50 nets routed
+swap stage          3.1 min  nothing to swap; setup +5.34 ps, hold +10.13 ps
+final, GDS          3.8 min  fill, GDS
+=================== ======== ===================================================
+
+To the GDS the base took 102 minutes (the ``final`` step, 6,135 s), against
+93 in the first build. Every stage gave the first build's figures. The
+final netlists of both revisions are the same files as the first build's,
+and so are their DEFs but for the date line. The steps of ``make signoff``
+(scripts/signoff.sh)::
+
+   PASS  final  6135 s
+   PASS  signoff  1704 s
+   PASS  scan  8 s
+   PASS  reset4  2 s
+   PASS  floorplan  20 s
+   PASS  names  8 s
+   PASS  clock  141 s
+   PASS  eco-layout  1543 s
+   PASS  eco-signoff  1819 s
+   PASS  eco-scan  8 s
+   PASS  eco-reset4  1 s
+   PASS  eco-floorplan  17 s
+   PASS  eco-clock  137 s
+   13 passed, 0 failed
+
+The base's sign-off run ended::
+
+   SIGNOFF PASS ric: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the ECO revision's::
+
+   SIGNOFF PASS ric_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both record checks passed against runs/signoff.csv, 18 of 18 items for
+``ric`` and 19 of 19 for ``ric_eco``. The clip ECO again compared 10,095
+register and macro inputs, found 32 changed, added 5 cells and moved none,
+and routed 138 nets at the first attempt with 0 violations, in 20 minutes.
+L3 kept +71.4 ps of setup at SS on the ECO layout, and check-eco passed.
+
+After the command, on the same build folder at the same commit, each
+with its own output folder:
+
+* ``signoff run signoff/ric.toml --release`` (six jobs, 37 minutes beside
+  the ECO steps): SIGNOFF PASS ric, 29 passed, record check included;
+* ``signoff run signoff/ric_eco.toml --release`` (six jobs, 38 minutes beside
+  the ECO sign-off step): SIGNOFF PASS ric_eco, 30 passed, record check
+  included;
+* ``make views-ric`` and ``make views-ric_eco`` (two threads, 6 and 7
+  minutes): both built;
+* ``make sec-eco`` in a build folder of its own: PASS at TAPS = 3, in
+  59 s.
 
 Builds stopped on the way
 -------------------------
 
-Four builds were started before it, and each was stopped for a fault in
+Four builds were started before the first release build, and each was stopped for a fault in
 the flow:
 
 * c71e439: the constraints added each corner's nearest register as a second
@@ -39,10 +122,10 @@ the flow:
   were stopped during placement.
 * cc447db: a global route ahead of the repair sets up the global router's
   view of the nets, and the same session then ran through (one threshold
-  swap, no hold repair needed). This is the release build.
+  swap, no hold repair needed). This is the first release build.
 
-The build
----------
+The first build
+---------------
 
 The base's stages, from the results' file times (eight threads):
 
@@ -183,8 +266,29 @@ The worst paths at sign-off: setup at SS from ``n[2]`` to ``copies[15]``,
 hold at FF on the base from ``in_i[14]`` to
 ``smp_i[14]`` and on the ECO layout from ``u_store.taps[1][7]`` to
 ``la_x[23]``. The wire length grew by 5% against release 1.0, while the
-clock's own wire fell from 25,085 um (rebuild of 1.0) to 20,271 um; where
-the signal wire grew was not examined.
+clock's own wire fell from 25,085 um (rebuild of 1.0) to 20,271 um.
+
+Where the wire grew was read on the final layouts of the rebuild of 1.0
+and of this build, by summing each signal net's routed wire under the unit
+of its driving cell. The script was a scratch reading and is not in the
+repository. Routed wire went from 540.4 to 565.5 mm (+25.1 mm):
+
+* the correlator's own nets: +9.3 mm (238 more nets, from the sample bus
+  copies);
+* the flattened logic whose cells carry no unit name: +15.3 mm (+7.5%);
+* clock: -4.9 mm;
+* hold buffers: -1.2 mm;
+* the other units: under +2.5 mm each.
+
+The growth is already there at placement. Global placement ends at an
+HPWL of 441.4 mm against 415.4 mm (+6.3%), and detailed placement at
+445.5 mm against 426.1 mm. Both builds' global placement stops on the
+placer's divergence check (GPL-0324) and goes back to an earlier
+iteration: 390 at 19.4% overflow in the rebuild of 1.0, and 393 at 19.5%
+in this build. The placement is then finished by legalization from that
+overflow, so the two placements can differ more than the netlist change
+alone would suggest. Why the unnamed logic spreads more was not
+traced further.
 
 Power at TT (``make power-split``, sign-off's own power check):
 

@@ -51,4 +51,8 @@ route-8 cc447db 3       route -10.2    -25.6    -10.8    0      0 (drt) n/a     
 eco-8a  cc447db 3       eco   +5.0     0        +10.1    0      0 (drt) n/a              n/a        release_1_1.rst
 eco-8b  cc447db 3       eco   +5.3     0        +8.7 FF  0      0 (drc) 56,959           8,393      release_1_1.rst
 clip-8  cc447db 3       eco   +5.3     0        +10.1 FF 0      0 (drc) 56,888           8,388      release_1_1.rst
+route-9 38a46d7 3       route -10.2    -25.6    -10.8    0      0 (drt) n/a              n/a        release_1_1.rst
+eco-9a  38a46d7 3       eco   +5.0     0        +10.1    0      0 (drt) n/a              n/a        release_1_1.rst
+eco-9b  38a46d7 3       eco   +5.3     0        +8.7 FF  0      0 (drc) 56,959           8,393      release_1_1.rst
+clip-9  38a46d7 3       eco   +5.3     0        +10.1 FF 0      0 (drc) 56,888           8,388      release_1_1.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
