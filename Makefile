@@ -13,6 +13,7 @@ include tests/tests.mk
 include formal/formal.mk
 include eco/eco.mk
 include flow/eco_clip.mk
+include flow/spares.mk
 
 # Checks run on every landing
 .PHONY: ci

@@ -520,3 +520,82 @@ chains invert. Clock gates sit on registers that load once per step or less:
 the reference taps, the capture word, result registers, tracker state, the
 register file and the store's staging. The weight ring and the loop pipeline
 run ungated.
+
+Spare cells and late changes
+----------------------------
+
+Both revisions share every base layer. A late change to the block, such as
+the clip rule above or a fix that nobody planned, is taken in metal only, so
+the changed revision needs new metal and via masks and nothing else, even
+after the base's masks are made. A metal-only change may alter nets, their
+wires and their vias on M1 to M7. It adds, removes, moves, resizes and swaps
+no cell, a threshold swap included, and the fill stays as it is. Ports, pins
+and the clock tree stay as they are too.
+
+The base carries spare cells for that. A group holds the kinds below, so
+that a few groups can build a small function, a hold fix or a register.
+
+========= ======================== =====
+kind      cell                     count
+========= ======================== =====
+nand2     ``NAND2x1_ASAP7_75t_L``  1
+nor2      ``NOR2x1_ASAP7_75t_L``   1
+and2      ``AND2x2_ASAP7_75t_L``   1
+or2       ``OR2x2_ASAP7_75t_L``    1
+inv0/inv1 ``INVx1_ASAP7_75t_L``    2
+ao22      ``AO22x1_ASAP7_75t_L``   1
+xor2      ``XOR2x1_ASAP7_75t_L``   1
+buf       ``BUFx2_ASAP7_75t_L``    1
+flop      ``SDFHx1_ASAP7_75t_L``   1
+tie       ``TIELOx1_ASAP7_75t_L``  1
+========= ======================== =====
+
+The cells of group N are named ``spare_gN_<kind>``. The group's tie drives
+``spare_gN_low``, and every gate input and the flop's D are on that net
+while the group is unused. The tie is a base cell, shared within its group.
+AO22 stands in for a two-input multiplexer, which ASAP7 lacks, and a buffer
+can also be built from an AND2 with both inputs on one net.
+
+The groups go in after detailed placement and before the scan chains are
+stitched. Every placed cell is locked while they are legalized, so they take
+the rows' free sites and no logic cell moves. The gates carry ``dont_touch``,
+so repair never uses or removes them. The flop does not, because the tree
+builder stops at a ``dont_touch`` register. Its CLK is on the ungated
+``clk`` net and its SE on ``scan_en``, so the tree takes it as an ungated
+register and the stitch puts it on a chain like any other flop. A change that
+uses a spare flop then moves no clock sink and no chain, and the flop stands
+on a leaf that never stops.
+
+Groups are placed by zone. The aim is that every standard cell of the base
+lies within 30 um (Manhattan) of a free group that holds one unused cell of
+each kind, counted to the group's farthest member.
+
+============================== =====================================================
+zone                           group sites
+============================== =====================================================
+channels between macros        one in each channel, at the centre of each macro row
+engine and control             a diamond lattice of 24 um: rows 24 um apart, sites
+                               48 um apart in a row, every other row offset by 24 um
+detection channel              a line along y = 57 um, one site every 24 um
+ends of the macro rows         one beyond each end of each row
+============================== =====================================================
+
+A site that falls on a macro is dropped, except on the detection channel's
+line, where it moves to the nearer side of the macro. Sites closer than
+12 um to an earlier one are dropped as well. On the release 1.1 placement
+this gives 73 groups of 11 cells, 803 cells and 89.4 um2 in all. With the
+clip field below the block carries 971 spare cells and 101 um2, which is
+1.8% of its 54,840 synthesized cells and 1.2% of their area.
+
+The field of 84 spare gates and flops beside the L3 update error registers
+(``spare_<kind>_<index>``, each with its own tie) stays, as the clip change's
+own spares. Its flops are on ``clk`` and on a chain like the groups'.
+
+A change is mapped onto free cells by function, a truth table up to the
+order of the inputs. A gate whose kind has no free cell is built from at
+most three free gates of one and two inputs. Gates that the change leaves
+without a load count as free, and where the old driver of a changed input
+gives the new function once one of its inputs moves to another net, only
+that pin moves and the driver keeps its place. Gates left dead stay where
+they are, with their inputs on their old nets. Only the nets that the change
+touches are routed again, and every other wire stays as it was.

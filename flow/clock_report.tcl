@@ -344,10 +344,12 @@ if {$corner in {SS FF}} {
   set groups {}
   set registers {}
   set spares 0
+  set spare_sinks 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [get_cells -of_objects $pin]
     set master [get_property $inst ref_name]
     dict set registers [plain [get_full_name $inst]] 1
+    if {[string match spare_* [get_full_name $inst]]} { incr spare_sinks }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     set arrivals [clock_arrivals $pin]
@@ -373,9 +375,11 @@ if {$corner in {SS FF}} {
   if {![dict exists $groups clk]} { fail "no register is clocked by clk" }
   if {![dict exists $groups hclk]} { fail "no register is clocked by hclk" }
   key "arrival.$corner.unclocked_spares" $spares
+  key "arrival.$corner.spare_flops" [expr {$spare_sinks - $spares}]
 
   row ""
-  row "Register clock arrivals at %s, rising edge, latest, propagated clock, ps (%d spare flops with no clock left out)" $corner $spares
+  row "Register clock arrivals at %s, rising edge, latest, propagated clock, ps (%d spare flops among the ungated registers, %d with no clock left out)" \
+    $corner [expr {$spare_sinks - $spares}] $spares
   row "%-50s %6s %7s %7s %7s %7s %7s %7s" "clock and sinks" count min p5 mean p95 max spread
   foreach clock {clk hclk} {
     set by_group {}

@@ -1,7 +1,7 @@
 # Clock tree and timing repair at both corners
 source $::env(ROOT)/flow/platform.tcl
 source $::env(ROOT)/flow/corners.tcl
-read_db $::env(RESULT_DIR)/5_2_spares.odb
+read_db $::env(RESULT_DIR)/5_2_scan.odb
 read_corner_liberty
 read_constraints
 source $platform/setRC.tcl
@@ -79,7 +79,7 @@ detailed_placement
 
 # Scan chains along the leaves
 source $::env(ROOT)/flow/scan_leaves.tcl
-stitch_by_leaf $::env(RESULT_DIR)/5_1_scan.chains $::env(RESULT_DIR)/6_1_cts.chains
+stitch_by_leaf $::env(RESULT_DIR)/5_2_scan.chains $::env(RESULT_DIR)/6_1_cts.chains
 
 # Propagated clocks
 # Port delays count from the mean register clock arrival once the tree is

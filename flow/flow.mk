@@ -55,8 +55,8 @@ RIC_INPUTS_2_floorplan := flow/floorplan.tcl flow/platform.tcl
 RIC_INPUTS_3_pdn := flow/pdn.tcl flow/platform.tcl
 RIC_INPUTS_4_gplace := flow/gplace.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_5_place := flow/place.tcl flow/platform.tcl constraints/ric.sdc
-RIC_INPUTS_5_1_scan := flow/scan_stitch.tcl flow/platform.tcl
-RIC_INPUTS_5_2_spares := flow/spares.tcl flow/platform.tcl
+RIC_INPUTS_5_1_spares := flow/spares.tcl flow/platform.tcl
+RIC_INPUTS_5_2_scan := flow/scan_stitch.tcl flow/platform.tcl
 RIC_INPUTS_6_1_cts := flow/cts.tcl flow/clock_tree.tcl flow/cts_gates.tcl flow/scan_leaves.tcl flow/corners.tcl flow/platform.tcl \
   constraints/ric.sdc
 RIC_INPUTS_6_2_grt := flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
@@ -150,13 +150,13 @@ early: $(EARLY_ODB)
 	signoff run signoff/ric.toml --early $(EARLY_ODB)
 
 # Back end: scan chains, spares, clock tree, routing, ECO and the final layout
-$(RIC_RESULTS)/5_1_scan.odb: $(RIC_RESULTS)/5_1_scan.inputs $(RIC_RESULTS)/5_place.odb
-	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_1_scan.log flow/scan_stitch.tcl
+$(RIC_RESULTS)/5_1_spares.odb: $(RIC_RESULTS)/5_1_spares.inputs $(RIC_RESULTS)/5_place.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_1_spares.log flow/spares.tcl
 
-$(RIC_RESULTS)/5_2_spares.odb: $(RIC_RESULTS)/5_2_spares.inputs $(RIC_RESULTS)/5_1_scan.odb
-	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_2_spares.log flow/spares.tcl
+$(RIC_RESULTS)/5_2_scan.odb: $(RIC_RESULTS)/5_2_scan.inputs $(RIC_RESULTS)/5_1_spares.odb
+	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_2_scan.log flow/scan_stitch.tcl
 
-$(RIC_RESULTS)/6_1_cts.odb: $(RIC_RESULTS)/6_1_cts.inputs $(RIC_RESULTS)/5_2_spares.odb
+$(RIC_RESULTS)/6_1_cts.odb: $(RIC_RESULTS)/6_1_cts.inputs $(RIC_RESULTS)/5_2_scan.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_1_cts.log flow/cts.tcl
 
 $(RIC_RESULTS)/6_2_grt.odb: $(RIC_RESULTS)/6_2_grt.inputs $(RIC_RESULTS)/6_1_cts.odb
@@ -202,13 +202,13 @@ $(RIC_RESULTS)/6_final.gds: $(RIC_RESULTS)/6_gds.inputs $(RIC_RESULTS)/6_final.o
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py --def $(RIC_RESULTS)/6_final.def --out $@ \
 	  > $(RIC_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(RIC_LOGS)/6_final_gds.log; exit 1; }
 
-$(RIC_RESULTS)/5_1_scan.v $(RIC_RESULTS)/5_1_scan.chains: $(RIC_RESULTS)/5_1_scan.odb
+$(RIC_RESULTS)/5_2_scan.v $(RIC_RESULTS)/5_2_scan.chains: $(RIC_RESULTS)/5_2_scan.odb
 $(RIC_RESULTS)/6_1_cts.chains: $(RIC_RESULTS)/6_1_cts.odb
 $(RIC_RESULTS)/6_final.def $(RIC_RESULTS)/6_final.v: $(RIC_RESULTS)/6_final.odb
 
-.PHONY: scan-stitch spares cts grt route eco final
-scan-stitch: $(RIC_RESULTS)/5_1_scan.odb
-spares: $(RIC_RESULTS)/5_2_spares.odb
+.PHONY: spares scan-stitch cts grt route eco final
+spares: $(RIC_RESULTS)/5_1_spares.odb
+scan-stitch: $(RIC_RESULTS)/5_2_scan.odb
 cts: $(RIC_RESULTS)/6_1_cts.odb
 grt: $(RIC_RESULTS)/6_2_grt.odb
 route: $(RIC_RESULTS)/6_3_route.odb
@@ -279,7 +279,8 @@ SCAN_NETLIST ?= $(RIC_RESULTS)/6_final.v
 check-scan: $(SCAN_NETLIST) $(RIC_RESULTS)/6_1_cts.chains scripts/check_scan.py
 	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(RIC_RESULTS)/6_1_cts.chains
 
-# The check must reject a netlist with known chain faults, and for those faults.
+# The check must reject a netlist with known chain faults, and for those faults,
+# and accept its clean chain through a spare flop.
 SCAN_SELFTEST_LOG := $(RIC_LOGS)/check_scan_selftest.log
 check-scan-selftest: scripts/check_scan.py tests/cases/scan/bad_scan.v tests/cases/scan/bad_scan.chains
 	@mkdir -p $(RIC_LOGS)
@@ -290,10 +291,16 @@ check-scan-selftest: scripts/check_scan.py tests/cases/scan/bad_scan.v tests/cas
 	@grep '^FAIL' $(SCAN_SELFTEST_LOG)
 	@for fault in 'order differs from the record' 'reached cell gate' 'SE of a0 comes from cell tie' \
 	    'clocked from port hclk' 'ends on the synchronizer first stage' 'lost is on no chain' \
+	    'spare_g1_flop is on no chain' 'spare_flop_0 is on no chain' \
 	    'does not leave scan_out\[1\]' 'check_scan: FAIL'; do \
 	  grep -q "$$fault" $(SCAN_SELFTEST_LOG) || { echo "check-scan-selftest: no failure for '$$fault'"; exit 1; }; \
 	done
-	@echo "check-scan-selftest: PASS, the bad chains fail for each of their faults"
+	@grep -q '^chain 3: clk, 2 flops, the stream leaves after 2 clocks' $(SCAN_SELFTEST_LOG) \
+	  || { echo "check-scan-selftest: the chain through the spare flop does not shift"; exit 1; }
+	@if grep -E '^FAIL .*(chain 3|spare_g0_|\bd0\b)' $(SCAN_SELFTEST_LOG); then \
+	  echo "check-scan-selftest: the chain through the spare flop failed"; exit 1; \
+	fi
+	@echo "check-scan-selftest: PASS, the bad chains fail for each of their faults and the spare's chain shifts"
 
 # Sign-off's power figures of the final layout alone, split into clock,
 # registers, other logic and SRAMs in its report.json
@@ -321,9 +328,10 @@ power-split-selftest: scripts/power_split.py
 SIGNOFF_OUT ?= $(BUILD)/signoff/ric
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 .PHONY: signoff-run
 signoff-run: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
-	signoff run signoff/ric.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/ric.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Setup, hold and clock arrivals of a stage at both corners
 .PHONY: report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco report-corners-6_5_eco report-corners-6_6_vt
@@ -351,7 +359,7 @@ eco-vt-selftest: $(RIC_RESULTS)/6_5_eco.odb flow/eco_vt.tcl tests/cases/eco/bad_
 CLOCK_REPORT_RESULTS ?= $(RIC_RESULTS)
 CLOCK_REPORT_STAGES := 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_5_eco 6_6_vt 6_final
 CLOCK_REPORT_THREADS ?= 4
-HOLD_REPORT_STAGES ?= 5_2_spares 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_5_eco
+HOLD_REPORT_STAGES ?= 5_2_scan 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_5_eco
 CLOCK_REPORT_ENV = ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp SIGNOFF_MODE=func FLOW_THREADS=$(CLOCK_REPORT_THREADS)
 
 .PHONY: $(addprefix clock-report-,$(CLOCK_REPORT_STAGES)) clock-report-hold clock-report-selftest
@@ -397,3 +405,23 @@ clock-report-selftest: flow/clock_report.tcl tests/cases/clock_report/open_clock
 	@grep 'clock_report: FAIL .*/CLK (SDFH.*) has no clock arrival' $(CLOCK_SELFTEST_DIR)/open_pin.log \
 	  || { tail -5 $(CLOCK_SELFTEST_DIR)/open_pin.log; echo "clock-report-selftest: no report of the open clock pin"; exit 1; }
 	@echo "clock-report-selftest: PASS, the missing SPEF and the open clock pin each stop the report"
+
+# The base's L3 update error inputs must keep the clip change's 60 ps plus
+# what its metal-only gate costs there, as measured on release 1.1.
+L3_ECO_MARGIN ?= 60
+L3_ECO_LOSS ?= 12
+L3_REPORT ?= $(RIC_REPORTS)/6_6_vt_loop.txt
+.PHONY: check-l3 check-l3-selftest
+check-l3:
+	@test -f $(L3_REPORT) || { echo "check-l3: FAIL no report $(L3_REPORT)"; exit 1; }
+	@awk -v need=$$(( $(L3_ECO_MARGIN) + $(L3_ECO_LOSS) )) \
+	  '/^loop L3 update error inputs/ { found = 1; slack = $$(NF - 1); \
+	    printf "check-l3: L3 update error inputs %.1f ps, at least %d ps needed\n", slack, need; \
+	    if (slack + 0 < need) bad = 1 } \
+	  END { if (!found) { print "check-l3: FAIL no L3 update error line"; exit 1 } \
+	    if (bad) { print "check-l3: FAIL"; exit 1 } print "check-l3: PASS" }' $(L3_REPORT)
+
+check-l3-selftest:
+	@if $(MAKE) -s check-l3 L3_REPORT=tests/cases/l3/low_margin_loop.txt > /dev/null 2>&1; then \
+	  echo "check-l3-selftest: the low margin passed"; exit 1; fi
+	@echo "check-l3-selftest: PASS, 65.0 ps fails"

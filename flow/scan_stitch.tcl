@@ -1,6 +1,6 @@
 # Scan chains stitched by location
 source $::env(ROOT)/flow/platform.tcl
-read_db $::env(RESULT_DIR)/5_place.odb
+read_db $::env(RESULT_DIR)/5_1_spares.odb
 read_slow_liberty
 
 set db [ord::get_db]
@@ -172,7 +172,7 @@ proc port_buffer {name bterm} {
 }
 
 set scan_enable [$block findNet scan_en]
-set chain_file [open $::env(RESULT_DIR)/5_1_scan.chains w]
+set chain_file [open $::env(RESULT_DIR)/5_2_scan.chains w]
 set index 0
 foreach chain $chains clock $chain_clocks {
   set last [lindex $chain end]
@@ -218,5 +218,5 @@ global_connect
 detailed_placement
 check_placement
 
-write_db $::env(RESULT_DIR)/5_1_scan.odb
-write_verilog $::env(RESULT_DIR)/5_1_scan.v
+write_db $::env(RESULT_DIR)/5_2_scan.odb
+write_verilog $::env(RESULT_DIR)/5_2_scan.v

@@ -179,7 +179,7 @@ def main():
             if source != inst:
                 failures.append(f"chain {chain}: first stage {inst} is followed by {following}, not by its second stage")
 
-    # Every scan flop is on one chain, spares aside
+    # Every scan flop on one chain, spares too
     chained = defaultdict(int)
     for order in traced.values():
         for inst in order:
@@ -187,8 +187,6 @@ def main():
     flops = [inst for inst, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)]
     spares = [inst for inst in flops if SPARE.match(inst)]
     for inst in flops:
-        if SPARE.match(inst):
-            continue
         if inst not in chained:
             failures.append(f"{inst} is on no chain")
         elif chained[inst] > 1:
@@ -243,7 +241,9 @@ def main():
         clock = "/".join(sorted(recorded_clocks.get(chain, ())))
         print(f"chain {chain}: {clock}, {length} flops, the stream leaves after {length} clocks {polarity}")
 
-    print(f"flops: {len(flops)} scan flops, {sum(chained.values())} on chains, {len(spares)} spares")
+    spares_chained = sum(1 for inst in spares if inst in chained)
+    print(f"flops: {len(flops)} scan flops, {sum(chained.values())} on chains, "
+          f"{len(spares)} spares, {spares_chained} of them on chains")
     if failures:
         for failure in failures[:50]:
             print(f"FAIL {failure}")

@@ -1,11 +1,11 @@
-// Three short chains with known faults for the scan check's self-test
+// Short chains with known faults, and one clean chain through a spare flop, for the scan check's self-test
 module ric (clk, hclk, scan_en, d, scan_in, scan_out);
  input clk;
  input hclk;
  input scan_en;
  input d;
- input [2:0] scan_in;
- output [2:0] scan_out;
+ input [3:0] scan_in;
+ output [3:0] scan_out;
 
  wire in0;
  wire a0_qn;
@@ -17,6 +17,11 @@ module ric (clk, hclk, scan_en, d, scan_in, scan_out);
  wire c1_qn;
  wire lost_qn;
  wire low;
+ wire spare_g0_low;
+ wire spare_g0_flop_qn;
+ wire d0_qn;
+ wire spare_g1_low;
+ wire spare_flop_0_low;
 
  // chain 0 is stitched a0 then a1, and recorded the other way round
  BUFx2_ASAP7_75t_L scan_input_0 (.A(scan_in[0]), .Y(in0));
@@ -38,4 +43,17 @@ module ric (clk, hclk, scan_en, d, scan_in, scan_out);
 
  // a register left off every chain
  SDFHx1_ASAP7_75t_L lost (.CLK(clk), .D(d), .SE(scan_en), .SI(lost_qn), .QN(lost_qn));
+
+ // chain 3 is clean and starts on a spare group's flop with its D tied low
+ TIELOx1_ASAP7_75t_L spare_g0_tie (.L(spare_g0_low));
+ SDFHx1_ASAP7_75t_L spare_g0_flop (.CLK(clk), .D(spare_g0_low), .SE(scan_en), .SI(scan_in[3]), .QN(spare_g0_flop_qn));
+ SDFHx1_ASAP7_75t_L d0 (.CLK(clk), .D(d), .SE(scan_en), .SI(spare_g0_flop_qn), .QN(d0_qn));
+ BUFx2_ASAP7_75t_L scan_output_3 (.A(d0_qn), .Y(scan_out[3]));
+
+ // spare flops left off every chain, a group's with its scan input tied and
+ // one of the older field with every input tied low
+ TIELOx1_ASAP7_75t_L spare_g1_tie (.L(spare_g1_low));
+ SDFHx1_ASAP7_75t_L spare_g1_flop (.CLK(clk), .D(spare_g1_low), .SE(scan_en), .SI(spare_g1_low));
+ TIELOx1_ASAP7_75t_L spare_flop_0_tie (.L(spare_flop_0_low));
+ SDFHx1_ASAP7_75t_L spare_flop_0 (.CLK(spare_flop_0_low), .D(spare_flop_0_low), .SE(spare_flop_0_low), .SI(spare_flop_0_low));
 endmodule
