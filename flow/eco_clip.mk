@@ -4,10 +4,8 @@
 ECO_BASE ?= $(RIC_RESULTS)
 ECO_RESULTS ?= $(BUILD)/ric_eco
 ECO_THREADS ?= 8
-# The detailed route keeps untouched wires and the clock's
-# (flow/eco_route.sh). If it stops or leaves violations it reroutes every
-# signal net, and ECO_CLIP_FULL_ROUTE=1 does so at once.
-ECO_CLIP_FULL_ROUTE ?=
+# The change is metal only. Its route holds every wire that the patch did not
+# touch (flow/eco_route_metal.tcl), and there is no full-route fallback.
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_ENV := ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) RESULT_DIR=$(ECO_RESULTS) REPORT_DIR=$(ECO_RESULTS)/reports TMPDIR=/tmp
 
@@ -46,12 +44,14 @@ $(ECO_RESULTS)/eco_patch.txt: $(ECO_RESULTS)/1_synth.v $(ECO_BASE)/6_final.odb f
 	grep '^eco_clip_patch: [0-9]' $(ECO_LOGS)/eco_patch.log
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_patch.txt $(ECO_BASE)/6_final.odb flow/eco_clip.tcl \
-    flow/eco_clip_finish.tcl flow/eco_route.tcl flow/eco_route.sh flow/corners.tcl flow/platform.tcl constraints/ric.sdc
-	$(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_THREADS=$(ECO_THREADS) \
-	  $(OPENROAD) -log $(ECO_LOGS)/6_final.log flow/eco_clip.tcl
-	$(ECO_ENV) ECO_THREADS=$(ECO_THREADS) ECO_FULL_ROUTE=$(ECO_CLIP_FULL_ROUTE) ROUTE_FINISH=$(ROOT)/flow/eco_clip_finish.tcl \
-	  ROUTE_SPEF=$(ECO_RESULTS)/6_final.spef flow/eco_route.sh $(ECO_RESULTS)/6_edit.odb $@ \
-	  $(ECO_RESULTS)/reports/6_final_drc.rpt $(ECO_LOGS)/6_final_route
+    flow/eco_clip_finish.tcl flow/eco_route_metal.tcl flow/eco_route_metal_scratch.tcl flow/eco_route_metal_check.tcl \
+    flow/platform.tcl
+	$(ECO_ENV) ECO_BASE=$(ECO_BASE) $(OPENROAD) -log $(ECO_LOGS)/6_edit.log flow/eco_clip.tcl
+	$(ECO_ENV) ECO_THREADS=$(ECO_THREADS) ROUTE_IN=$(ECO_RESULTS)/6_edit.odb ROUTE_OUT=$@ \
+	  ROUTE_DRC=$(ECO_RESULTS)/reports/6_final_drc.rpt ROUTE_FINISH=$(ROOT)/flow/eco_clip_finish.tcl \
+	  ROUTE_SPEF=$(ECO_RESULTS)/6_final.spef ROUTE_SCRATCH=$(ECO_RESULTS)/route \
+	  $(OPENROAD) -log $(ECO_LOGS)/6_final_route.log flow/eco_route_metal.tcl
+	@grep '^eco_route_metal:' $(ECO_LOGS)/6_final_route.log
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
 
@@ -67,10 +67,25 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/gds.py
 # the clock tree
 CHECK_ECO := FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_eco.py
 
-.PHONY: eco-clip check-eco check-eco-selftest
+.PHONY: eco-clip check-eco check-eco-selftest check-eco-wires check-eco-wires-selftest
 eco-clip: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/reports/6_final_l3.txt
 	$(CHECK_ECO) --base $(ECO_BASE)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb > $(ECO_LOGS)/check_eco.log 2>&1; \
 	  status=$$?; cat $(ECO_LOGS)/check_eco.log; exit $$status
+	$(MAKE) --no-print-directory check-eco-wires
+
+# Every net that the patch did not touch keeps its wires and vias exactly, and
+# each touched one is routed. Nets that the route released after a DRT-1231
+# stop are named by its log.
+COMPARE_WIRES := FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/compare_wires.py
+check-eco-wires: $(ECO_RESULTS)/6_final.odb scripts/compare_wires.py
+	$(COMPARE_WIRES) --reference $(ECO_RESULTS)/6_edit.odb --routed $< \
+	  $$(sed -n 's/^eco_route_metal: released //p' $(ECO_LOGS)/6_final_route.log | sed 's/^/--released /')
+
+# The comparison must fail when a held net gains a segment and a touched net
+# loses its wire.
+check-eco-wires-selftest: $(ECO_RESULTS)/6_final.odb scripts/compare_wires.py tests/cases/eco/compare_wires_selftest.sh
+	BAD_CHANGED_NET=$$(grep -m 1 '^eco_clip_net' $(ECO_RESULTS)/eco_nets.txt) \
+	  bash tests/cases/eco/compare_wires_selftest.sh $(ECO_RESULTS)/6_edit.odb $< $(ECO_RESULTS)/compare_wires_selftest
 
 check-eco: $(ECO_RESULTS)/6_final.odb scripts/check_eco.py
 	@mkdir -p $(ECO_LOGS)
@@ -116,7 +131,7 @@ report-corners-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef flow/
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/ric_eco
 .PHONY: signoff-run-eco
 signoff-run-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds eco-rtl
-	signoff run signoff/ric_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/ric_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Hand-off views of the ECO layout, named ric_eco* with the cell still ric
 $(eval $(call view_rules,ric_eco,$(ECO_RESULTS)))

@@ -1,7 +1,6 @@
-# Fill, the DEF and the netlist of the clip ECO layout, as for the base;
-# sourced by flow/eco_route.tcl after a clean route, ahead of its database write
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
+# Checks, the DEF and the netlist of the clip ECO layout; sourced by the
+# route session after a clean route, ahead of its database write. The base's
+# fill stays as it is.
 check_placement
 
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0

@@ -7,6 +7,7 @@ Run under OpenROAD's Python:
 import argparse
 import gzip
 import glob
+import itertools
 import os
 import random
 import re
@@ -486,12 +487,81 @@ for net, value in base.values.items():
         by_value[value] = net
 
 
+# Rewiring
+# Where the old driver of a changed input computes the new function once one
+# of its own inputs takes a net of the patched netlist, only that pin moves.
+# The driver then stays where it is, with its other inputs, so the paths
+# through them keep their wires. The net is looked for first among the
+# inputs of the patched driver, so that its buffering is the patched one.
+def forced(inst, master, pin, pin_value):
+    inputs = library[master].inputs
+    operands = [pin_value if name == pin else base.values.get(base.pins[inst].get(name), 0) for name in inputs]
+    return functions[master, output_pin_of[inst]](operands, MASK) & MASK
+
+
+output_pin_of = {}
+rewires = {}
+for inst, pin, net in changed:
+    base_net = base.pins[inst][pin]
+    driver = base.drivers.get(base_net)
+    if driver is None:
+        continue
+    gate, out_pin = driver
+    master = base.masters[gate]
+    if is_sequential(master) or (master, out_pin) not in functions or len(output_pins(master)) != 1:
+        continue
+    loads = base.loads.get(base_net, [])
+    if any((load, load_pin) not in {(i, p) for i, p, _ in changed} for load, load_pin in loads) \
+            or base.port_of(base_net) is not None:
+        continue
+    if any(patched.values[n] != patched.values[net] for i, p, n in changed if base.pins[i][p] == base_net):
+        continue
+    output_pin_of[gate] = out_pin
+    target = patched.values[net]
+    patched_driver = patched.drivers.get(net)
+    near = []
+    if patched_driver is not None:
+        near = [n for p, n in patched.pins[patched_driver[0]].items() if p != patched_driver[1]]
+    # The inputs of the patched driver are tried on every pin before any
+    # other net, and a net from elsewhere must match on a care set of at
+    # least a sixteenth of the patterns, since a sparse one matches by chance.
+    options = []
+    for gate_pin in library[master].inputs:
+        low = forced(gate, master, gate_pin, 0)
+        high = forced(gate, master, gate_pin, MASK)
+        care = low ^ high
+        if (low ^ target) & (MASK ^ care):
+            continue
+        options.append((gate_pin, care, care & (MASK ^ (high ^ target))))
+    choice = None
+    for pool in (near, [n for n in patched.values if n not in near]):
+        for gate_pin, care, wanted in options:
+            if pool is not near and bin(care).count("1") < WIDTH // 16:
+                continue
+            matches = [n for n in pool if patched.values[n] & care == wanted]
+            if matches:
+                choice = (gate_pin, matches[0])
+                break
+        if choice is not None:
+            break
+    if choice is not None:
+        gate_pin, net_choice = choice
+        rewires[gate, gate_pin] = net_choice
+    else:
+        output_pin_of.pop(gate)
+rewired_gates = {gate for gate, _ in rewires}
+kept_changed = [(inst, pin, net) for inst, pin, net in changed
+                if base.drivers.get(base.pins[inst][pin], (None,))[0] in rewired_gates]
+print(f"eco_clip_patch: {len(rewires)} gates keep their place and move one input, "
+      f"serving {len(kept_changed)} changed inputs")
+
+
 # New logic: gates of the patched cones down to nets that the layout already has
 new_gates = {}
 new_nets = set()
 boundary = {}
 inverted = {}
-stack = [net for _, _, net in changed]
+stack = [net for inst, pin, net in changed if (inst, pin, net) not in kept_changed] + list(rewires.values())
 while stack:
     net = stack.pop()
     if net in boundary or net in inverted or net in new_nets:
@@ -515,20 +585,192 @@ while stack:
 print(f"eco_clip_patch: {len(new_gates)} new gates, {len(boundary)} nets taken from the layout")
 
 
-# Spare cells: kind by truth table, as the layout has them
-spares = {}
+# Kinds: a cell's function up to the order of its inputs
+def permuted_table(table, count, order):
+    """Table of g(y) = f(x) with x[order[i]] = y[i]."""
+    result = 0
+    for row in range(1 << count):
+        original = 0
+        for position, source in enumerate(order):
+            if row >> position & 1:
+                original |= 1 << source
+        if table >> original & 1:
+            result |= 1 << row
+    return result
+
+
+kinds = {}
+
+
+def kind_of(master):
+    if master not in kinds:
+        if master not in truth_tables:
+            kinds[master] = None
+        else:
+            inputs, _, table = truth_tables[master]
+            count = len(inputs)
+            kinds[master] = (count, min(permuted_table(table, count, order)
+                                        for order in itertools.permutations(range(count))))
+    return kinds[master]
+
+
+def is_tie(inst):
+    return base.masters.get(inst, "").startswith(("TIELO", "TIEHI"))
+
+
+SPARE = re.compile(r"spare_(g\d+_[a-z0-9]+|[a-z]+_\d+)$")
+
+
+# Free cells: unused spare gates, whose every input a tie drives, and the
+# gates that the change leaves without a load. Dead gates stay in place in a
+# metal-only change, so they serve as spares too, and they already stand at
+# their own old targets.
+def tied(inst):
+    master = base.masters[inst]
+    return all(base.drivers.get(base.pins[inst].get(pin)) is not None
+               and is_tie(base.drivers[base.pins[inst][pin]][0])
+               for pin in library[master].inputs)
+
+
+def dead_cells(lost, new_loads, keep):
+    """Cells whose every output lost its last load, given the lost loads."""
+    lost = {net: set(loads) for net, loads in lost.items()}
+    dead = set()
+
+    def live_loads(net):
+        return [load for load in base.loads.get(net, []) if load not in lost.get(net, set())
+                and load[0] not in dead]
+
+    candidates = list(lost)
+    while candidates:
+        net = candidates.pop()
+        if net in new_loads or live_loads(net) or base.port_of(net) is not None:
+            continue
+        driver = base.drivers.get(net)
+        if driver is None or driver[0] in dead:
+            continue
+        inst = driver[0]
+        master = base.masters[inst]
+        if is_sequential(master) or inst in keep or SPARE.match(inst) or is_tie(inst):
+            continue
+        outputs = [n for p, n in base.pins[inst].items() if p in output_pins(master)]
+        if any(n in new_loads or live_loads(n) for n in outputs):
+            continue
+        dead.add(inst)
+        for pin, input_net in base.pins[inst].items():
+            if pin not in output_pins(master):
+                lost.setdefault(input_net, set()).add((inst, pin))
+                candidates.append(input_net)
+    return dead
+
+
+changed_lost = {}
+for inst, pin, net in changed:
+    if (inst, pin, net) not in kept_changed:
+        changed_lost.setdefault(base.pins[inst][pin], set()).add((inst, pin))
+for gate, gate_pin in rewires:
+    changed_lost.setdefault(base.pins[gate][gate_pin], set()).add((gate, gate_pin))
+boundary_nets = set(boundary.values()) | set(inverted.values())
+freed = dead_cells(changed_lost, boundary_nets, rewired_gates)
+free = {}
 for inst, master in base.masters.items():
-    if not re.match(r"spare_[a-z]+_\d+$", inst) or is_sequential(master):
+    if is_sequential(master) or kind_of(master) is None or is_tie(inst):
         continue
-    if any(base.drivers.get(net) is not None and not base.drivers[net][0].endswith("_tie")
-           for pin, net in base.pins[inst].items() if pin in library[master].inputs):
-        continue
-    spares.setdefault(truth_tables[master], []).append(inst)
-print("eco_clip_patch: free spares " + ", ".join(
-    f"{base.masters[names[0]]} {len(names)}" for names in spares.values()))
+    if (SPARE.match(inst) and tied(inst)) or inst in freed:
+        free.setdefault(kind_of(master), []).append(inst)
+print(f"eco_clip_patch: {len(freed)} gates left without a load by the change, free for reuse")
+print("eco_clip_patch: free cells by kind " + ", ".join(
+    f"{base.masters[names[0]]} {len(names)}" for names in sorted(free.values(), key=lambda n: -len(n))))
 
 
-# Place of each new gate: the mean of its nets' layout drivers and loads
+# Inverted nets take an inverter like any other new gate.
+for net, source in inverted.items():
+    name = f"inverter_for_{net}"
+    boundary[f"layout:{source}"] = source
+    new_gates[name] = ("INVx1_ASAP7_75t_L", "Y", net, {"A": f"layout:{source}"})
+    new_nets.add(net)
+inverted = {}
+
+
+# Decomposition onto the kinds that the free cells hold
+# A gate of a kind with no free cell becomes a tree of at most three gates of
+# one and two inputs that have free cells, found by cost from the inputs up.
+def table_apply(table, count, operands, full):
+    result = 0
+    for minterm in range(1 << count):
+        if not table >> minterm & 1:
+            continue
+        term = full
+        for index, operand in enumerate(operands):
+            term &= operand if minterm >> index & 1 else full ^ operand
+        result |= term
+    return result
+
+
+def decompose(master):
+    inputs, _, target = truth_tables[master]
+    count = len(inputs)
+    full = (1 << (1 << count)) - 1
+    parts = []
+    for name, names in free.items():
+        if names and name[0] <= 2:
+            sample = base.masters[names[0]]
+            parts.append((sample, len(truth_tables[sample][0]), truth_tables[sample][2]))
+    variables = []
+    for index in range(count):
+        table = 0
+        for row in range(1 << count):
+            if row >> index & 1:
+                table |= 1 << row
+        variables.append(table)
+    known = {table: ("input", index) for index, table in enumerate(variables)}
+    by_cost = {0: list(known)}
+    for cost in range(1, 4):
+        by_cost[cost] = []
+        for sample, width, table in parts:
+            if width == 1:
+                splits = [(cost - 1,)]
+            else:
+                splits = [(first, cost - 1 - first) for first in range(cost)]
+            for split in splits:
+                for operands in itertools.product(*[by_cost[part] for part in split]):
+                    result = table_apply(table, width, operands, full)
+                    # A buffer's function is one of its inputs, so its match
+                    # is taken even though the table is known.
+                    if result == target:
+                        return known, ("gate", sample, operands), inputs
+                    if result in known:
+                        continue
+                    known[result] = ("gate", sample, operands)
+                    by_cost[cost].append(result)
+    return None
+
+
+def expand(gate, recipe):
+    """New gates of a decomposition, the last one driving the gate's net."""
+    master, pin, out_net, connections = new_gates.pop(gate)
+    known, root, inputs = recipe
+    made = {}
+
+    def build(entry, net):
+        if entry[0] == "input":
+            return connections[inputs[entry[1]]]
+        _, sample, operands = entry
+        if net is None:
+            net = f"{out_net}.part{len(made)}"
+            new_nets.add(net)
+        sample_inputs, sample_pin, _ = truth_tables[sample]
+        name = f"{gate}.part{len(made)}"
+        made[name] = None
+        pins = {sample_inputs[index]: build(known[operand], None) for index, operand in enumerate(operands)}
+        new_gates[name] = (sample, sample_pin, net, pins)
+        targets[name] = targets[gate]
+        return net
+
+    build(root, out_net)
+    return list(made)
+
+
 def gate_target(inst):
     points = []
     master, pin, out_net, inputs = new_gates[inst]
@@ -536,18 +778,44 @@ def gate_target(inst):
         if net in boundary:
             points.append(net_location(base, boundary[net]))
     for load, load_pin in patched.loads.get(out_net, []):
-        if load in base.locations and (load, load_pin, out_net) in [(i, p, n) for i, p, n in changed]:
+        if load in base.locations and (load, load_pin, out_net) in changed_set:
             points.append(base.locations[load])
+    for (gate, gate_pin), net in rewires.items():
+        if net == out_net:
+            points.append(base.locations[gate])
     if not points:
         return centre
     return (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
 
 
+changed_set = set(changed)
+targets = {inst: gate_target(inst) for inst in new_gates}
+needed = {}
+for inst, (master, _, _, _) in new_gates.items():
+    needed[kind_of(master)] = needed.get(kind_of(master), 0) + 1
+decomposed = 0
+for inst in sorted(new_gates, key=lambda name: distance(targets[name], centre)):
+    master = new_gates[inst][0]
+    kind = kind_of(master)
+    if kind is not None and len(free.get(kind, [])) >= needed[kind]:
+        continue
+    recipe = decompose(master) if kind is not None else None
+    if recipe is None:
+        fail(f"{inst} ({master}) has no free cell of its kind and no decomposition onto the free kinds")
+    needed[kind] -= 1
+    for part in expand(inst, recipe):
+        part_kind = kind_of(new_gates[part][0])
+        needed[part_kind] = needed.get(part_kind, 0) + 1
+    decomposed += 1
+short = {kind: count - len(free.get(kind, [])) for kind, count in needed.items() if count > len(free.get(kind, []))}
+if short:
+    fail("free cells run short: " + ", ".join(f"{count} of kind {kind}" for kind, count in short.items()))
+print(f"eco_clip_patch: {len(new_gates)} gates to map, {decomposed} of them decomposed")
+
+
 def relation(net):
     if net in boundary:
         return "layout", boundary[net]
-    if net in inverted:
-        return "inverted", inverted[net]
     return "new", net
 
 
@@ -575,109 +843,104 @@ def layout_net(net):
     return net_names[net]
 
 
+def connect(inst, pin, net):
+    name = layout_net(net)
+    if base.pins.get(inst, {}).get(pin) != name:
+        edits.append(("connect", inst, pin, name))
+
+
+# Mapping onto free cells
+# Each gate takes the free cell of its kind that keeps the most of its
+# connections, then the nearest, with the pin order that its function allows.
+def assignments(gate, cell):
+    master, pin, out_net, inputs = new_gates[gate]
+    gate_inputs, _, gate_table = truth_tables[master]
+    cell_master = base.masters[cell]
+    cell_inputs, cell_pin, cell_table = truth_tables[cell_master]
+    count = len(cell_inputs)
+    for order in itertools.permutations(range(count)):
+        if permuted_table(cell_table, count, order) != gate_table:
+            continue
+        pins = {cell_inputs[order[index]]: inputs[gate_inputs[index]] for index in range(count)}
+        yield cell_pin, pins
+
+
+def kept(cell, cell_pin, pins, out_net):
+    count = sum(1 for pin, net in pins.items() if relation(net)[0] == "layout"
+                and base.pins[cell].get(pin) == relation(net)[1])
+    if relation(out_net)[0] == "layout" and base.pins[cell].get(cell_pin) == relation(out_net)[1]:
+        count += 1
+    return count
+
+
 used = []
-added = []
-order = sorted(new_gates, key=lambda inst: distance(gate_target(inst), centre))
-for inst in order:
-    master, pin, out_net, inputs = new_gates[inst]
-    target = gate_target(inst)
-    table = truth_tables.get(master)
-    free = spares.get(table, [])
-    if free:
-        spare = min(free, key=lambda name: distance(base.locations[name], target))
-        free.remove(spare)
-        used.append(spare)
-        for input_pin, net in inputs.items():
-            edits.append(("connect", spare, input_pin, layout_net(net)))
-        edits.append(("connect", spare, pin, layout_net(out_net)))
-    else:
-        name = new_name("cell")
-        added.append(name)
-        edits.append(("cell", name, master, target[0], target[1]))
-        for input_pin, net in inputs.items():
-            edits.append(("connect", name, input_pin, layout_net(net)))
-        edits.append(("connect", name, pin, layout_net(out_net)))
-for net, source in inverted.items():
-    name = new_name("cell")
-    added.append(name)
-    target = net_location(base, source)
-    edits.append(("cell", name, "INVx1_ASAP7_75t_L", target[0], target[1]))
-    edits.append(("connect", name, "A", source))
-    edits.append(("connect", name, "Y", layout_net(net)))
+reused = []
+for gate in sorted(new_gates, key=lambda name: distance(targets[name], centre)):
+    master, pin, out_net, inputs = new_gates[gate]
+    best = None
+    for cell in free.get(kind_of(master), []):
+        for cell_pin, pins in assignments(gate, cell):
+            score = (-kept(cell, cell_pin, pins, out_net), distance(base.locations[cell], targets[gate]))
+            if best is None or score < best[0]:
+                best = (score, cell, cell_pin, pins)
+    if best is None:
+        fail(f"no free cell for {gate} ({master})")
+    _, cell, cell_pin, pins = best
+    free[kind_of(master)].remove(cell)
+    used.append(cell)
+    if cell in freed:
+        reused.append(cell)
+        # A reused gate keeps its old output net when the new net has no
+        # layout name yet, so the wire to its loads can stay.
+        old_net = base.pins[cell].get(cell_pin)
+        if relation(out_net)[0] == "new" and out_net not in net_names and old_net is not None \
+                and old_net not in net_names.values() and old_net not in boundary.values():
+            net_names[out_net] = old_net
+    for input_pin, net in pins.items():
+        connect(cell, input_pin, net)
+    connect(cell, cell_pin, out_net)
+for (gate, gate_pin), net in rewires.items():
+    connect(gate, gate_pin, net)
 for inst, pin, net in changed:
-    edits.append(("connect", inst, pin, layout_net(net)))
+    if (inst, pin, net) not in kept_changed:
+        connect(inst, pin, net)
 
 
-# Dead gates: cells whose every output lost its last load, from the rewired
-# pins and the used spares' ties back
-rewired = {}
-for edit in edits:
-    if edit[0] == "connect" and edit[1] in base.pins and edit[2] in base.pins[edit[1]]:
-        rewired[edit[1], edit[2]] = base.pins[edit[1]][edit[2]]
-lost = {}
-for (inst, pin), net in rewired.items():
-    lost.setdefault(net, set()).add((inst, pin))
-new_loads = set()
-for edit in edits:
-    if edit[0] == "connect":
-        new_loads.add(edit[3])
-
-
-def live_loads(net):
-    return [load for load in base.loads.get(net, []) if load not in lost.get(net, set())
-            and load[0] not in removed]
-
-
-removed = set()
-candidates = list(lost)
-while candidates:
-    net = candidates.pop()
-    if net in new_loads or live_loads(net) or base.port_of(net) is not None:
-        continue
-    driver = base.drivers.get(net)
-    if driver is None or driver[0] in removed:
-        continue
-    inst = driver[0]
-    master = base.masters[inst]
-    if is_sequential(master) or inst in used or (re.match(r"spare_", inst) and not inst.endswith("_tie")):
-        continue
-    outputs = [n for p, n in base.pins[inst].items() if p in output_pins(master)]
-    if any(n in new_loads or live_loads(n) for n in outputs):
-        continue
-    removed.add(inst)
-    for pin, input_net in base.pins[inst].items():
-        if pin not in output_pins(master):
-            lost.setdefault(input_net, set()).add((inst, pin))
-            candidates.append(input_net)
-for inst in sorted(removed):
-    edits.append(("remove", inst))
-dead_nets = set()
-for inst in removed:
-    for net in base.pins[inst].values():
-        if not live_loads(net) and net not in new_loads and base.port_of(net) is None:
-            dead_nets.add(net)
-for net in sorted(dead_nets):
-    edits.append(("destroy", net))
-
-
-# Check of the patched layout netlist by simulation: every changed input must
-# now follow the patched netlist. Sign-off's equivalence check is the proof.
+# The patched layout netlist
 edited = Netlist()
 edited.ports = base.ports
 edited.port_nets = base.port_nets
 edited_pins = {inst: dict(pins) for inst, pins in base.pins.items()}
-edited_masters = dict(base.masters)
 for edit in edits:
-    if edit[0] == "cell":
-        edited_masters[edit[1]] = edit[2]
-        edited_pins[edit[1]] = {}
-    elif edit[0] == "connect":
+    if edit[0] == "connect":
         edited_pins[edit[1]][edit[2]] = edit[3]
-    elif edit[0] == "remove":
-        del edited_masters[edit[1]]
-        del edited_pins[edit[1]]
-for inst, master in edited_masters.items():
+for inst, master in base.masters.items():
     edited.add(inst, master, edited_pins[inst])
+
+# No input may be left open, and every net that lost its driver must be
+# unloaded now.
+for inst, pins in base.pins.items():
+    for pin in pins:
+        if pin not in edited_pins[inst]:
+            fail(f"{inst}/{pin} left open")
+for net, loads in edited.loads.items():
+    if net not in edited.drivers and edited.port_of(net) is None and base.drivers.get(net) is not None:
+        fail(f"net {net} has {len(loads)} loads and lost its driver")
+
+# Gates left dead by the change: every output without a load in the patched
+# layout. They stay in place with their inputs on their old nets.
+dead = []
+for inst, master in base.masters.items():
+    if is_sequential(master) or SPARE.match(inst) or is_tie(inst) or master.startswith(("FILLER", "TAPCELL")):
+        continue
+    outputs = [edited_pins[inst][pin] for pin in edited_pins[inst] if pin in output_pins(master)]
+    if outputs and all(not edited.loads.get(net) and edited.port_of(net) is None for net in outputs) \
+            and any(base.loads.get(base.pins[inst][pin]) for pin in base.pins[inst] if pin in output_pins(master)):
+        dead.append(inst)
+
+
+# Check of the patched layout netlist by simulation: every changed input must
+# now follow the patched netlist. Sign-off's equivalence check is the proof.
 cut_values.clear()
 generator.seed(arguments.seed + 1)
 patched.values = {}
@@ -698,6 +961,16 @@ with open(arguments.out, "w") as channel:
         else:
             edit = (kind, name) + tuple(edit[2:])
         channel.write(" ".join(str(field) for field in edit) + "\n")
-print(f"eco_clip_patch: {len(used)} spares used, {len(added)} cells added, {len(removed)} cells removed, "
-      f"{len(net_names)} nets added, {len(dead_nets)} nets removed")
+    for inst in sorted(dead):
+        channel.write(f"# dead {base.names.get(inst, inst)} {base.masters[inst]}\n")
+by_master = {}
+for cell in used:
+    by_master[base.masters[cell]] = by_master.get(base.masters[cell], 0) + 1
+spares_used = [cell for cell in used if cell not in freed]
+print("eco_clip_patch: cells used " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
+print(f"eco_clip_patch: {len(spares_used)} spares used ({sum(1 for c in spares_used if re.match(r'spare_g', c))} "
+      f"from the groups), {len(reused)} dead gates reused, 0 cells added, 0 cells removed, "
+      f"{len(net_names)} nets named, {sum(1 for e in edits if e[0] == 'net')} nets added, "
+      f"{sum(1 for e in edits if e[0] == 'connect')} connections")
+print(f"eco_clip_patch: {len(dead)} gates left dead in place")
 print(f"eco_clip_patch: simulation of {WIDTH} patterns matches at all {len(changed)} changed inputs")

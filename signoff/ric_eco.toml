@@ -16,13 +16,13 @@ synth = "$layout/1_synth.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
-# The ECO is placed and routed on the routed base, so every kind that the
-# requirements fix after netlist freeze is held to the base layout. Cells,
-# nets and placement may change, within the instance budget below.
+# The ECO is taken in metal only on the routed base, so the two revisions
+# share every base layer and the clock tree, and every kind that the
+# requirements fix after netlist freeze is held to the base layout.
 [frozen]
 start = "build/ric/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ports, pins and pin_order: the pins stay fixed and chip integration keeps the base's port list, pin shapes and edge order; outline: the ECO is placed inside the base's die and core; clock_tree: the clock tree stays fixed, and new flops join existing clock leaves, so no clock cell is added, moved or rewired. logic, netlist, placement and base_layers are not kept, because the ECO adds a gate on the L3 update copy of e and may add or move up to 400 instances"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "ports, pins and pin_order: chip integration keeps the base's port list, pin shapes and edge order; outline: the ECO lies inside the base's die and core; clock_tree: the clock tree stays fixed and the change moves no clock sink; base_layers: the change is metal only, on the base's spare cells and on gates that it rewires or leaves dead, so the ECO revision shares every base layer with the base and needs new metal and via masks only. logic and netlist are not kept, because the ECO gates the L3 update copy of e and so changes the netlist, and placement is held within base_layers"
 
 # at most 400 instances added or moved by the ECO
 [[goal]]
