@@ -106,4 +106,15 @@ foreach stage_number {1 2 3 4 5 6 7 8} {
   puts $line
   puts $channel $line
 }
+
+# The clip change gates the update copy of e, and a metal-only change can
+# only lose slack there, so its inputs are reported on their own.
+set pins [get_pins -quiet {u_nlms.l3_update_error_*/D}]
+if {[llength $pins] != 32} {
+  error "[llength $pins] L3 update error inputs, expected 32"
+}
+set worst [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_max }]]
+set line [format "loop L3 update error inputs %3d  worst setup %8.1f ps" [llength $pins] $worst]
+puts $line
+puts $channel $line
 close $channel

@@ -30,6 +30,7 @@ step eco-function bash -c 'make eco-rtl && signoff run signoff/ric_eco.toml --on
 step eco-sec make sec-eco
 step clip make bench-clip
 step early make early
+step own-checks make check-scan-selftest check-spares-selftest check-l3-selftest compare-layers-selftest
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
