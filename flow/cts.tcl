@@ -62,6 +62,21 @@ foreach inst $macros {
 }
 set tree_gates {}
 set tree_level_masters(clk) {1 BUFx24_ASAP7_75t_L 2 BUFx24_ASAP7_75t_L}
+
+# Spare flops
+# They come off the clock net while the tree is built and join the nearest
+# ungated leaf once it stands. Built into the tree, the 77 scattered sinks
+# changed how it cut the ungated registers into leaves, and the skew at this
+# stage rose from 74 to 96 ps.
+set spare_clocks {}
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend spare_clocks $iterm
+  }
+}
+foreach iterm $spare_clocks { $iterm disconnect }
+
 build_clock_tree clk {2 2 4 4} 200 22 [expr {80 * $micron}] [expr {110 * $micron}] BUFx24_ASAP7_75t_L
 build_clock_tree hclk {} 200 32 [expr {80 * $micron}] [expr {110 * $micron}] BUFx12_ASAP7_75t_L
 detailed_placement
@@ -74,6 +89,17 @@ hang_gates hclk [expr {100 * $micron}] 0 [expr {60 * $micron}]
 detailed_placement
 tune_levels clk 4
 tune_levels hclk 4
+set leaves [dict get $tree_level_nets(clk) $tree_leaf_level(clk)]
+foreach iterm $spare_clocks {
+  lassign [pin_point $iterm] pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    set distance [nearest_distance [net_points $leaf] $pin_x $pin_y]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+  }
+  $iterm connect [lindex $best 1]
+}
+puts "cts: [llength $spare_clocks] spare flops on their nearest leaves"
 hang_macros clk $macros $tree_leaf_level(clk) 10 [expr {100 * $micron}]
 detailed_placement
 

@@ -790,27 +790,54 @@ def gate_target(inst):
 
 changed_set = set(changed)
 targets = {inst: gate_target(inst) for inst in new_gates}
-needed = {}
-for inst, (master, _, _, _) in new_gates.items():
-    needed[kind_of(master)] = needed.get(kind_of(master), 0) + 1
-decomposed = 0
-for inst in sorted(new_gates, key=lambda name: distance(targets[name], centre)):
-    master = new_gates[inst][0]
-    kind = kind_of(master)
-    if kind is not None and len(free.get(kind, [])) >= needed[kind]:
-        continue
-    recipe = decompose(master) if kind is not None else None
-    if recipe is None:
-        fail(f"{inst} ({master}) has no free cell of its kind and no decomposition onto the free kinds")
-    needed[kind] -= 1
-    for part in expand(inst, recipe):
-        part_kind = kind_of(new_gates[part][0])
-        needed[part_kind] = needed.get(part_kind, 0) + 1
-    decomposed += 1
-short = {kind: count - len(free.get(kind, [])) for kind, count in needed.items() if count > len(free.get(kind, []))}
-if short:
-    fail("free cells run short: " + ", ".join(f"{count} of kind {kind}" for kind, count in short.items()))
-print(f"eco_clip_patch: {len(new_gates)} gates to map, {decomposed} of them decomposed")
+
+
+def plan():
+    """Decompositions for the kinds that run short; the gates decomposed, or None."""
+    needed = {}
+    for inst, (master, _, _, _) in new_gates.items():
+        needed[kind_of(master)] = needed.get(kind_of(master), 0) + 1
+    decomposed = 0
+    for inst in sorted(new_gates, key=lambda name: distance(targets[name], centre)):
+        master = new_gates[inst][0]
+        kind = kind_of(master)
+        if kind is not None and len(free.get(kind, [])) >= needed[kind]:
+            continue
+        recipe = decompose(master) if kind is not None else None
+        if recipe is None:
+            print(f"eco_clip_patch: {inst} ({master}) has no free cell of its kind and no decomposition")
+            return None
+        needed[kind] -= 1
+        for part in expand(inst, recipe):
+            part_kind = kind_of(new_gates[part][0])
+            needed[part_kind] = needed.get(part_kind, 0) + 1
+        decomposed += 1
+    short = {kind: count - len(free.get(kind, [])) for kind, count in needed.items()
+             if count > len(free.get(kind, []))}
+    if short:
+        print("eco_clip_patch: free cells run short: " + ", ".join(
+            f"{count} of kind {kind}" for kind, count in short.items()))
+        return None
+    return decomposed
+
+
+# The clip field and the gates that the change frees come first, so that the
+# groups stay free for a change that nobody planned. The groups serve only
+# where those cannot.
+GROUP = re.compile(r"spare_g\d+_")
+pools = [("the clip field and the freed gates",
+          {kind: [cell for cell in names if not GROUP.match(cell)] for kind, names in free.items()}),
+         ("every free cell", free)]
+saved = (dict(new_gates), dict(targets), set(new_nets))
+for pool_name, pool in pools:
+    free = {kind: list(names) for kind, names in pool.items() if names}
+    new_gates, targets, new_nets = dict(saved[0]), dict(saved[1]), set(saved[2])
+    decomposed = plan()
+    if decomposed is not None:
+        break
+else:
+    fail("the free cells cannot build the change")
+print(f"eco_clip_patch: {len(new_gates)} gates to map onto {pool_name}, {decomposed} of them decomposed")
 
 
 def relation(net):
