@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below came with a
 failing case worked through the plan step by step. A second reading of the
-plan against the requirements added R13 to R16, and the plan of the designed
-clock tree of release 1.1 had one review pass of its own, R17 to R21. The last column names the
+plan against the requirements added R13 to R16, the plan of the designed
+clock tree of release 1.1 had one review pass of its own, R17 to R21, and so
+had the plan of release 1.2's metal-only clip ECO, R22 to R26. The last column names the
 test or run in this repository that shows the case, by its bench run name
 (``+test=NAME``), model evaluation or flow step.
 
@@ -238,3 +239,61 @@ Findings
        at the tree and global-route stages), the time per ECO round before
        and after in runs/eco_incremental.rst, and the clean build's time
        per stage in runs/release_1_1.rst
+   * - R22
+     - high
+     - The ECO route falls back to removing every signal wire when the
+       incremental route stops, and removes untouched nets with a vertex in a
+       pin, 47 SRAM inputs among them. A full route of one edit read +4.9 ps
+       of hold at FF against +9.2 ps incremental, and a metal-only change can
+       add no buffer to win it back.
+     - In metal-only mode there is no full-route fallback and no
+       precautionary rip-up, and a DRT-1231 stop adds only the net it names.
+       Setup at SS and hold at SS, TT and FF are judged over the whole block.
+     - The trial metal-only ECO on the release 1.1 base and the clip ECO on
+       the base with spares: nets rerouted, ``make check-eco-wires`` (every
+       untouched wire unchanged), whole-block slack at every corner from
+       sign-off (runs/release_1_2.rst)
+   * - R23
+     - high
+     - Spares went in after the placement-time stitch, so spare flops joined
+       no chain, and the scan check skipped ``spare_*`` flops. A spare flop
+       on a gated leaf loads only while its gate is enabled.
+     - Groups go in after detailed placement and before the stitch, each
+       spare flop on the ungated ``clk`` net. The scan check requires every
+       scan flop on a chain, spares included, and its self-test fails with a
+       spare left off.
+     - ``make check-scan`` on the base with spares (77 spare flops, all on
+       chains), ``make check-scan-selftest``, and the clock report with the
+       spare flops among the ungated registers (runs/release_1_2.rst)
+   * - R24
+     - medium
+     - A base accepted at 60 ps of L3 leaves the metal-only ECO under 60 ps,
+       since the clip gate cost 11.7 ps in release 1.1 with new cells at
+       their target points, and fixed spares cost more.
+     - The base's L3 on the update error inputs must exceed 60 ps by the
+       loss that the trial measures (at least 72 ps by release 1.1's
+       figures), and the metal-only ECO runs on the first routed base.
+     - The trial's L3 (+83.1 ps on the base, +83.4 ps through the rewired
+       gates), ``make check-l3`` on the base with spares, and the flow's
+       corner report on its ECO (runs/release_1_2.rst)
+   * - R25
+     - medium
+     - The ECO synthesis maps the changed RTL over nearly every master, and
+       the patch maps each new gate one to one onto a spare of the same
+       truth table, so an AND3 or a buffer finds no spare and becomes an
+       added cell. In release 1.1, 5 of 36 new gates were added cells.
+     - The changed cone is mapped onto the kinds that the free cells hold,
+       decomposing a gate where its kind runs short, with the truth-table
+       match kept as the check.
+     - The trial ECO on the release 1.1 base (0 cells added, a buffer built
+       from an AND2), and ``frozen`` with ``base_layers`` in the sign-off of
+       the clip ECO (runs/release_1_2.rst)
+   * - R26
+     - medium
+     - The trial needs the release 1.1 base's final layout, about 100 minutes
+       to rebuild, so trial, new base and ECO fill about six hours before any
+       retry, and a base retry pushes the clean build into a third session.
+     - The rebuild starts first, with the spare plan and the patch written
+       alongside, and the first session ends with the routed new base and its
+       ECO, so that the clean build starts the second.
+     - The run records with the time of each stage (runs/release_1_2.rst)

@@ -95,6 +95,26 @@ updated. The rule waits for the operator's field-trial approval, so the chip
 takes whichever revision the trial decides. Software and the register map are
 the same for both.
 
+From release 1.2 the clip ECO is metal only, so the two revisions share
+every base layer. A layer-by-layer comparison of their GDS files
+(``make compare-layers``) finds M1 to M5 and the vias V1 to V4 changed, and
+every other layer the same: well, fin, gate, gate cut, active, the selects,
+LIG, LISD, V0, the threshold layers and the cell boundaries, as well as M6
+to M9 and V5 to V8. A chip that has taped out the base therefore needs new
+masks for M1 to M5 and V1 to V4 only to take ``ric_eco``. In release 1.1 the
+ECO added and removed cells, and 16 base layers differed.
+
+A later fix that nobody planned can be taken the same way. The base carries
+73 spare groups of ten cells and a tie, placed so that every standard cell
+lies within 30 um of one (the specification, Spare cells and late changes),
+and ``make eco-clip`` shows the procedure: synthesize the changed RTL, map
+its changed cone onto spares and freed gates by function, connect them in
+the database, and route the touched nets with every other wire held. The
+clip ECO uses only the clip field beside the L3 registers, so all 73 groups
+stay free in both revisions. A spare flop is already a sink of the ungated
+``clk`` tree and a member of a scan chain, so using one moves no clock sink
+and changes no chain.
+
 Views
 -----
 

@@ -561,8 +561,11 @@ stitched. Every placed cell is locked while they are legalized, so they take
 the rows' free sites and no logic cell moves. The gates carry ``dont_touch``,
 so repair never uses or removes them. The flop does not, because the tree
 builder stops at a ``dont_touch`` register. Its CLK is on the ungated
-``clk`` net and its SE on ``scan_en``, so the tree takes it as an ungated
-register and the stitch puts it on a chain like any other flop. A change that
+``clk`` net and its SE on ``scan_en``, so the stitch puts it on a chain like
+any other flop. While the tree is built the spare flops are taken off the
+net, and once it stands each joins the nearest ungated leaf. Built into the
+tree, the scattered spare flops changed how it cut the ungated registers into
+leaves and raised the skew at the tree stage from 74 to 96 ps. A change that
 uses a spare flop then moves no clock sink and no chain, and the flop stands
 on a leaf that never stops.
 

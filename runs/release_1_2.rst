@@ -1,0 +1,146 @@
+Release 1.2 work: the clip ECO in metal only, on a base with spare groups
+=========================================================================
+
+Release 1.1's clip ECO adds 5 cells and removes 76, so ``ric_eco`` has base
+layers of its own. The work recorded here makes the ECO metal only and
+spreads spare groups over the base (the specification, Spare cells and late
+changes). It ran in three steps at commits 3a24b15 to ba4d975 and the
+working tree after them: a trial of the metal-only ECO on release 1.1's own
+base, the base rebuilt with the spare groups, and the metal-only ECO on that
+base. Release 1.1's build folder was still in place, so its base did not have
+to be rebuilt for the trial. The clean ``make signoff`` that makes release
+1.2 has not been run yet.
+
+The trial on release 1.1's base
+-------------------------------
+
+The patch maps the changed cone by function. In release 1.1 the base computes
+each bit of the L3 update copy of e in one gate, an AND2 (or an OA21 or AND3
+where synthesis merged the last gate of e into it) whose other input is the
+update enable. The new patch finds that each of those 32 gates gives the new
+function once its enable pin moves to the new enable, so only that pin moves
+and every path from e keeps its gates and wires. The new enable, the update
+enable ANDed with the sample's clip flag, is one AND2, and the patched
+netlist's three fanout buffers became three more AND2 with both inputs on one
+net, since the clip field holds no buffer. All four came from the clip
+field, which was enough.
+
+======================================= ==================== ====================
+figure                                  release 1.1 ECO      metal-only trial
+======================================= ==================== ====================
+cells added, removed, moved, resized    5, 76, 0, 0          0, 0, 0, 0
+spare cells used                        31 AND2              4 AND2
+gates that moved one pin                none                 32
+gates left dead in place                n/a (76 removed)     0
+nets rerouted (sign-off)                175                  11
+fill                                    re-placed            unchanged
+L3 update error inputs at SS            +71.4 ps             +83.4 ps
+setup at SS, whole block                +5.3 ps              +5.3 ps
+hold at SS, TT, FF, whole block         +27.6, +18.2, +10.1  +27.6, +18.2, +10.1
+======================================= ==================== ====================
+
+The base's L3 update error inputs read +83.1 ps in the flow's corner report
+(``flow/stage_report.tcl`` on release 1.1's ``6_6_vt``), so the metal-only
+gate cost nothing there: its paths from e are the base's own, and the
+enable's new gate lies on a path with room to spare. Slack comes from
+``signoff run signoff/ric_eco.toml --only frozen,timing`` on the trial
+layout, which passed all 9 checks it ran. ``frozen`` passed 6 of 6 items with
+``base_layers`` kept, 0 changes on each.
+
+The 11 nets are the 4 new ones, the three nets that gained a load
+(``_02146_``, ``net6076`` and ``_40898_``) and the ties of the four used
+spares, which now drive nothing and lost their wires. The route held every
+other net (``flow/eco_route_metal.tcl``): 7 nets to route, attempt 1 clean by
+the router but with one corner-spacing marker against a held wire, which the
+router does not judge, attempt 2 with that keepout clean. It took 8.2
+minutes at four threads. ``scripts/compare_wires.py`` against the edited
+database found exactly the 7 routed nets changed and no held net. The layer
+comparison (``scripts/compare_layers.py``) of release 1.1's base GDS and the
+trial's found only M1 to M5 and V1 to V4 changed, against 16 base layers
+changed by release 1.1's own ECO.
+
+The base with spare groups
+--------------------------
+
+The base was rebuilt from its placement (synthesis to placement are those of
+release 1.1) with 73 groups and the clip field, at eight threads in 84
+minutes: spares and stitch 0.3 min, clock tree 8.6, global route 10.5,
+detailed route 23.5, the two ECO rounds 18.0 and 17.1, threshold swaps 2.8,
+final and GDS 3.0. Global route had no overflow. ``signoff run
+signoff/ric.toml`` passed all 29 checks, the record check included.
+
+================================= =================== ===================
+figure                            release 1.1         base with spares
+================================= =================== ===================
+spare cells                       84 and 84 ties      84 and 84 ties, 73
+                                                      groups of 10 and a tie
+placed cells                      56,959              58,532
+cell area                         8,393 um2           8,539 um2
+utilization                       53.7%               54.0%
+global-route overflow             0                   0
+setup at SS                       +5.3 ps             +7.8 ps
+hold at SS, TT, FF                +27.6, +18.2, +8.7  +21.8, +17.6, +10.0
+L3 update error inputs at SS      +83.1 ps            +92.8 ps
+register skew, sign-off           91.2 ps             109.0 ps
+register skew at SS, FF (report)  98.6, 73.3 ps       117.4, 86.0 ps
+port skew                         20.0 ps             26.8 ps
+clock-pin slew at TT              44.8 ps             43.2 ps
+hold buffers                      1,183               1,918
+clock power at TT                 5.20 mW             5.28 mW
+leakage at TT                     3.06 mW             3.06 mW
+total power at TT                 118.6 mW            118.8 mW
+================================= =================== ===================
+
+The own checks passed: the scan check with all 77 spare flops on chains,
+floorplan, ``make check-l3`` (+92.8 ps against the 72 ps that it asks), and
+``make check-spares``, in which every one of 57,561 cells lies within 30 um
+of a free group. The largest distance is 29.0 um, at ``_83918_`` in the
+engine zone (20.1, 44.7 um).
+
+The tree did not keep its figures. Register skew rose from 98.6 to 117.4 ps
+at SS and hold buffers from 1,183 to 1,918. The spare flops themselves are
+no outliers, since the 6,042 ungated registers, spares included, spread over
+60.5 ps as in release 1.1. The late sinks are the correlator slices' gated
+leaves, as before: slice 5's gate reaches 529.6 ps (517.9 ps in 1.1) and
+slice 4's 511.0 ps, while the earliest register comes at 412.3 ps (419.3).
+At the tree stage the skew was already 95.8 ps, against 74.6 ps for the same
+tree without the groups (runs/clock_tree_designed.rst, variant D), with
+slice 4's gate latest at 499.5 ps. The 77 new sinks change how the tree
+builder cuts the ungated registers into leaves, and the gates hang on other
+nets. The added hold buffers come mostly at global route (737 against 203),
+against register inputs (600).
+
+The clip ECO on the base with spares
+------------------------------------
+
+``make eco-clip`` took 8 minutes to the routed database, 12 with GDS, the L3
+report and the checks. Its patch is that of the trial: 32 gates move their
+enable pin, and four AND2 of the clip field build and buffer the new enable.
+A first run took three buffers and an AND2 from groups near the L3
+registers. The patch now tries the clip field and the freed gates first and
+the groups only where those cannot serve, so that the groups stay free for a
+change that nobody planned.
+
+================================= ===================
+figure                            clip ECO
+================================= ===================
+cells added, removed, moved       0, 0, 0
+spare cells used                  4 AND2 of the clip field
+nets routed, attempts             7, 2 (2 keepouts)
+nets rerouted, ``check_eco``      7 existing, 4 added
+L3 update error inputs at SS      +92.6 ps
+setup at SS                       +7.8 ps
+hold at SS, FF (flow)             +21.8, +10.0 ps
+================================= ===================
+
+``make check-eco`` and ``make check-eco-wires`` passed. The layer
+comparison of the two GDS files found M1 to M5 and V1 to V4 changed and
+every other layer the same, and ``make check-spares`` on the ECO layout
+still found all 73 groups free. ``signoff run signoff/ric_eco.toml`` passed
+29 checks: ``frozen`` with ``base_layers`` (cells added, removed, resized
+and moved all 0, 11 nets rerouted), equiv and rtl of the ECO netlist, and
+slack at every corner (setup +7.8 ps at SS, hold +21.8, +17.6 and +10.0 ps
+at SS, TT and FF). Its record check stays open on one item, the ECO's
+instance count of 0 against release 1.1's recorded 5, which the pending list
+names until release 1.2 records its own figures, so the verdict read SIGNOFF
+OPEN. ``make sec-eco`` passed at TAPS = 3 in 38 s.
