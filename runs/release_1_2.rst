@@ -4,10 +4,11 @@ Release 1.2 work: the clip ECO in metal only, on a base with spare groups
 Release 1.1's clip ECO adds 5 cells and removes 76, so ``ric_eco`` has base
 layers of its own. The work recorded here makes the ECO metal only and
 spreads spare groups over the base (the specification, Spare cells and late
-changes). It ran in three steps at commits 3a24b15 to ba4d975 and the
-working tree after them: a trial of the metal-only ECO on release 1.1's own
-base, the base rebuilt with the spare groups, and the metal-only ECO on that
-base. Release 1.1's build folder was still in place, so its base did not have
+changes). It ran in four steps at commits 3a24b15 to a1bcca3: a trial of
+the metal-only ECO on release 1.1's own base, the base rebuilt with the spare
+groups, the metal-only ECO on that base, and the base rebuilt once more from
+its clock tree with the spare flops hung on their leaves after the tree,
+with its ECO. Release 1.1's build folder was still in place, so its base did not have
 to be rebuilt for the trial. The clean ``make signoff`` that makes release
 1.2 has not been run yet.
 
@@ -62,7 +63,7 @@ changed by release 1.1's own ECO.
 The base with spare groups
 --------------------------
 
-The base was rebuilt from its placement (synthesis to placement are those of
+The first base with the groups, at the stage inputs of ba4d975, was rebuilt from its placement (synthesis to placement are those of
 release 1.1) with 73 groups and the clip field, at eight threads in 84
 minutes: spares and stitch 0.3 min, clock tree 8.6, global route 10.5,
 detailed route 23.5, the two ECO rounds 18.0 and 17.1, threshold swaps 2.8,
@@ -90,6 +91,24 @@ clock power at TT                 5.20 mW             5.28 mW
 leakage at TT                     3.06 mW             3.06 mW
 total power at TT                 118.6 mW            118.8 mW
 ================================= =================== ===================
+
+The spare cells by kind, in the clip field and in the 73 groups:
+
+=========== ========== ======
+cell        clip field groups
+=========== ========== ======
+AND2x2      36         73
+NAND2x1     12         73
+NOR2x1      12         73
+OR2x2       0          73
+INVx1       12         146
+AO22x1      8          73
+XOR2x1      0          73
+BUFx2       0          73
+SDFHx1      4          73
+TIELOx1     84         73
+total       168        803
+=========== ========== ======
 
 The own checks passed: the scan check with all 77 spare flops on chains,
 floorplan, ``make check-l3`` (+92.8 ps against the 72 ps that it asks), and
@@ -144,3 +163,90 @@ at SS, TT and FF). Its record check stays open on one item, the ECO's
 instance count of 0 against release 1.1's recorded 5, which the pending list
 names until release 1.2 records its own figures, so the verdict read SIGNOFF
 OPEN. ``make sec-eco`` passed at TAPS = 3 in 38 s.
+
+The spare flops hung after the tree
+-----------------------------------
+
+.. image:: layout_spares.png
+
+The picture shows this base's routed layout (``flow/unit_image.py`` on its
+``6_final.odb``), with the spare groups in black in the channels, along the
+detection channel and at the ends of the macro rows.
+
+The tree stage was run again on the same placement with the spare flops off
+the ``clk`` net while the tree was built and each connected to its nearest
+ungated leaf afterwards. The skew at the tree stage came back to 74.0 ps and
+the tree's hold buffers to 876, against 95.8 ps and 996 with the spare flops
+built into the tree and 74.6 ps and 880 for release 1.1's tree without
+them. The flow does so from a1bcca3, and the base was rebuilt from its clock
+tree at that commit, in 65 minutes at eight threads (clock tree 9.5 min,
+global route 6.2, detailed route 17.9, the ECO rounds 13.8 and 13.1,
+threshold swaps 2.2, final and GDS 2.5). The clip ECO ran on it as before.
+
+================================= =================== =================== ===================
+figure                            release 1.1         spares in the tree  spares hung after
+================================= =================== =================== ===================
+setup at SS (flow)                +5.3 ps             +7.8 ps             +9.5 ps
+hold at SS, FF (flow)             +27.9, +10.1 ps     +21.8, +10.0 ps     +27.6, +8.6 ps
+L3 update error inputs, base      +83.1 ps            +92.8 ps            +85.2 ps
+L3 update error inputs, ECO       +83.4 ps (trial)    +92.6 ps            +85.4 ps
+register skew at SS, FF           98.6, 73.3 ps       117.4, 86.0 ps      92.2, 69.5 ps
+mean, latest register arrival, SS 447.7, 517.9 ps     442.3, 529.6 ps     460.9, 525.1 ps
+clock-pin slew at TT              44.8 ps             43.2 ps             38.9 ps
+hold buffers                      1,183               1,918               1,380
+hold buffers on SRAM inputs       564                 321                 736
+global-route overflow             0                   0                   0
+ECO nets routed, attempts         n/a                 7, 2                7, 2
+================================= =================== =================== ===================
+
+``signoff run signoff/ric.toml`` passed all 29 checks on this base, the
+record check included. Its figures against release 1.1's:
+
+================================= =================== ===================
+sign-off figure                   release 1.1         spares hung after
+================================= =================== ===================
+placed cells                      56,959              57,987
+cell area                         8,393 um2           8,499 um2
+utilization                       53.7%               53.9%
+setup at SS                       +5.3 ps             +9.5 ps
+hold at SS, TT, FF                +27.6, +18.2, +8.7  +27.2, +15.7, +8.6
+register skew                     91.2 ps             86.4 ps
+port skew                         20.0 ps             21.9 ps
+clock-pin slew at TT              44.8 ps             38.9 ps
+clock power at TT                 5.20 mW             5.27 mW
+leakage at TT                     3.06 mW             3.06 mW
+total power at TT                 118.6 mW            118.7 mW
+IR drop                           1.35%               1.35%
+================================= =================== ===================
+
+Register skew is now below release 1.1's, and the hold buffers are between
+the two. Of the 197 buffers over release 1.1, the SRAM inputs take 172 more
+than before. The own checks passed on the base: scan (77 spare flops on
+chains), floorplan, ``make check-l3`` (+85.2 ps against 72 ps),
+``make check-spares`` (every cell within 29.0 um of a free group). On the ECO
+layout ``make check-eco``, ``make check-eco-wires``, the scan check and the
+floorplan check passed, all 73 groups stayed free, and the layer comparison
+found M1 to M5 and V1 to V4 changed and every other layer the same.
+``signoff run signoff/ric_eco.toml`` passed 29 checks on the ECO layout:
+``frozen`` with ``base_layers`` (cells added, removed, resized and moved all
+0, 11 nets rerouted), equiv and rtl of the ECO netlist, and slack at every
+corner (setup +9.5 ps at SS, hold +27.2, +15.7 and +8.6 ps at SS, TT and
+FF, the base's own figures). As on the first base, the record check stays
+open on the ECO's instance count alone, 0 against release 1.1's 5, and the
+verdict read SIGNOFF OPEN.
+
+Not run
+-------
+
+* The clean ``make signoff`` at one commit, with ``--record``, that makes
+  release 1.2, and ``signoff run --release`` and ``make views`` after it.
+  ``make signoff`` now runs the base's sign-off beside the clip ECO and its
+  sign-off. Each step ran here on its own, and the script's counting was
+  tried with stand-in commands, but the whole has not run.
+* The route's release of a net after a DRT-1231 stop did not happen in any
+  of the three metal-only routes, so that path has run only on a stand-in
+  stop.
+* ``check_drc``, which the metal-only route runs over the routed area, is
+  stricter than the router and flags markers between held nets only (27 to
+  42 in these runs) that the base's sign-off passes. They are left as found.
+

@@ -55,4 +55,13 @@ route-9 38a46d7 3       route -10.2    -25.6    -10.8    0      0 (drt) n/a     
 eco-9a  38a46d7 3       eco   +5.0     0        +10.1    0      0 (drt) n/a              n/a        release_1_1.rst
 eco-9b  38a46d7 3       eco   +5.3     0        +8.7 FF  0      0 (drc) 56,959           8,393      release_1_1.rst
 clip-9  38a46d7 3       eco   +5.3     0        +10.1 FF 0      0 (drc) 56,888           8,388      release_1_1.rst
+metal-1 a1b3dc9 3       eco   +5.3     0        +10.1 FF 0      0 (drc) 56,959           8,393      release_1_2.rst
+route10 ba4d975 3       route -82.3    -331.3   -24.1    0      0 (drt) n/a              n/a        release_1_2.rst
+eco-10a ba4d975 3       eco   +7.8     0        +9.5     0      0 (drt) n/a              n/a        release_1_2.rst
+eco-10b ba4d975 3       eco   +7.8     0        +10.0 FF 0      0 (drc) 58,532           8,539      release_1_2.rst
+clip-10 a1bcca3 3       eco   +7.8     0        +10.0 FF 0      0 (drc) 58,532           8,539      release_1_2.rst
+route11 a1bcca3 3       route -57.9    -530.8   -13.6    0      0 (drt) n/a              n/a        release_1_2.rst
+eco-11a a1bcca3 3       eco   +1.2     0        +6.8     0      0 (drt) n/a              n/a        release_1_2.rst
+eco-11b a1bcca3 3       eco   +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
+clip-11 a1bcca3 3       eco   +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
