@@ -235,11 +235,14 @@ FF, the base's own figures). As on the first base, the record check stays
 open on the ECO's instance count alone, 0 against release 1.1's 5, and the
 verdict read SIGNOFF OPEN.
 
+``make views`` then built the hand-off views of both revisions from these
+two layouts in 12 minutes.
+
 Not run
 -------
 
 * The clean ``make signoff`` at one commit, with ``--record``, that makes
-  release 1.2, and ``signoff run --release`` and ``make views`` after it.
+  release 1.2, and ``signoff run --release`` and ``make views`` on its build.
   ``make signoff`` now runs the base's sign-off beside the clip ECO and its
   sign-off. Each step ran here on its own, and the script's counting was
   tried with stand-in commands, but the whole has not run.
