@@ -252,4 +252,8 @@ Not run
 * ``check_drc``, which the metal-only route runs over the routed area, is
   stricter than the router and flags markers between held nets only (27 to
   42 in these runs) that the base's sign-off passes. They are left as found.
+* The self-test of the route's DRC check (tests/cases/eco/route_check_selftest.sh,
+  a routed net given a segment that shorts a held net) ran once, on release
+  1.1's ECO database, and has no make target. ``make
+  check-eco-wires-selftest`` ran on the ECO above and passed.
 
