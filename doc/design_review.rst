@@ -296,4 +296,6 @@ Findings
      - The rebuild starts first, with the spare plan and the patch written
        alongside, and the first session ends with the routed new base and its
        ECO, so that the clean build starts the second.
-     - The run records with the time of each stage (runs/release_1_2.rst)
+     - The run records with the time of each stage, and the two clean
+       ``make signoff`` runs of 93 and 96 minutes (runs/release_1_2.rst, The
+       release build)

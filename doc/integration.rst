@@ -97,7 +97,8 @@ the same for both.
 
 From release 1.2 the clip ECO is metal only, so the two revisions share
 every base layer. A layer-by-layer comparison of their GDS files
-(``make compare-layers``) finds M1 to M5 and the vias V1 to V4 changed, and
+(``make compare-layers`` on the release 1.2 build, runs/release_1_2.rst)
+finds 9 of the 43 layers changed, M1 to M5 and the vias V1 to V4, and
 every other layer the same: well, fin, gate, gate cut, active, the selects,
 LIG, LISD, V0, the threshold layers and the cell boundaries, as well as M6
 to M9 and V5 to V8. A chip that has taped out the base therefore needs new

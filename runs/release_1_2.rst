@@ -9,8 +9,9 @@ the metal-only ECO on release 1.1's own base, the base rebuilt with the spare
 groups, the metal-only ECO on that base, and the base rebuilt once more from
 its clock tree with the spare flops hung on their leaves after the tree,
 with its ECO. Release 1.1's build folder was still in place, so its base did not have
-to be rebuilt for the trial. The clean ``make signoff`` that makes release
-1.2 has not been run yet.
+to be rebuilt for the trial. Two clean ``make signoff`` runs at a92ba37
+and 7a8c60b followed, the second of which is release 1.2 (The release
+build, below).
 
 The trial on release 1.1's base
 -------------------------------
@@ -238,20 +239,92 @@ verdict read SIGNOFF OPEN.
 ``make views`` then built the hand-off views of both revisions from these
 two layouts in 12 minutes.
 
+The release build
+-----------------
+
+Release 1.2 was built twice by a clean ``make signoff`` with
+``SIGNOFF_FLAGS=--record``, each time in an empty build folder on this
+machine at eight threads.
+
+The first ran at a92ba37, whose stage inputs are those of a1bcca3. It gave
+the layouts of the rebuild above exactly: the same synthesized and scan
+netlists (compared byte for byte), and the same flow slack at every stage
+(setup -57.9 ps and hold -13.6 ps after the detailed route, +9.5 and +8.6
+ps after the threshold swaps) and sign-off figures. It ended ``16 passed,
+1 failed`` in 93 minutes:
+
+================= ======= =====================================================
+step              minutes result
+================= ======= =====================================================
+final             59.8    the base to its GDS, from synthesis
+eco-layout        8.6     ``make eco-clip``: 4 spares of the clip field, 0 cells
+                          added, 7 nets routed in two attempts, check-eco PASS
+eco-signoff       21.0    29 checks passed, record failed (below)
+signoff           15.9    SIGNOFF PASS ``ric``, 28 checks, record writing
+own checks        3.5     scan, reset4, floorplan, names, clock, l3, spares on
+                          the base; scan, reset4, floorplan, clock, spares,
+                          layers on the ECO layout: all passed
+================= ======= =====================================================
+
+The base's sign-off ran beside the ECO layout and the ECO's sign-off, from
+the base's GDS on, so the whole took 93 minutes against 60 for the base
+alone. The ECO's record check failed on one item: the pending list still
+named ``ric_eco:record``, which now had nothing to fail, and the sign-off
+command fails a pending row that hides nothing. Every other check of both
+runs passed, and both wrote their figures to runs/signoff.csv. The pending
+row was removed and the figures committed at 7a8c60b.
+
+The second ran at 7a8c60b, which differs from a92ba37 only in
+runs/signoff.csv and the emptied pending list, and is release 1.2. It ended
+``17 passed, 0 failed`` in 96 minutes:
+
+================= ======= =====================================================
+step              minutes result
+================= ======= =====================================================
+final             61.1    the base to its GDS, from synthesis
+eco-layout        9.1     ``make eco-clip``: as above, check-eco and
+                          check-eco-wires PASS (7 nets' wiring changed, every
+                          held net's the same)
+eco-signoff       21.3    SIGNOFF PASS ``ric_eco``, 29 checks, record writing
+signoff           16.6    SIGNOFF PASS ``ric``, 28 checks, record writing
+own checks        3.5     as above: all passed
+================= ======= =====================================================
+
+Its final databases of both revisions are byte for byte those of the first
+clean build and of the rebuild from the clock tree at a1bcca3, and the
+figures that its record checks wrote equal those committed at 7a8c60b, so
+runs/signoff.csv did not change. The own checks read as before: every one of
+57,016 standard cells within 29.0 um of a free group (largest at
+``_83918_`` in the engine zone), all 73 groups complete and free in both
+revisions, L3 +85.2 ps on the base against the 72 ps that ``make check-l3``
+asks and +85.4 ps on the ECO, register skew 92.2 ps at SS and 69.5 ps at FF
+(clock report), and 9 of 43 GDS layers changed by the ECO, M1 to M5 and V1
+to V4, none outside the metal stack.
+
+Then, on that build and at that commit, ``signoff run --release`` ran for
+each revision with its own output folder, both at six jobs side by side, in
+26 minutes::
+
+   SIGNOFF PASS ric: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ric_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record checks passed 18 of 18 and 19 of 19 items against the figures at
+7a8c60b. On the same build ``make views`` built the views of both revisions
+in 4 minutes at two jobs, ``make sec-eco`` passed (TAPS = 3, 43 s), and
+``make clock-report-hold`` counted 1,380 hold buffers, 736 of them on SRAM
+inputs, as on the rebuild above. ``make unit-image`` drew the README's
+layout picture from this build's base.
+
 Not run
 -------
 
-* The clean ``make signoff`` at one commit, with ``--record``, that makes
-  release 1.2, and ``signoff run --release`` and ``make views`` on its build.
-  ``make signoff`` now runs the base's sign-off beside the clip ECO and its
-  sign-off. Each step ran here on its own, and the script's counting was
-  tried with stand-in commands, but the whole has not run.
 * The route's release of a net after a DRT-1231 stop did not happen in any
-  of the three metal-only routes, so that path has run only on a stand-in
-  stop.
+  of the metal-only routes (the trial, the two bases and the two release
+  builds), so that path has run only on a stand-in stop.
 * ``check_drc``, which the metal-only route runs over the routed area, is
   stricter than the router and flags markers between held nets only (27 to
-  42 in these runs) that the base's sign-off passes. They are left as found.
+  42 in these runs, 39 in the release builds) that the base's sign-off
+  passes. They are left as found.
 * The self-test of the route's DRC check (tests/cases/eco/route_check_selftest.sh,
   a routed net given a segment that shorts a held net) ran once, on release
   1.1's ECO database, and has no make target. ``make

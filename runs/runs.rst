@@ -64,4 +64,8 @@ route11 a1bcca3 3       route -57.9    -530.8   -13.6    0      0 (drt) n/a     
 eco-11a a1bcca3 3       eco   +1.2     0        +6.8     0      0 (drt) n/a              n/a        release_1_2.rst
 eco-11b a1bcca3 3       eco   +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
 clip-11 a1bcca3 3       eco   +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
+rel-12a a92ba37 3       final +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
+clip12a a92ba37 3       eco   +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
+rel-12b 7a8c60b 3       final +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
+clip12b 7a8c60b 3       eco   +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
