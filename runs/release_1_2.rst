@@ -315,6 +315,9 @@ in 4 minutes at two jobs, ``make sec-eco`` passed (TAPS = 3, 43 s), and
 inputs, as on the rebuild above. ``make unit-image`` drew the README's
 layout picture from this build's base.
 
+A CI trial of 5ba7cad, the commit that records this build (``.ci/run`` on a
+fresh clone with an empty home folder), passed 11 of 11 in 12.1 minutes.
+
 Not run
 -------
 
