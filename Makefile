@@ -26,6 +26,16 @@ placement-image: $(BUILD)/ric/5_place.odb
 	echo 'read_db $(BUILD)/ric/5_place.odb; write_def $(BUILD)/ric/5_place.def' | openroad -no_init -no_splash -exit
 	klayout -zz -r scripts/placement_image.py -rd def=$(BUILD)/ric/5_place.def -rd out=runs/placement.png
 
+# Cell density of the global placement against the placer's target, by zone,
+# with the padding that the placer gave each cell
+DENSITY_DB ?= $(BUILD)/ric/4_gplace.odb
+DENSITY_TARGET ?= $(PLACE_DENSITY)
+DENSITY_PNG ?= runs/placement_density.png
+.PHONY: density-map
+density-map: $(DENSITY_DB)
+	openroad -python -exit scripts/density_map.py --db $< --target $(DENSITY_TARGET) --pad-sites $(PLACE_PAD) \
+	  --scale 2 --png $(DENSITY_PNG)
+
 # Pictures of the routed design: cells shaded by unit, and the clock tree
 .PHONY: unit-image clock-image
 unit-image: $(BUILD)/ric/6_final.odb

@@ -6,7 +6,9 @@ and saw only the requirements and the plan. Each finding below came with a
 failing case worked through the plan step by step. A second reading of the
 plan against the requirements added R13 to R16, the plan of the designed
 clock tree of release 1.1 had one review pass of its own, R17 to R21, and so
-had the plan of release 1.2's metal-only clip ECO, R22 to R26. The last column names the
+had the plan of release 1.2's metal-only clip ECO, R22 to R26, and so had the
+plan of release 1.3 (a converged placement, ruled clock nets and power
+recovery), R27 to R31. The last column names the
 test or run in this repository that shows the case, by its bench run name
 (``+test=NAME``), model evaluation or flow step.
 
@@ -299,3 +301,77 @@ Findings
      - The run records with the time of each stage, and the two clean
        ``make signoff`` runs of 93 and 96 minutes (runs/release_1_2.rst, The
        release build)
+   * - R27
+     - high
+     - A recovery stage swaps and downsizes every path above its margin. The
+       L3 update error inputs hold +85.2 ps against the 72 ps that ``make
+       check-l3`` asks, far above any whole-block margin (setup +9.5 ps), so
+       the stage slows the copy of e, the update enable and the clip flag,
+       and the metal-only gate, which can add or resize nothing, leaves
+       ``ric_eco`` under 60 ps. check-l3 read only the threshold swap
+       stage's report, so the loss would show a full base build late.
+     - The fan-in of ``u_nlms.l3_update_error_*`` is left out of recovery,
+       and check-l3 reads the last stage that changes a cell.
+     - ``flow/recover.tcl`` (the fan-in kept, and the stage stops if a kept
+       cell changed), ``make check-l3`` on the swap-back stage's report, and
+       L3 on the ECO layout (runs/release_1_3.rst, Power recovery and The
+       base and its clip ECO)
+   * - R28
+     - medium
+     - Recovery before the detailed route is judged on global-route wires,
+       but release 1.2's base left the detailed route at -57.9 ps setup and
+       -13.6 ps hold, closed only by two ECO rounds of sizing and threshold
+       swaps and a final SLVT swap. Paths recovered to the margin go
+       negative after routing, and the rounds undo the recovery with more
+       SLVT.
+     - Threshold swap-back runs after the last timing stage, in place on
+       extracted wires, with hold at SS and FF checked; downsizing and
+       hold-buffer give-back before the route only within a margin at least
+       the measured global-route-to-final drop.
+     - The slack and SLVT count before and after the swap-back stage, the
+       drop from global route to the final layout measured by
+       ``scripts/slack_drop.py``, and the trial of the router's own power
+       recovery at that margin, which broke it and was left out
+       (runs/release_1_3.rst, Power recovery)
+   * - R29
+     - medium
+     - The metal-only route holds untouched wires as plain shapes, so an ECO
+       wire can run at minimum spacing beside a ruled clock wire; a check
+       that reads only the rule's name on the net passes that, and passes a
+       rule set after routing on default-width wires.
+     - The scratch session holds ruled wires with their rule's spacing; the
+       own check measures each ruled net's width and spacing in both
+       revisions, and its self-test fails on a minimum-spaced neighbour and
+       on a rule set after routing.
+     - ``make check-clock-rules`` on both revisions' final databases and
+       ``make check-clock-rules-selftest`` (runs/release_1_3.rst, Clock
+       routing rules)
+   * - R30
+     - medium
+     - The underflow came from the global router's incremental update after
+       repair. The global route stage now routes again in full, so a ruled
+       trial can pass it, but the timing ECO rounds still repair on the
+       incremental update (where release 1.1's segmentation faults came
+       from), so the base can stop there about 45 minutes into its build.
+     - One ruled trial goes through the ECO rounds before the base build; a
+       round that stops routes globally in full after its edits before the
+       rule is questioned; a router that cannot carry the rule leaves a
+       reproducer in tests/ and an open item.
+     - The ruled base build through both ECO rounds and their logs
+       (runs/release_1_3.rst, Clock routing rules)
+   * - R31
+     - medium
+     - A hard blockage or halo in the channels between macros takes the
+       sites that the spare groups (one per channel, legalized with every
+       other cell locked), every SRAM's clock buffer and most of the 736
+       SRAM-input hold buffers need. Pushed out, spare coverage (29.0 um
+       against 30) fails and the SRAM leads and input setup (+5.8 ps worst
+       in release 1.1) suffer.
+     - Channel blockages stay soft or are lifted after global placement, and
+       every placement trial runs the spares stage and ``make
+       check-spares``.
+     - No blockage was needed; ``make check-spares`` on the spare stage of
+       each placement trial taken to the clock tree and on the final base,
+       and the clock report's SRAM table (runs/placement_converged.rst,
+       runs/release_1_3.rst)
+

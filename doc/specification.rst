@@ -505,100 +505,87 @@ the bridge's 12 ungated registers, with its three gates hung on the root net.
 The scan chains are stitched again along the leaves (see below). The clock
 tree and hold figures of each build are in the run records.
 
-Scan and clock gating
----------------------
+Clock routing plan
+~~~~~~~~~~~~~~~~~~
 
-Every flop is scanned. The flow swaps each flop for its SDFH twin by script
-and stitches chains by location, one clock domain per chain and about 1,000
-flops each: nine chains in ``clk`` and one in ``hclk``. Once the clock tree
-is built the chains of each domain are stitched again along its leaves. The
-leaves are taken in a snake of horizontal stripes from the ports on the east
-edge, the registers of one leaf follow each other, and the sequence is cut
-into chains of equal length, so a shift path crosses between leaves only
-about 700 times in ``clk``. SDFH has only QN, so
-chains invert. Clock gates sit on registers that load once per step or less:
-the reference taps, the capture word, result registers, tracker state, the
-register file and the store's staging. The weight ring and the loop pipeline
-run ungated.
+Every net of a clock tree above the leaves is routed to a non-default rule,
+so that the trunk and the branches that carry one edge to many registers
+have less coupling and less resistance than the kit's minimum wire, and a
+signal wire keeps its distance from them. The leaves stay on the default
+rule, since each meets up to 22 register clock pins on M1 and pin access
+there needs the layer's own width and spacing.
 
-Spare cells and late changes
-----------------------------
+========== =============================================== ===================== =========
+rule       nets                                            on M4 to M7           layers
+========== =============================================== ===================== =========
+CLK_2W2S   ``clk`` from the pin to the root buffer, the    twice the spacing;    M4 to M7
+           root net and the trunk repeaters' nets, and     on M6 and M7 twice
+           the nets of levels 1 to 4 (the H-tree)          the width too (M4,
+                                                           M5: 24 nm at 48 nm;
+                                                           M6, M7: 64 nm at
+                                                           64 nm)
+CLK_2S     the tap nets, every net that feeds a clock      the width, twice the  M4 to M7
+           gate's clock input, the gates' nets above       spacing (M4, M5:
+           their leaves, and ``hclk`` from its pin to its  24 nm at 48 nm; M6,
+           tap                                             M7: 32 nm at 64 nm)
+default    the leaves: every net that reaches a register's the kit's rules       M4 to M7
+           clock pin or an SRAM's ``clk``                                        in the
+                                                                                 global
+                                                                                 route
+========== =============================================== ===================== =========
 
-Both revisions share every base layer. A late change to the block, such as
-the clip rule above or a fix that nobody planned, is taken in metal only, so
-the changed revision needs new metal and via masks and nothing else, even
-after the base's masks are made. A metal-only change may alter nets, their
-wires and their vias on M1 to M7. It adds, removes, moves, resizes and swaps
-no cell, a threshold swap included, and the fill stays as it is. Ports, pins
-and the clock tree stay as they are too.
+On M1 to M3, where every clock net meets its buffers' pins, both rules keep
+the layer's own width and spacing. The rule is set on each net at the end of
+the clock tree stage, before the first global route, so that the global and
+the detailed route both build the net to it, and no later stage takes it
+off. A net is ruled by what it drives, not by its name alone: the walk from
+each clock pin through buffers, inverters and clock gates rules every net
+that reaches no register or SRAM clock pin, and the names of the trunk and
+the H-tree levels choose CLK_2W2S among them. The project's check reads the
+same walk on the final layout of each revision and measures each ruled
+net's wires: their width on M4 to M7, and their spacing to every other net
+that runs beside them.
 
-The base carries spare cells for that. A group holds the kinds below, so
-that a few groups can build a small function, a hold fix or a register.
+The trunk and the H-tree were planned at twice the width on M4 to M7. Every
+routing layer from M2 to M7 is rectangle-only in the kit's technology file,
+and on M4 and M5 the router could not join a 48 nm wire to the 24 nm pads of
+the standard vias in rectangles: on the first ruled base its route held 185
+markers after eight iterations, 180 of them Rect Only on M4 and M5 of
+CLK_2W2S nets, and still 118 to 160 after eighteen (runs/release_1_3.rst,
+Clock routing rules; the reproducer is
+tests/cases/clock_rules/rect_only_repro.tcl). The rule therefore takes the
+double width on M6 and M7 only, where the same route left no such marker,
+and double spacing on all four layers.
 
-========= ======================== =====
-kind      cell                     count
-========= ======================== =====
-nand2     ``NAND2x1_ASAP7_75t_L``  1
-nor2      ``NOR2x1_ASAP7_75t_L``   1
-and2      ``AND2x2_ASAP7_75t_L``   1
-or2       ``OR2x2_ASAP7_75t_L``    1
-inv0/inv1 ``INVx1_ASAP7_75t_L``    2
-ao22      ``AO22x1_ASAP7_75t_L``   1
-xor2      ``XOR2x1_ASAP7_75t_L``   1
-buf       ``BUFx2_ASAP7_75t_L``    1
-flop      ``SDFHx1_ASAP7_75t_L``   1
-tie       ``TIELOx1_ASAP7_75t_L``  1
-========= ======================== =====
+The kit's technology file also lists the widths that a wire may take on M4
+to M7 (24 nm and 120 nm upward on M4 and M5, 32 nm and 160 nm upward on M6
+and M7), and the 64 nm of CLK_2W2S on M6 and M7 lies between those entries.
+The router builds it and the flow's design rule deck, which checks the
+smallest and the largest width of each layer, passes it; the next listed
+width, five times the minimum, would take about five tracks a wire.
 
-The cells of group N are named ``spare_gN_<kind>``. The group's tie drives
-``spare_gN_low``, and every gate input and the flop's D are on that net
-while the group is unused. The tie is a base cell, shared within its group.
-AO22 stands in for a two-input multiplexer, which ASAP7 lacks, and a buffer
-can also be built from an AND2 with both inputs on one net.
+Power recovery
+--------------
 
-The groups go in after detailed placement and before the scan chains are
-stitched. Every placed cell is locked while they are legalized, so they take
-the rows' free sites and no logic cell moves. The gates carry ``dont_touch``,
-so repair never uses or removes them. The flop does not, because the tree
-builder stops at a ``dont_touch`` register. Its CLK is on the ungated
-``clk`` net and its SE on ``scan_en``, so the stitch puts it on a chain like
-any other flop. While the tree is built the spare flops are taken off the
-net, and once it stands each joins the nearest ungated leaf. Built into the
-tree, the scattered spare flops changed how it cut the ungated registers into
-leaves and raised the skew at the tree stage from 74 to 96 ps. A change that
-uses a spare flop then moves no clock sink and no chain, and the flop stands
-on a leaf that never stops.
+The timing stages leave cells faster than their paths need, above all the
+SLVT cells that the last threshold swaps put on paths that were short of
+slack before the routed wires were known. Power is taken back in two places,
+each on the timing that its stage can trust.
 
-Groups are placed by zone. The aim is that every standard cell of the base
-lies within 30 um (Manhattan) of a free group that holds one unused cell of
-each kind, counted to the group's farthest member.
+* Before the route, on global-route wires, cells may be sized down only on
+  paths that keep the pre-route recovery margin, 40 ps of setup slack at SS.
+  The margin is at least the largest drop of setup slack from the global
+  route to the final layout that the run records measure over the
+  endpoints within 150 ps: 39.0 ps on the release 1.2 build.
+* After the last timing stage, on the extracted wires of the routed layout,
+  an SLVT cell takes its LVT twin in place where every path through it keeps
+  the recovery margin, 25 ps of setup slack at SS, and hold at SS and FF is
+  checked over the whole block. The twin has the same footprint and pins, so
+  no wire moves. A slower threshold than LVT is not used, since the flow
+  times LVT and SLVT only.
 
-============================== =====================================================
-zone                           group sites
-============================== =====================================================
-channels between macros        one in each channel, at the centre of each macro row
-engine and control             a diamond lattice of 24 um: rows 24 um apart, sites
-                               48 um apart in a row, every other row offset by 24 um
-detection channel              a line along y = 57 um, one site every 24 um
-ends of the macro rows         one beyond each end of each row
-============================== =====================================================
-
-A site that falls on a macro is dropped, except on the detection channel's
-line, where it moves to the nearer side of the macro. Sites closer than
-12 um to an earlier one are dropped as well. On the release 1.1 placement
-this gives 73 groups of 11 cells, 803 cells and 89.4 um2 in all. With the
-clip field below the block carries 971 spare cells and 101 um2, which is
-1.8% of its 54,840 synthesized cells and 1.2% of their area.
-
-The field of 84 spare gates and flops beside the L3 update error registers
-(``spare_<kind>_<index>``, each with its own tie) stays, as the clip change's
-own spares. Its flops are on ``clk`` and on a chain like the groups'.
-
-A change is mapped onto free cells by function, a truth table up to the
-order of the inputs. A gate whose kind has no free cell is built from at
-most three free gates of one and two inputs. Gates that the change leaves
-without a load count as free, and where the old driver of a changed input
-gives the new function once one of its inputs moves to another net, only
-that pin moves and the driver keeps its place. Gates left dead stay where
-they are, with their inputs on their old nets. Only the nets that the change
-touches are routed again, and every other wire stays as it was.
+The fan-in of the L3 update error registers (``u_nlms.l3_update_error_*``:
+the copy of e, the update enable and the clip flag) is left out of both,
+because the metal-only clip change adds its gate there with no cell to
+spare. Clock cells, flops, clock gates and spare cells are left out too.
+SLVT stays at most 25% of the cells.

@@ -145,15 +145,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Non-default rules off
-# The builder gives each tree's root nets double spacing. With gates and SRAM
-# buffers hung on those nets, global routing stopped after repair with an
-# edge usage of 65535 (GRT-0228, an underflow), so every clock net is routed
-# with the default rule.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+# Clock routing rules
+# Every tree net above the leaves carries its rule from here on, so that the
+# global and the detailed route both build it to that rule
+# (flow/clock_rules.tcl). The builder's own rules, which the designed tree
+# does not use, go first.
+source $::env(ROOT)/flow/clock_rules.tcl
+apply_clock_rules {clk hclk}
 
 write_db $::env(RESULT_DIR)/6_1_cts.odb

@@ -87,6 +87,16 @@ check-eco-wires-selftest: $(ECO_RESULTS)/6_final.odb scripts/compare_wires.py te
 	BAD_CHANGED_NET=$$(grep -m 1 '^eco_clip_net' $(ECO_RESULTS)/eco_nets.txt) \
 	  bash tests/cases/eco/compare_wires_selftest.sh $(ECO_RESULTS)/6_edit.odb $< $(ECO_RESULTS)/compare_wires_selftest
 
+# The route's DRC check must pass the clean scratch route and fail the same
+# route with a segment of a changed net over a held clock net, with a short
+# between the two (tests/cases/eco/route_check_selftest.sh).
+.PHONY: check-eco-route-selftest
+check-eco-route-selftest: $(ECO_RESULTS)/6_final.odb flow/eco_route_metal_check.tcl tests/cases/eco/route_check_selftest.sh \
+    tests/cases/eco/make_bad_route.tcl
+	BAD_HELD_NET=clknet_clk_1_0 BAD_CHANGED_NET=$$(grep -m 1 '^eco_clip_net' $(ECO_RESULTS)/eco_nets.txt) \
+	  ECO_THREADS=$(ECO_THREADS) bash tests/cases/eco/route_check_selftest.sh $(ECO_RESULTS)/route/routed.odb \
+	  $(ECO_RESULTS)/route/nets.txt $(ECO_RESULTS)/route_check_selftest
+
 check-eco: $(ECO_RESULTS)/6_final.odb scripts/check_eco.py
 	@mkdir -p $(ECO_LOGS)
 	$(CHECK_ECO) --base $(ECO_BASE)/6_final.odb --eco $< > $(ECO_LOGS)/check_eco.log 2>&1; \

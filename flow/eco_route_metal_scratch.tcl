@@ -121,6 +121,40 @@ foreach net [$block getNets] {
 puts "eco_route_metal: [expr {[llength $held] / 2}] nets held as $boxes special boxes,\
   [dict size $routed] nets to route"
 
+# Held wires of ruled clock nets keep their rule's spacing
+# A special wire stands as a plain shape, which the router keeps at the
+# layer's minimum spacing. Each shape of a held net with a non-default rule
+# therefore gets an obstruction around it, as far beyond its edges as the
+# rule's spacing exceeds the layer's, so that a new wire keeps the rule's
+# spacing from the ruled wire (design review R29).
+set rule_keepouts {}
+foreach {net wire} $held {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      # A via's box spans its cut, and it stands on both metal layers.
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {$via eq "NULL"} continue
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$box getTechLayer]]
+      }
+      foreach layer $layers {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        if {$extra <= 0} continue
+        lappend rule_keepouts [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] \
+          [expr {[$box yMin] - $extra}] [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]
+      }
+    }
+  }
+}
+puts "eco_route_metal: [llength $rule_keepouts] keepouts around ruled clock wires"
+
 # Keepouts where an earlier attempt broke a rule against a held net
 set keepouts {}
 set channel [open $::env(SCRATCH_KEEPOUTS)]
@@ -171,7 +205,7 @@ foreach {net wire} $held {
 foreach net $unwired {
   $net clearSpecial
 }
-foreach keepout $keepouts {
+foreach keepout [concat $keepouts $rule_keepouts] {
   odb::dbObstruction_destroy $keepout
 }
 

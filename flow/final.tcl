@@ -1,6 +1,6 @@
 # Fill and the final database, DEF and netlist
 source $::env(ROOT)/flow/platform.tcl
-read_db $::env(RESULT_DIR)/6_6_vt.odb
+read_db $::env(RESULT_DIR)/6_7_recover.odb
 
 # Fill cells only, because decap beside routed wires can break spacing. Each
 # threshold flavour fills beside its own cells.

@@ -8,6 +8,7 @@ CORE_UTILIZATION ?= 52
 CORE_WIDTH ?= 438.048
 CORE_HEIGHT ?= 110.16
 PLACE_DENSITY ?= 0.60
+PLACE_PAD ?= 0
 
 RIC_RESULTS := $(BUILD)/ric
 RIC_REPORTS := $(RIC_RESULTS)/reports
@@ -39,7 +40,7 @@ $(RIC_RESULTS)/floorplan.settings: ric-force
 	$(call ric_stamp,CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
 
 $(RIC_RESULTS)/gplace.settings: ric-force
-	$(call ric_stamp,PLACE_DENSITY=$(PLACE_DENSITY))
+	$(call ric_stamp,PLACE_DENSITY=$(PLACE_DENSITY) PLACE_PAD=$(PLACE_PAD))
 
 .PHONY: ric-force
 ric-force:
@@ -57,7 +58,7 @@ RIC_INPUTS_4_gplace := flow/gplace.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_5_place := flow/place.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_5_1_spares := flow/spares.tcl flow/platform.tcl
 RIC_INPUTS_5_2_scan := flow/scan_stitch.tcl flow/platform.tcl
-RIC_INPUTS_6_1_cts := flow/cts.tcl flow/clock_tree.tcl flow/cts_gates.tcl flow/scan_leaves.tcl flow/corners.tcl flow/platform.tcl \
+RIC_INPUTS_6_1_cts := flow/cts.tcl flow/clock_rules.tcl flow/clock_tree.tcl flow/cts_gates.tcl flow/scan_leaves.tcl flow/corners.tcl flow/platform.tcl \
   constraints/ric.sdc
 RIC_INPUTS_6_2_grt := flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_6_3_route := flow/drt.tcl flow/platform.tcl
@@ -65,6 +66,7 @@ RIC_INPUTS_6_4_eco := flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/cor
   constraints/ric.sdc
 RIC_INPUTS_6_5_eco := $(RIC_INPUTS_6_4_eco)
 RIC_INPUTS_6_6_vt := flow/eco_vt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
+RIC_INPUTS_6_7_recover := flow/recover.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_6_final := flow/final.tcl flow/platform.tcl
 RIC_INPUTS_6_gds := flow/gds.py
 RIC_INPUTS_views := flow/views.tcl flow/platform.tcl constraints/ric.sdc
@@ -91,7 +93,7 @@ $(RIC_RESULTS)/3_pdn.odb: $(RIC_RESULTS)/3_pdn.inputs $(RIC_RESULTS)/2_floorplan
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/3_pdn.log flow/pdn.tcl
 
 $(RIC_RESULTS)/4_gplace.odb: $(RIC_RESULTS)/4_gplace.inputs $(RIC_RESULTS)/3_pdn.odb $(RIC_RESULTS)/gplace.settings
-	$(RIC_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) -log $(RIC_LOGS)/4_gplace.log flow/gplace.tcl
+	$(RIC_ENV) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_PAD=$(PLACE_PAD) $(OPENROAD) -log $(RIC_LOGS)/4_gplace.log flow/gplace.tcl
 
 $(RIC_RESULTS)/5_place.odb: $(RIC_RESULTS)/5_place.inputs $(RIC_RESULTS)/4_gplace.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/5_place.log flow/place.tcl
@@ -194,7 +196,18 @@ $(RIC_RESULTS)/6_5_eco.odb: $(RIC_RESULTS)/6_5_eco.inputs $(RIC_RESULTS)/eco.set
 $(RIC_RESULTS)/6_6_vt.odb: $(RIC_RESULTS)/6_6_vt.inputs $(RIC_RESULTS)/6_5_eco.odb
 	$(RIC_ENV) ECO_FROM=6_5_eco ECO_TO=6_6_vt $(OPENROAD) -log $(RIC_LOGS)/6_6_vt.log flow/eco_vt.tcl
 
-$(RIC_RESULTS)/6_final.odb: $(RIC_RESULTS)/6_final.inputs $(RIC_RESULTS)/6_6_vt.odb
+# Threshold swap-back after the last timing stage, in place, on paths that
+# keep the recovery margin of setup slack at SS (specification, Physical
+# design: Power recovery)
+RECOVER_MARGIN ?= 25
+$(RIC_RESULTS)/recover.settings: ric-force
+	$(call ric_stamp,RECOVER_MARGIN=$(RECOVER_MARGIN))
+
+$(RIC_RESULTS)/6_7_recover.odb: $(RIC_RESULTS)/6_7_recover.inputs $(RIC_RESULTS)/recover.settings $(RIC_RESULTS)/6_6_vt.odb
+	$(RIC_ENV) ECO_FROM=6_6_vt ECO_TO=6_7_recover RECOVER_MARGIN=$(RECOVER_MARGIN) \
+	  $(OPENROAD) -log $(RIC_LOGS)/6_7_recover.log flow/recover.tcl
+
+$(RIC_RESULTS)/6_final.odb: $(RIC_RESULTS)/6_final.inputs $(RIC_RESULTS)/6_7_recover.odb
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_final.log flow/final.tcl
 
 PYTHON_EXE ?= python3
@@ -206,13 +219,14 @@ $(RIC_RESULTS)/5_2_scan.v $(RIC_RESULTS)/5_2_scan.chains: $(RIC_RESULTS)/5_2_sca
 $(RIC_RESULTS)/6_1_cts.chains: $(RIC_RESULTS)/6_1_cts.odb
 $(RIC_RESULTS)/6_final.def $(RIC_RESULTS)/6_final.v: $(RIC_RESULTS)/6_final.odb
 
-.PHONY: spares scan-stitch cts grt route eco final
+.PHONY: spares scan-stitch cts grt route eco recover final
 spares: $(RIC_RESULTS)/5_1_spares.odb
 scan-stitch: $(RIC_RESULTS)/5_2_scan.odb
 cts: $(RIC_RESULTS)/6_1_cts.odb
 grt: $(RIC_RESULTS)/6_2_grt.odb
 route: $(RIC_RESULTS)/6_3_route.odb
 eco: $(RIC_RESULTS)/6_6_vt.odb
+recover: $(RIC_RESULTS)/6_7_recover.odb
 final: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
 
 # Hand-off views
@@ -334,8 +348,9 @@ signoff-run: $(RIC_RESULTS)/6_final.odb $(RIC_RESULTS)/6_final.gds
 	signoff run signoff/ric.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Setup, hold and clock arrivals of a stage at both corners
-.PHONY: report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco report-corners-6_5_eco report-corners-6_6_vt
-report-corners-6_1_cts report-corners-6_3_route report-corners-6_4_eco report-corners-6_5_eco report-corners-6_6_vt: report-corners-%: $(RIC_RESULTS)/%.odb flow/stage_report.tcl
+REPORT_CORNER_STAGES := 6_1_cts 6_3_route 6_4_eco 6_5_eco 6_6_vt 6_7_recover
+.PHONY: $(addprefix report-corners-,$(REPORT_CORNER_STAGES))
+$(addprefix report-corners-,$(REPORT_CORNER_STAGES)): report-corners-%: $(RIC_RESULTS)/%.odb flow/stage_report.tcl
 	$(RIC_ENV) REPORT_STAGE=$* $(OPENROAD) -log $(RIC_LOGS)/report_corners_$*.log flow/stage_report.tcl
 
 # The swap stage must stop when a cell changes size.
@@ -357,7 +372,7 @@ eco-vt-selftest: $(RIC_RESULTS)/6_5_eco.odb flow/eco_vt.tcl tests/cases/eco/bad_
 # in CLOCK_REPORT_RESULTS and build no stage, so that another build folder
 # can be read in place.
 CLOCK_REPORT_RESULTS ?= $(RIC_RESULTS)
-CLOCK_REPORT_STAGES := 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_5_eco 6_6_vt 6_final
+CLOCK_REPORT_STAGES := 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_5_eco 6_6_vt 6_7_recover 6_final
 CLOCK_REPORT_THREADS ?= 4
 HOLD_REPORT_STAGES ?= 5_2_scan 6_1_cts 6_2_grt 6_3_route 6_4_eco 6_5_eco
 CLOCK_REPORT_ENV = ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp SIGNOFF_MODE=func FLOW_THREADS=$(CLOCK_REPORT_THREADS)
@@ -406,11 +421,78 @@ clock-report-selftest: flow/clock_report.tcl tests/cases/clock_report/open_clock
 	  || { tail -5 $(CLOCK_SELFTEST_DIR)/open_pin.log; echo "clock-report-selftest: no report of the open clock pin"; exit 1; }
 	@echo "clock-report-selftest: PASS, the missing SPEF and the open clock pin each stop the report"
 
+# Clock nets routed to their rules (specification, Floorplan and clocking:
+# Clock routing plan), measured on the wires of a final layout
+CLOCK_RULES_DB ?= $(RIC_RESULTS)/6_final.odb
+.PHONY: check-clock-rules check-clock-rules-selftest
+check-clock-rules: $(CLOCK_RULES_DB) scripts/check_clock_rules.py
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_clock_rules.py --db $<
+
+# The check must fail a ruled net with a neighbour at minimum spacing, a net
+# whose rule was set after its route and a planned net without its rule, and
+# pass the good case. The committed cases must match their generator.
+CLOCK_RULES_CASES := tests/cases/clock_rules
+CLOCK_RULES_SELFTEST_DIR := $(BUILD)/check_clock_rules_selftest
+check-clock-rules-selftest: scripts/check_clock_rules.py $(CLOCK_RULES_CASES)/make_clock_rule_cases.py \
+    $(CLOCK_RULES_CASES)/good_rules.def $(CLOCK_RULES_CASES)/bad_rules.def
+	@rm -rf $(CLOCK_RULES_SELFTEST_DIR)
+	@mkdir -p $(CLOCK_RULES_SELFTEST_DIR)
+	@python3 $(CLOCK_RULES_CASES)/make_clock_rule_cases.py $(CLOCK_RULES_SELFTEST_DIR)
+	@for case in good bad; do \
+	  cmp -s $(CLOCK_RULES_SELFTEST_DIR)/$${case}_rules.def $(CLOCK_RULES_CASES)/$${case}_rules.def \
+	    || { echo "check-clock-rules-selftest: $(CLOCK_RULES_CASES)/$${case}_rules.def differs from its generator's output"; exit 1; }; \
+	done
+	@if FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_clock_rules.py --ports clk \
+	    --def $(CLOCK_RULES_CASES)/bad_rules.def > $(CLOCK_RULES_SELFTEST_DIR)/bad.log 2>&1; then \
+	  cat $(CLOCK_RULES_SELFTEST_DIR)/bad.log; echo "check-clock-rules-selftest: the bad case passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(CLOCK_RULES_SELFTEST_DIR)/bad.log
+	@for fault in 'FAIL clknet_clk_root runs 0.024 um from n_signal on M4 .* its rule asks 0.048 um' \
+	    'FAIL clknet_clk_1_0 has 1 segments on M4 to M7 narrower than CLK_2W2S asks' \
+	    'FAIL clknet_clk_5_0 is planned on CLK_2S and carries the default rule' '^check_clock_rules: FAIL (3)$$'; do \
+	  grep -q "$$fault" $(CLOCK_RULES_SELFTEST_DIR)/bad.log || { echo "check-clock-rules-selftest: no failure for '$$fault'"; exit 1; }; \
+	done
+	@FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_clock_rules.py --ports clk \
+	    --def $(CLOCK_RULES_CASES)/good_rules.def > $(CLOCK_RULES_SELFTEST_DIR)/good.log 2>&1 \
+	  || { cat $(CLOCK_RULES_SELFTEST_DIR)/good.log; echo "check-clock-rules-selftest: the good case failed"; exit 1; }
+	@grep -q '^check_clock_rules: 4 planned nets, 3 on CLK_2W2S, 1 on CLK_2S' $(CLOCK_RULES_SELFTEST_DIR)/good.log \
+	  || { cat $(CLOCK_RULES_SELFTEST_DIR)/good.log; echo "check-clock-rules-selftest: the good case's plan is wrong"; exit 1; }
+	@echo "check-clock-rules-selftest: PASS, the bad case fails for each of its faults and the good case passes"
+
+# Drop of setup slack at SS from the global route to the final layout,
+# endpoint by endpoint, which bounds any recovery before the route
+# (specification, Power recovery)
+SLACK_DROP_FROM ?= 6_2_grt
+SLACK_DROP_TO ?= 6_7_recover
+SLACK_DROP_THREADS ?= 4
+.PHONY: slack-drop slack-drop-selftest
+slack-drop: $(RIC_RESULTS)/$(SLACK_DROP_FROM).odb $(RIC_RESULTS)/$(SLACK_DROP_TO).odb flow/slack_dump.tcl scripts/slack_drop.py
+	@mkdir -p $(RIC_REPORTS) $(RIC_LOGS)
+	for stage in $(SLACK_DROP_FROM) $(SLACK_DROP_TO); do \
+	  $(RIC_ENV) FLOW_THREADS=$(SLACK_DROP_THREADS) REPORT_STAGE=$$stage SLACK_OUT=$(RIC_REPORTS)/$${stage}_slack.txt \
+	    $(OPENROAD) -log $(RIC_LOGS)/slack_dump_$$stage.log flow/slack_dump.tcl || exit 1; \
+	done
+	python3 scripts/slack_drop.py $(RIC_REPORTS)/$(SLACK_DROP_FROM)_slack.txt $(RIC_REPORTS)/$(SLACK_DROP_TO)_slack.txt
+
+# The drop must be read right from its hand-made case and must stop on a
+# line that does not parse.
+slack-drop-selftest: scripts/slack_drop.py
+	@python3 scripts/slack_drop.py tests/cases/slack_drop/from.txt tests/cases/slack_drop/to.txt > $(BUILD)/slack_drop_good.log
+	@grep -q 'largest 39.0' $(BUILD)/slack_drop_good.log && grep -q '3 within 150 ps' $(BUILD)/slack_drop_good.log \
+	  && grep -q '1 of them lost slack, 2 gained' $(BUILD)/slack_drop_good.log \
+	  || { cat $(BUILD)/slack_drop_good.log; echo "slack-drop-selftest: wrong figures for the good case"; exit 1; }
+	@if python3 scripts/slack_drop.py tests/cases/slack_drop/from.txt tests/cases/slack_drop/bad.txt \
+	    > $(BUILD)/slack_drop_bad.log 2>&1; then echo "slack-drop-selftest: the bad case passed"; exit 1; fi
+	@grep -q 'line 2 does not parse' $(BUILD)/slack_drop_bad.log \
+	  || { cat $(BUILD)/slack_drop_bad.log; echo "slack-drop-selftest: no report of the bad line"; exit 1; }
+	@echo "slack-drop-selftest: PASS, the good case gives its figures and the bad line stops the script"
+
 # The base's L3 update error inputs must keep the clip change's 60 ps plus
-# what its metal-only gate costs there, as measured on release 1.1.
+# what its metal-only gate costs there, as measured on release 1.1. The
+# report is that of the last stage that changes a cell, the swap-back.
 L3_ECO_MARGIN ?= 60
 L3_ECO_LOSS ?= 12
-L3_REPORT ?= $(RIC_REPORTS)/6_6_vt_loop.txt
+L3_REPORT ?= $(RIC_REPORTS)/6_7_recover_loop.txt
 .PHONY: check-l3 check-l3-selftest
 check-l3:
 	@test -f $(L3_REPORT) || { echo "check-l3: FAIL no report $(L3_REPORT)"; exit 1; }

@@ -11,7 +11,15 @@ set_dont_use_cells
 # buffers those nets again as trees.
 remove_buffers
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# No padding (PLACE_PAD = 0). With one site of padding on each side the
+# placer saw the cells a fifth larger than they are, and the logic of the
+# detection channel and the engine then needed more than the 0.60 target
+# there: near 19.5% overflow the cells still lying over the macros had no
+# room left within reach, the wire length climbed and the placer's
+# divergence check (GPL-0324) sent it back to an earlier iteration in every
+# build up to release 1.2, with or without the timing-driven passes that
+# it fired beside (runs/placement_converged.rst).
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 global_connect
 
 estimate_parasitics -placement

@@ -30,7 +30,8 @@ step eco-function bash -c 'make eco-rtl && signoff run signoff/ric_eco.toml --on
 step eco-sec make sec-eco
 step clip make bench-clip
 step early make early
-step own-checks make check-scan-selftest check-spares-selftest check-l3-selftest compare-layers-selftest
+step own-checks make check-scan-selftest check-spares-selftest check-l3-selftest compare-layers-selftest \
+    check-clock-rules-selftest slack-drop-selftest
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

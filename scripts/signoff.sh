@@ -70,7 +70,7 @@ step scan make check-scan check-scan-selftest
 step reset4 make reset4 reset4-selftest
 step floorplan make check-floorplan-6_final check-floorplan-selftest
 step names make check-register-names
-step clock make report-corners-6_6_vt
+step clock make report-corners-6_7_recover
 grep -E '^(slow|fast) |^loop L3' build/signoff-steps/clock.log | sed 's/^/      /'
 step l3 make check-l3 check-l3-selftest
 step spares make check-spares check-spares-selftest
