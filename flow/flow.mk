@@ -477,6 +477,7 @@ slack-drop: $(RIC_RESULTS)/$(SLACK_DROP_FROM).odb $(RIC_RESULTS)/$(SLACK_DROP_TO
 # The drop must be read right from its hand-made case and must stop on a
 # line that does not parse.
 slack-drop-selftest: scripts/slack_drop.py
+	@mkdir -p $(BUILD)
 	@python3 scripts/slack_drop.py tests/cases/slack_drop/from.txt tests/cases/slack_drop/to.txt > $(BUILD)/slack_drop_good.log
 	@grep -q 'largest 39.0' $(BUILD)/slack_drop_good.log && grep -q '3 within 150 ps' $(BUILD)/slack_drop_good.log \
 	  && grep -q '1 of them lost slack, 2 gained' $(BUILD)/slack_drop_good.log \
