@@ -315,7 +315,7 @@ Findings
      - ``flow/recover.tcl`` (the fan-in kept, and the stage stops if a kept
        cell changed), ``make check-l3`` on the swap-back stage's report, and
        L3 on the ECO layout (runs/release_1_3.rst, Power recovery and The
-       base and its clip ECO)
+       first base)
    * - R28
      - medium
      - Recovery before the detailed route is judged on global-route wires,
@@ -344,8 +344,8 @@ Findings
        revisions, and its self-test fails on a minimum-spaced neighbour and
        on a rule set after routing.
      - ``make check-clock-rules`` on both revisions' final databases and
-       ``make check-clock-rules-selftest`` (runs/release_1_3.rst, Clock
-       routing rules)
+       ``make check-clock-rules-selftest`` (runs/release_1_3.rst, The first
+       base)
    * - R30
      - medium
      - The underflow came from the global router's incremental update after
@@ -358,7 +358,7 @@ Findings
        rule is questioned; a router that cannot carry the rule leaves a
        reproducer in tests/ and an open item.
      - The ruled base build through both ECO rounds and their logs
-       (runs/release_1_3.rst, Clock routing rules)
+       (runs/release_1_3.rst, The first base)
    * - R31
      - medium
      - A hard blockage or halo in the channels between macros takes the

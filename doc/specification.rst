@@ -572,11 +572,14 @@ SLVT cells that the last threshold swaps put on paths that were short of
 slack before the routed wires were known. Power is taken back in two places,
 each on the timing that its stage can trust.
 
-* Before the route, on global-route wires, cells may be sized down only on
-  paths that keep the pre-route recovery margin, 40 ps of setup slack at SS.
-  The margin is at least the largest drop of setup slack from the global
-  route to the final layout that the run records measure over the
-  endpoints within 150 ps: 39.0 ps on the release 1.2 build.
+* Before the route, on global-route wires, cells may be sized down and hold
+  buffers given back only on paths that keep the pre-route recovery margin,
+  65 ps of setup slack at SS. The margin is at least the largest drop of
+  setup slack from the global route to the final layout that the run
+  records measure over the endpoints within 150 ps: 39.0 ps on the release
+  1.2 build and 60.5 ps on the first base of release 1.3. The flow does no
+  recovery before the route, since the router's own recovery did not hold a
+  margin (runs/release_1_3.rst, Power recovery).
 * After the last timing stage, on the extracted wires of the routed layout,
   an SLVT cell takes its LVT twin in place where every path through it keeps
   the recovery margin, 25 ps of setup slack at SS, and hold at SS and FF is

@@ -3,9 +3,11 @@
 # Every net of a clock tree that drives no clock sink (a register's CK, a
 # clock gate's CLK counts as a tree node, an SRAM's clk) carries a rule:
 # the trunk from the pin and the H-tree levels of clk (levels 0 to 4) take
-# double width and double spacing on M4 to M7, the other nets above the
-# leaves (taps, the gates' inputs and their branch nets, the upper hclk nets)
-# double spacing. A net that reaches a sink keeps the default rule for pin
+# double spacing on M4 to M7 and double width on M6 and M7, the other nets
+# above the leaves (taps, the gates' inputs and their branch nets, the upper
+# hclk nets) double spacing. On M4 and M5 the router could not build a double
+# width in rectangles, which every layer from M2 to M7 asks
+# (tests/cases/clock_rules/rect_only_repro.tcl). A net that reaches a sink keeps the default rule for pin
 # access. On M1 to M3, where every net meets its buffer pins, both rules keep
 # the layer's own width and spacing.
 set clock_rule_wide CLK_2W2S

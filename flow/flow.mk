@@ -7,8 +7,10 @@ CLOCK_PERIOD ?= 1017
 CORE_UTILIZATION ?= 52
 CORE_WIDTH ?= 438.048
 CORE_HEIGHT ?= 110.16
-PLACE_DENSITY ?= 0.60
-PLACE_PAD ?= 0
+# Global placement at a target of 0.70 with one site of padding a side,
+# which converges (runs/placement_converged.rst, trial G)
+PLACE_DENSITY ?= 0.70
+PLACE_PAD ?= 1
 
 RIC_RESULTS := $(BUILD)/ric
 RIC_REPORTS := $(RIC_RESULTS)/reports

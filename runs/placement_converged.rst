@@ -130,19 +130,42 @@ is where the climb shows, not its cause.
 Fix
 ---
 
-``flow/gplace.tcl`` places with no padding (``PLACE_PAD = 0``) at the
-unchanged 0.60 target: the placer then sees the cells at their size, the
-channel's logic fits at 0.54 of its rows, and the placement converges (H).
-G, the higher target with the padding kept, converges as well and gives the
-same channel density, but ends with 11 ps less setup slack after placement,
-and at its clock tree stage the hold repair needed 1,304 buffers against
-H's 383. No blockage was needed, so the macro channels stay free for the
-spare groups, the SRAMs' clock buffers and their hold buffers (design review
-R31): ``make check-spares`` on H's spare stage passed with every cell within
-30.0 um of a free group (G: 29.5 um, release 1.2: 29.0 um).
+The fix is in the density target against the padded cell area, and either
+of two trials gives it: G keeps the padding and raises the target to 0.70,
+H drops the padding at the unchanged 0.60. Both converge, both give the
+detection channel the same density, and neither needs a blockage, so the
+macro channels stay free for the spare groups, the SRAMs' clock buffers and
+their hold buffers (design review R31).
+
+The first base build took H (``PLACE_PAD = 0``), on three counts: 1.4 mm
+less HPWL after detailed placement, 11 ps more setup slack after placement,
+and the hold repair's own message at the clock tree stage, RSZ-0032,
+"Inserted 383 hold buffers" against G's 1,304. That message gives the
+number left at the end of the resizer's last pass, not the buffers that it
+added. Counted by name in each database (``hold<number>``, as ``make
+clock-report-hold`` counts them), the tree stage holds 2,358 hold buffers
+in H and 1,304 in G (release 1.2: 873), and the global route stage 2,463
+in H and 1,402 in G (release 1.2: 1,162). H's tighter placement leaves more
+short paths to pad: its base build ended with 2,919 hold buffers, against
+1,380 in release 1.2 (runs/release_1_3.rst). With the count right, G is the
+better of the two at global route, where ideas are judged: 1,061 fewer
+hold buffers and 6 ps more setup slack at the stage's end (-23.0 against
+-29.4 ps), for 0.3% more HPWL. The flow now places as G, ``PLACE_DENSITY =
+0.70`` with one site of padding a side (``PLACE_PAD = 1``), and the next
+base build is G's; its route and ECO rounds have not run yet.
+
+``make check-spares`` on the spare stage passed in both: every cell within
+29.5 um (G) and 30.0 um (H) of a free group, against release 1.2's 29.0 um.
 
 .. image:: placement_trials/density_H.png
 
 The same zones at H's end: engine 0.367, detection channel 0.541, macro
 channels 0.077, row ends 0.265, control 0.153, and 95 um2 of cells over the
 SRAMs for the detailed placement to move (29% of release 1.2's 329 um2).
+G's end, with its padding:
+
+.. image:: placement_trials/density_G.png
+
+engine 0.440, detection channel 0.636 of its rows at the 0.713 target that
+the timing-driven passes left, macro channels 0.093, and 126 um2 of cells
+over the SRAMs.

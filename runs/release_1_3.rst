@@ -79,7 +79,15 @@ over the 1,869 endpoints within 150 ps at the global route::
    slack_drop: drop in ps (slack lost), p50 -28.3, p90 0.6, p99 28.5, p99.9 34.8, largest 39.0
    slack_drop:      39.0 ps  u_registers.register_word[3]$_SDFFCE_PN0P_/D  76.5 -> 37.5
 
-The specification sets the pre-route recovery margin at 40 ps from that.
+On this record's base build the same measurement gave::
+
+   slack_drop: 18442 endpoints in both, 1865 within 150 ps at the first stage
+   slack_drop: drop in ps (slack lost), p50 -17.3, p90 1.3, p99 32.3, p99.9 55.5, largest 60.5
+   slack_drop:      60.5 ps  u_registers.register_word[8]$_SDFFCE_PN0P_/D  127.3 -> 66.8
+
+The specification sets the pre-route recovery margin at 65 ps from the
+larger of the two. The trial below ran at 40 ps, the margin first taken
+from release 1.2's drop.
 The router's own recovery (``repair_timing -recover_power 100 -setup_margin
 40``, with the L3 update error fan-in held by ``set_dont_touch``) was tried
 on the global-route database of placement trial H: it resized 1,652 cells,
@@ -143,3 +151,90 @@ so they come from the base's own route, not from the scratch session.
 So 38 of the 39 are an artefact of how the router's checker holds a net's
 shapes, not of how the scratch session holds wires, and one is a
 technology-file rule that the sign-off deck does not carry.
+
+The first base
+--------------
+
+``make final`` then ``make signoff`` on one build folder, eight threads,
+with the stage inputs of commit 87b35ea (placement H, the rules with double
+width on M6 and M7) and the pending rows ``ric:record`` and
+``ric_eco:record``, since runs/signoff.csv still holds release 1.2's
+figures. From the clock tree stage to the GDS took about 95 minutes, with trials
+running beside it.
+
+Stage by stage (flow's own reports, setup and hold at SS and FF with the
+scan enable free):
+
+=========== ============== ======= ===================================================
+stage       setup, hold ps markers what happened
+=========== ============== ======= ===================================================
+6_2_grt     -27.0, -1.0    0 ovfl  repair and the full global route after it, no GRT-0228
+6_3_route   -66.3, -1.6    0       12456 1626 1046 34 2 1 1 0 over eight iterations
+6_4_eco     +22.1, +0.6    0       160 cells new or resized, 103 hold buffers, 309 nets
+                                   routed, no stop in the repair
+6_5_eco     +20.2, +5.1    0       three slow leaves split, 19 hold buffers, 52 nets
+6_6_vt      +20.2, -5.1    -       no swap needed
+6_7_recover +20.2, -5.1    -       1,439 of 1,604 SLVT cells to LVT; SLVT 0.3%
+=========== ============== ======= ===================================================
+
+The -5.1 ps from 6_6_vt on is the scan enable's own path, from the
+``scan_en`` port to ``spare_g55_flop/SE`` at FF, which only these repair
+sessions time: both sign-off modes hold ``scan_en`` by case analysis, and
+sign-off's hold is +5.1 ps at FF. It is left as found. Both ECO rounds
+repaired on the global router's incremental update with the rules on the
+clock nets and ran through (design review R30); the ruled trial and the
+base build were one run.
+
+Sign-off::
+
+   SIGNOFF OPEN ric (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN ric_eco (not signed off): 29 passed; open: record; not applicable: antenna, rebuilt, levels, faults
+
+The record is open on one figure in each, the routed wire length: 527.3 mm
+against release 1.2's recorded 568.8 mm (ric), out of its 2% band. Every
+other check passed, drc and lvs included; ``frozen`` on the ECO kept ports,
+pins, pin order, outline, clock tree and base layers with 0 changes, and the
+ECO added, removed, resized and moved no cell (4 nets added, 7 rerouted).
+Setup +20.2 ps at SS; hold +21.2, +11.0 and +5.1 ps at SS, TT and FF;
+register skew 78.6 ps, port skew 23.7 ps and clock-pin slew 47.8 ps at TT
+(sign-off).
+
+Own checks in the same ``make signoff``: scan, reset4, floorplan, register
+names, the corner report, ``make check-l3`` (106.3 ps, at least 72 needed,
+read from the swap-back stage's report), ``make check-spares`` (73 groups
+free, every cell within 30.0 um), ``make check-clock-rules`` on both
+revisions and the ECO's scan, reset4, floorplan, corners, spares, layers
+and route-check self-test. ``make eco-clip``: 32 L3 update error inputs at
++106.9 ps of setup, ``check_eco`` PASS; its route held 60,098 nets and put
+4,640 keepouts around the ruled clock wires, and needed three attempts (5,
+then 1, then 0 markers at routed nets).
+
+Clock and hold (``make clock-report-6_final``, ``make
+clock-report-hold``): register skew 86.8 ps at SS and 67.7 ps at FF, latest
+register arrival 482.8 ps at SS, 2,919 hold buffers, 719 of them on SRAM
+inputs, 1,900 on register D inputs (release 1.2: 449).
+
+Power at TT (``make power-split`` on the base's sign-off run): total 118.58
+mW, SRAMs 100.31, clock network 5.16, registers 8.61, other logic 4.50,
+leakage 3.05 mW; cell area 8,581 um2.
+
+Route check markers on this ECO (``scripts/route_markers.py``): 22 among
+held nets, 18 inside one net's merged metal and 4 corner-spacing markers
+between two nets' via pads, as on release 1.2.
+
+Not run
+-------
+
+* The next base build, with placement G (``PLACE_DENSITY = 0.70``,
+  ``PLACE_PAD = 1``), to which the flow now points: G has been run to the
+  global route only.
+* ``signoff run --release``, ``make views`` and a clean ``make signoff`` of
+  release 1.3: the base of this record is not the release's.
+* The reproducer tests/cases/clock_rules/rect_only_repro.tcl ran once, on the
+  first ruled base's global-route database, and gave the same 185 markers;
+  a case of four cells did not reproduce the fault.
+* The route's release of a net after a DRT-1231 stop has still run only on
+  a stand-in stop.
+* No layer assignment steers the CLK_2W2S nets to M6 and M7, so 87% of
+  their wire (2,402 of 2,812 um) runs on M4 and M5 at the layer's width
+  with double spacing.

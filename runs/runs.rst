@@ -68,4 +68,8 @@ rel-12a a92ba37 3       final +9.5     0        +8.6 FF  0      0 (drc) 57,987  
 clip12a a92ba37 3       eco   +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
 rel-12b 7a8c60b 3       final +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
 clip12b 7a8c60b 3       eco   +9.5     0        +8.6 FF  0      0 (drc) 57,987           8,499      release_1_2.rst
+route13 87b35ea 3       route -66.3    -887.7   -1.6     0      0 (drt) n/a              n/a        release_1_3.rst
+eco-13a 87b35ea 3       eco   +22.1    0        +0.6     0      0 (drt) n/a              n/a        release_1_3.rst
+eco-13b 87b35ea 3       final +20.2    0        +5.1 FF  0      0 (drc) 59,167           8,581      release_1_3.rst
+clip-13 87b35ea 3       eco   +20.2    0        +5.1 FF  0      0 (drc) 59,167           8,581      release_1_3.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================

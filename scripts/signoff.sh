@@ -42,7 +42,8 @@ skip() {
 
 step final make final
 if [ ! -f build/ric/6_final.gds ]; then
-    skip signoff scan reset4 floorplan names clock l3 spares eco-layout eco-signoff eco-scan eco-reset4 eco-floorplan eco-clock eco-spares eco-layers
+    skip signoff scan reset4 floorplan names clock l3 spares clock-rules eco-layout eco-signoff eco-scan eco-reset4 \
+        eco-floorplan eco-clock eco-spares eco-layers eco-clock-rules eco-route-check
     echo "$passed passed, $failed failed"
     exit 1
 fi
@@ -75,9 +76,11 @@ grep -E '^(slow|fast) |^loop L3' build/signoff-steps/clock.log | sed 's/^/      
 step l3 make check-l3 check-l3-selftest
 step spares make check-spares check-spares-selftest
 grep -E '^largest|^cells over|^spare groups' build/signoff-steps/spares.log | sed 's/^/      /'
+step clock-rules make check-clock-rules check-clock-rules-selftest
+grep -E '^check_clock_rules' build/signoff-steps/clock-rules.log | sed 's/^/      /'
 
 if [ ! -f build/ric_eco/6_final.gds ]; then
-    skip eco-signoff eco-scan eco-reset4 eco-floorplan eco-clock eco-spares eco-layers
+    skip eco-signoff eco-scan eco-reset4 eco-floorplan eco-clock eco-spares eco-layers eco-clock-rules eco-route-check
     echo "$passed passed, $failed failed"
     exit 1
 fi
@@ -90,6 +93,10 @@ step eco-spares make check-spares SPARES_DB=build/ric_eco/6_final.odb
 grep -E '^largest|^cells over|^spare groups' build/signoff-steps/eco-spares.log | sed 's/^/      /'
 step eco-layers make compare-layers compare-layers-selftest
 grep -E '^compare_layers' build/signoff-steps/eco-layers.log | sed 's/^/      /'
+step eco-clock-rules make check-clock-rules CLOCK_RULES_DB=build/ric_eco/6_final.odb
+grep -E '^check_clock_rules' build/signoff-steps/eco-clock-rules.log | sed 's/^/      /'
+step eco-route-check make check-eco-route-selftest ECO_THREADS=4
+grep -E '^route_check_selftest' build/signoff-steps/eco-route-check.log | sed 's/^/      /'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
