@@ -238,3 +238,8 @@ Not run
 * No layer assignment steers the CLK_2W2S nets to M6 and M7, so 87% of
   their wire (2,402 of 2,812 um) runs on M4 and M5 at the layer's width
   with double spacing.
+
+A CI trial of f3fed19 (``.ci/run`` on a fresh clone with an empty home
+folder) passed 11 of 11 in 13.6 minutes; its global placement, now trial
+G's, ended without a divergence revert (final placement area 10,300.08 um2,
+as in the trial).
