@@ -3,14 +3,17 @@
 # Every net of a clock tree that drives no clock sink (a register's CK, a
 # clock gate's CLK counts as a tree node, an SRAM's clk) carries a rule:
 # the trunk from the pin and the H-tree levels of clk (levels 0 to 4) take
-# double spacing on M4 to M7 and double width on M6 and M7, the other nets
-# above the leaves (taps, the gates' inputs and their branch nets, the upper
-# hclk nets) double spacing. On M4 and M5 the router could not build a double
-# width in rectangles, which every layer from M2 to M7 asks
-# (tests/cases/clock_rules/rect_only_repro.tcl). A net that reaches a sink keeps the default rule for pin
-# access. On M1 to M3, where every net meets its buffer pins, both rules keep
-# the layer's own width and spacing.
-set clock_rule_wide CLK_2W2S
+# double spacing on M4 to M7 and five times the width on M6 and M7 (160 nm),
+# the other nets above the leaves (taps, the gates' inputs and their branch
+# nets, the upper hclk nets) double spacing. The design rule deck forbids a
+# width that is an even multiple of the layer's minimum (M6.W.3, M7.W.3), and
+# the technology file lists 32, 160, 288 nm and up on M6 and M7, so 160 nm is
+# the first width above the minimum that both allow. On M4 and M5 the router
+# could not build a wider wire in rectangles, which every layer from M2 to M7
+# asks (tests/cases/clock_rules/rect_only_repro.tcl). A net that reaches a
+# sink keeps the default rule for pin access. On M1 to M3, where every net
+# meets its buffer pins, both rules keep the layer's own width and spacing.
+set clock_rule_wide CLK_5W2S
 set clock_rule_spaced CLK_2S
 
 # Walks a clock tree from a port's net through buffers, inverters and clock
@@ -61,7 +64,7 @@ proc apply_clock_rules {ports} {
   global clock_rule_wide clock_rule_spaced
   set block [ord::get_db_block]
   if {[$block findNonDefaultRule $clock_rule_wide] eq "NULL"} {
-    create_ndr -name $clock_rule_wide -width {M1:M5 *1 M6:M7 *2} -spacing {M1:M3 *1 M4:M7 *2}
+    create_ndr -name $clock_rule_wide -width {M1:M5 *1 M6:M7 *5} -spacing {M1:M3 *1 M4:M7 *2}
   }
   if {[$block findNonDefaultRule $clock_rule_spaced] eq "NULL"} {
     create_ndr -name $clock_rule_spaced -width {M1:M7 *1} -spacing {M1:M3 *1 M4:M7 *2}

@@ -450,14 +450,14 @@ check-clock-rules-selftest: scripts/check_clock_rules.py $(CLOCK_RULES_CASES)/ma
 	fi
 	@grep '^FAIL' $(CLOCK_RULES_SELFTEST_DIR)/bad.log
 	@for fault in 'FAIL clknet_clk_root runs 0.024 um from n_signal on M4 .* its rule asks 0.048 um' \
-	    'FAIL clknet_clk_1_0 has 1 segments on M4 to M7 narrower than CLK_2W2S asks' \
+	    'FAIL clknet_clk_1_0 has 1 segments on M4 to M7 narrower than CLK_5W2S asks' \
 	    'FAIL clknet_clk_5_0 is planned on CLK_2S and carries the default rule' '^check_clock_rules: FAIL (3)$$'; do \
 	  grep -q "$$fault" $(CLOCK_RULES_SELFTEST_DIR)/bad.log || { echo "check-clock-rules-selftest: no failure for '$$fault'"; exit 1; }; \
 	done
 	@FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_clock_rules.py --ports clk \
 	    --def $(CLOCK_RULES_CASES)/good_rules.def > $(CLOCK_RULES_SELFTEST_DIR)/good.log 2>&1 \
 	  || { cat $(CLOCK_RULES_SELFTEST_DIR)/good.log; echo "check-clock-rules-selftest: the good case failed"; exit 1; }
-	@grep -q '^check_clock_rules: 4 planned nets, 3 on CLK_2W2S, 1 on CLK_2S' $(CLOCK_RULES_SELFTEST_DIR)/good.log \
+	@grep -q '^check_clock_rules: 4 planned nets, 3 on CLK_5W2S, 1 on CLK_2S' $(CLOCK_RULES_SELFTEST_DIR)/good.log \
 	  || { cat $(CLOCK_RULES_SELFTEST_DIR)/good.log; echo "check-clock-rules-selftest: the good case's plan is wrong"; exit 1; }
 	@echo "check-clock-rules-selftest: PASS, the bad case fails for each of its faults and the good case passes"
 

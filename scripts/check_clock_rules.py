@@ -7,9 +7,9 @@ The plan (specification, Floorplan and clocking, "Clock routing plan") is
 worked out again from the database: from each clock port the tree is walked
 through buffers, inverters and clock gates, and every net that drives no
 clock sink (a register's clock pin or an SRAM's clk) is ruled. The port net,
-the root, the trunk and levels 1 to 4 of clk take CLK_2W2S (double width on
-M6 and M7, double spacing on M4 to M7), the rest CLK_2S (double spacing on
-M4 to M7).
+the root, the trunk and levels 1 to 4 of clk take CLK_5W2S (five times the
+width on M6 and M7, double spacing on M4 to M7), the rest CLK_2S (double
+spacing on M4 to M7).
 
 For each planned net the check asks that
   * the net carries its planned rule, and the rule has the plan's width and
@@ -43,11 +43,11 @@ LEFS = [
     "lef/fakeram7_256x32.lef",
 ]
 RULED_LAYERS = ["M4", "M5", "M6", "M7"]
-WIDE = "CLK_2W2S"
+WIDE = "CLK_5W2S"
 SPACED = "CLK_2S"
 # Width and spacing of each rule on M4 to M7, as multiples of the layer's own
 RULES = {
-    WIDE: {"M4": (1, 2), "M5": (1, 2), "M6": (2, 2), "M7": (2, 2)},
+    WIDE: {"M4": (1, 2), "M5": (1, 2), "M6": (5, 2), "M7": (5, 2)},
     SPACED: {"M4": (1, 2), "M5": (1, 2), "M6": (1, 2), "M7": (1, 2)},
 }
 SINK = re.compile(r"^(SDF|DFF|DHL|DLL)")

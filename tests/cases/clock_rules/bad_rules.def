@@ -7,14 +7,14 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 45000 16200 ) ;
 
 NONDEFAULTRULES 2 ;
-- CLK_2W2S
+- CLK_5W2S
   + LAYER M1 WIDTH 18 SPACING 18
   + LAYER M2 WIDTH 18 SPACING 18
   + LAYER M3 WIDTH 18 SPACING 18
   + LAYER M4 WIDTH 24 SPACING 48
   + LAYER M5 WIDTH 24 SPACING 48
-  + LAYER M6 WIDTH 64 SPACING 64
-  + LAYER M7 WIDTH 64 SPACING 64
+  + LAYER M6 WIDTH 160 SPACING 64
+  + LAYER M7 WIDTH 160 SPACING 64
   + LAYER M8 WIDTH 40 SPACING 40
   + LAYER M9 WIDTH 40 SPACING 40
  ;
@@ -48,11 +48,11 @@ PINS 1 ;
 END PINS
 
 NETS 6 ;
-- clk ( PIN clk ) ( clkbuf_clk_root A ) + USE CLOCK + NONDEFAULTRULE CLK_2W2S
+- clk ( PIN clk ) ( clkbuf_clk_root A ) + USE CLOCK + NONDEFAULTRULE CLK_5W2S
   + ROUTED M4 ( 40000 11400 ) ( 30500 11400 ) ;
-- clknet_clk_root ( clkbuf_clk_root Y ) ( clkbuf_clk_1_0 A ) + USE CLOCK + NONDEFAULTRULE CLK_2W2S
+- clknet_clk_root ( clkbuf_clk_root Y ) ( clkbuf_clk_1_0 A ) + USE CLOCK + NONDEFAULTRULE CLK_5W2S
   + ROUTED M4 ( 29500 11400 ) ( 15500 11400 ) ;
-- clknet_clk_1_0 ( clkbuf_clk_1_0 Y ) ( clkbuf_clk_5_0 A ) + USE CLOCK + NONDEFAULTRULE CLK_2W2S
+- clknet_clk_1_0 ( clkbuf_clk_1_0 Y ) ( clkbuf_clk_5_0 A ) + USE CLOCK + NONDEFAULTRULE CLK_5W2S
   + ROUTED M7 TAPER ( 15000 11100 ) ( 15000 6000 ) ;
 - clknet_clk_5_0 ( clkbuf_clk_5_0 Y ) ( clkbuf_clk_6_0 A ) + USE CLOCK
   + ROUTED M4 ( 14500 5600 ) ( 5500 5600 ) ;

@@ -3,7 +3,7 @@
 
 A small clk tree: the port, a root buffer, a level 1 buffer, a tap buffer
 and a leaf buffer that clocks two flops. The port net, the root net and the
-level 1 net are planned on CLK_2W2S, the tap net on CLK_2S, and the leaf net
+level 1 net are planned on CLK_5W2S, the tap net on CLK_2S, and the leaf net
 stays on the default rule. The ruled nets run on M4 and M7, and a signal
 net runs beside the root net on M4.
 
@@ -11,8 +11,8 @@ In the good case every planned net carries its rule, is routed to it, and
 the signal net keeps 0.048 um from the root net. The bad case has three
 faults:
   * the signal net runs at the layer's minimum spacing of 0.024 um beside
-    the root net (CLK_2W2S asks 0.048);
-  * the level 1 net carries CLK_2W2S but is routed at the default width
+    the root net (CLK_5W2S asks 0.048);
+  * the level 1 net carries CLK_5W2S but is routed at the default width
     (TAPER), as a rule set after the route leaves it;
   * the tap net carries no rule.
 """
@@ -25,14 +25,14 @@ HEADER = "# Written by tests/cases/clock_rules/make_clock_rule_cases.py; do not 
 
 def write(path, bad):
     rules = """NONDEFAULTRULES 2 ;
-- CLK_2W2S
+- CLK_5W2S
   + LAYER M1 WIDTH 18 SPACING 18
   + LAYER M2 WIDTH 18 SPACING 18
   + LAYER M3 WIDTH 18 SPACING 18
   + LAYER M4 WIDTH 24 SPACING 48
   + LAYER M5 WIDTH 24 SPACING 48
-  + LAYER M6 WIDTH 64 SPACING 64
-  + LAYER M7 WIDTH 64 SPACING 64
+  + LAYER M6 WIDTH 160 SPACING 64
+  + LAYER M7 WIDTH 160 SPACING 64
   + LAYER M8 WIDTH 40 SPACING 40
   + LAYER M9 WIDTH 40 SPACING 40
  ;
@@ -61,17 +61,17 @@ END NONDEFAULTRULES
     ]
     # The signal net's M4 run: 0.048 um above the root net's wire (its top
     # edge at 11.412 um) in the good case, 0.024 um in the bad one. The level
-    # 1 net runs on M7, 64 nm wide in the good case and at the default 32 nm
+    # 1 net runs on M7, 160 nm wide in the good case and at the default 32 nm
     # (TAPER) in the bad one.
     root_y = 11400
     signal_y = root_y + 12 + (24 if bad else 48) + 12
     level1 = "+ ROUTED M7 TAPER ( 15000 11100 ) ( 15000 6000 )" if bad else "+ ROUTED M7 ( 15000 11100 ) ( 15000 6000 )"
     nets = [
-        ("clk", [("PIN", "clk"), ("clkbuf_clk_root", "A")], "CLK_2W2S",
+        ("clk", [("PIN", "clk"), ("clkbuf_clk_root", "A")], "CLK_5W2S",
          "+ ROUTED M4 ( 40000 11400 ) ( 30500 11400 )"),
-        ("clknet_clk_root", [("clkbuf_clk_root", "Y"), ("clkbuf_clk_1_0", "A")], "CLK_2W2S",
+        ("clknet_clk_root", [("clkbuf_clk_root", "Y"), ("clkbuf_clk_1_0", "A")], "CLK_5W2S",
          f"+ ROUTED M4 ( 29500 {root_y} ) ( 15500 {root_y} )"),
-        ("clknet_clk_1_0", [("clkbuf_clk_1_0", "Y"), ("clkbuf_clk_5_0", "A")], "CLK_2W2S", level1),
+        ("clknet_clk_1_0", [("clkbuf_clk_1_0", "Y"), ("clkbuf_clk_5_0", "A")], "CLK_5W2S", level1),
         ("clknet_clk_5_0", [("clkbuf_clk_5_0", "Y"), ("clkbuf_clk_6_0", "A")], None if bad else "CLK_2S",
          "+ ROUTED M4 ( 14500 5600 ) ( 5500 5600 )"),
         ("clknet_clk_6_0", [("clkbuf_clk_6_0", "Y"), ("reg_a", "CLK"), ("reg_b", "CLK")], None,

@@ -19,19 +19,22 @@ set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 read_db $::env(REPRO_IN)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set rule [$block findNonDefaultRule CLK_2W2S]
-if {$rule eq "NULL"} { error "rect_only_repro: no rule CLK_2W2S in $::env(REPRO_IN)" }
+# The trunk rule is CLK_5W2S in the flow now, CLK_2W2S in the first ruled base.
+set rule_name CLK_5W2S
+if {[$block findNonDefaultRule $rule_name] eq "NULL"} { set rule_name CLK_2W2S }
+set rule [$block findNonDefaultRule $rule_name]
+if {$rule eq "NULL"} { error "rect_only_repro: no trunk rule in $::env(REPRO_IN)" }
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
   [$rule getLayerRule $layer] setWidth [expr {2 * [$layer getWidth]}]
-  puts "rect_only_repro: CLK_2W2S on $name [[$rule getLayerRule $layer] getWidth] nm wide"
+  puts "rect_only_repro: $rule_name on $name [[$rule getLayerRule $layer] getWidth] nm wide"
 }
 set ruled 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "CLK_2W2S"} { incr ruled }
+  if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq $rule_name} { incr ruled }
 }
-puts "rect_only_repro: $ruled nets on CLK_2W2S"
-if {!$ruled} { error "rect_only_repro: no net on CLK_2W2S" }
+puts "rect_only_repro: $ruled nets on $rule_name"
+if {!$ruled} { error "rect_only_repro: no net on $rule_name" }
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $::env(REPRO_OUT)
 set iterations [expr {[info exists ::env(REPRO_ITERATIONS)] ? $::env(REPRO_ITERATIONS) : 8}]
