@@ -518,12 +518,12 @@ there needs the layer's own width and spacing.
 ========== =============================================== ===================== =========
 rule       nets                                            on M4 to M7           layers
 ========== =============================================== ===================== =========
-CLK_2W2S   ``clk`` from the pin to the root buffer, the    twice the spacing;    M4 to M7
-           root net and the trunk repeaters' nets, and     on M6 and M7 twice
-           the nets of levels 1 to 4 (the H-tree)          the width too (M4,
-                                                           M5: 24 nm at 48 nm;
-                                                           M6, M7: 64 nm at
-                                                           64 nm)
+CLK_5W2S   ``clk`` from the pin to the root buffer, the    twice the spacing;    M4 to M7
+           root net and the trunk repeaters' nets, and     on M6 and M7 five
+           the nets of levels 1 to 4 (the H-tree)          times the width too
+                                                           (M4, M5: 24 nm at
+                                                           48 nm; M6, M7:
+                                                           160 nm at 64 nm)
 CLK_2S     the tap nets, every net that feeds a clock      the width, twice the  M4 to M7
            gate's clock input, the gates' nets above       spacing (M4, M5:
            their leaves, and ``hclk`` from its pin to its  24 nm at 48 nm; M6,
@@ -541,7 +541,7 @@ the detailed route both build the net to it, and no later stage takes it
 off. A net is ruled by what it drives, not by its name alone: the walk from
 each clock pin through buffers, inverters and clock gates rules every net
 that reaches no register or SRAM clock pin, and the names of the trunk and
-the H-tree levels choose CLK_2W2S among them. The project's check reads the
+the H-tree levels choose CLK_5W2S among them. The project's check reads the
 same walk on the final layout of each revision and measures each ruled
 net's wires: their width on M4 to M7, and their spacing to every other net
 that runs beside them.
@@ -550,19 +550,26 @@ The trunk and the H-tree were planned at twice the width on M4 to M7. Every
 routing layer from M2 to M7 is rectangle-only in the kit's technology file,
 and on M4 and M5 the router could not join a 48 nm wire to the 24 nm pads of
 the standard vias in rectangles: on the first ruled base its route held 185
-markers after eight iterations, 180 of them Rect Only on M4 and M5 of
-CLK_2W2S nets, and still 118 to 160 after eighteen (runs/release_1_3.rst,
+markers after eight iterations, 180 of them Rect Only on M4 and M5 of the
+trunk rule's nets, and still 118 to 160 after eighteen (runs/release_1_3.rst,
 Clock routing rules; the reproducer is
-tests/cases/clock_rules/rect_only_repro.tcl). The rule therefore takes the
-double width on M6 and M7 only, where the same route left no such marker,
-and double spacing on all four layers.
+tests/cases/clock_rules/rect_only_repro.tcl). The wider wire is therefore
+on M6 and M7 only, and double spacing on all four layers.
 
-The kit's technology file also lists the widths that a wire may take on M4
-to M7 (24 nm and 120 nm upward on M4 and M5, 32 nm and 160 nm upward on M6
-and M7), and the 64 nm of CLK_2W2S on M6 and M7 lies between those entries.
-The router builds it and the flow's design rule deck, which checks the
-smallest and the largest width of each layer, passes it; the next listed
-width, five times the minimum, would take about five tracks a wire.
+Twice the width is not a legal width in this kit. The design rule deck
+forbids a wire whose width is an even multiple of the layer's minimum (rules
+M4.W.3 to M7.W.3: 48, 96 nm and so on on M4 and M5, 64, 128 nm and so on on
+M6 and M7), and the technology file's width table lists 32, 160, 288, 416
+and 544 nm on M6 and M7. A release 1.3 build with 64 nm on M6 and M7 failed
+sign-off on M6.W.3 at the short M6 pieces whose 64 nm ends the deck measures
+(runs/release_1_3.rst, The first clean build). The rule takes 160 nm, five times
+the minimum, the first width above it that both the deck and the table
+allow. It costs no more tracks than 96 nm would: a wire wider than 33 nm
+asks 72 nm of spacing on M6 and M7, so either width keeps two tracks free on
+each side. The router's own checker does not read the width table; the
+deck's rule catches an even multiple only where it draws a window over it,
+so a rule's width is chosen from the table and the deck, not from a clean
+route.
 
 Power recovery
 --------------

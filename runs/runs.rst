@@ -72,4 +72,6 @@ route13 87b35ea 3       route -66.3    -887.7   -1.6     0      0 (drt) n/a     
 eco-13a 87b35ea 3       eco   +22.1    0        +0.6     0      0 (drt) n/a              n/a        release_1_3.rst
 eco-13b 87b35ea 3       final +20.2    0        +5.1 FF  0      0 (drc) 59,167           8,581      release_1_3.rst
 clip-13 87b35ea 3       eco   +20.2    0        +5.1 FF  0      0 (drc) 59,167           8,581      release_1_3.rst
+rel-13a 36c47a6 3       final +11.9    0        +0.3 FF  0      4 (drc) 57,789           8,481      release_1_3.rst
+clip13a 36c47a6 3       eco   +11.9    0        +0.3 FF  0      4 (drc) 57,789           8,481      release_1_3.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
