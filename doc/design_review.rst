@@ -314,8 +314,8 @@ Findings
        and check-l3 reads the last stage that changes a cell.
      - ``flow/recover.tcl`` (the fan-in kept, and the stage stops if a kept
        cell changed), ``make check-l3`` on the swap-back stage's report, and
-       L3 on the ECO layout (runs/release_1_3.rst, Power recovery and The
-       first base)
+       L3 on the ECO layout (runs/release_1_3.rst, Power recovery, The
+       first base and The release build)
    * - R28
      - medium
      - Recovery before the detailed route is judged on global-route wires,
@@ -345,7 +345,7 @@ Findings
        on a rule set after routing.
      - ``make check-clock-rules`` on both revisions' final databases and
        ``make check-clock-rules-selftest`` (runs/release_1_3.rst, The first
-       base)
+       base and The release build)
    * - R30
      - medium
      - The underflow came from the global router's incremental update after
@@ -357,8 +357,9 @@ Findings
        round that stops routes globally in full after its edits before the
        rule is questioned; a router that cannot carry the rule leaves a
        reproducer in tests/ and an open item.
-     - The ruled base build through both ECO rounds and their logs
-       (runs/release_1_3.rst, The first base)
+     - The ruled base builds through both ECO rounds and their logs
+       (runs/release_1_3.rst, The first base, The first clean build and
+       The release build)
    * - R31
      - medium
      - A hard blockage or halo in the channels between macros takes the
@@ -373,5 +374,5 @@ Findings
      - No blockage was needed; ``make check-spares`` on the spare stage of
        each placement trial taken to the clock tree and on the final base,
        and the clock report's SRAM table (runs/placement_converged.rst,
-       runs/release_1_3.rst)
+       runs/release_1_3.rst, The release build)
 

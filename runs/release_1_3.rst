@@ -12,10 +12,13 @@ Placement
 ---------
 
 runs/placement_converged.rst gives the log of release 1.2's global
-placement, eight trials, the cause of the divergence and the fix: the placer
-gives the cells no padding, at the unchanged 0.60 target. On the base build
-of this record the global placement converged at iteration 444, at 9.9%
-overflow, with 390.4 mm of HPWL, and detailed placement left 402.9 mm
+placement, eight trials, the cause of the divergence and the two fixes that
+converge: H (no padding, the 0.60 target) and G (one site of padding a side,
+target 0.70). The first base below took H. Counted by instance name, H left
+2,463 hold buffers at the global route against G's 1,402, so the flow now
+places as G (``PLACE_DENSITY = 0.70``, ``PLACE_PAD = 1``). In both clean
+builds below, G's global placement converged at iteration 442, at 9.9%
+overflow, with 391.9 mm of HPWL, and detailed placement left 404.3 mm
 (release 1.2: a revert at 19.5%, 441.4 and 445.5 mm; the aim, 426.1 mm, is
 met).
 
@@ -58,14 +61,25 @@ specification, Clock routing plan). A trial of that rule from the same
 clock tree gave 12456 1626 1046 over its first three iterations, and the
 base build below took it.
 
-Width. The technology file's width table on M4 to M7 (LEF58_WIDTHTABLE)
-lists 24 and 120 nm upward on M4 and M5 and 32 and 160 nm upward on M6 and
-M7, so CLK_2W2S's 64 nm on M6 and M7 (and the 48 nm first planned on M4 and M5)
+Width. The technology file's width table on M6 and M7 (LEF58_WIDTHTABLE)
+lists 32, 160, 288, 416 and 544 nm (on M4 and M5 it starts 24, 120), so
+CLK_2W2S's 64 nm on M6 and M7 (and the 48 nm first planned on M4 and M5)
 lie between its entries. A probe on release 1.2's final layout put one 48 or
-64 nm wire of a new net on each of M4 to M7 and ran the router's checker over them: it reported spacing and shorts
-to the wires that the probe crossed and nothing on the widths, and the
-flow's design rule deck checks each layer's smallest and largest width
-only. The specification says so.
+64 nm wire of a new net on each of M4 to M7 and ran the router's checker
+over them: it reported spacing and shorts to the wires that the probe
+crossed and nothing on the widths. This record first said that the design
+rule deck checks only each layer's smallest and largest width; that was
+wrong. The deck has M4.W.3 to M7.W.3, which fail a wire whose width is an
+even multiple of the layer's minimum, measured across the short pieces (up
+to 640 nm long) whose ends it pairs. An odb probe of the trunk rule's M6
+and M7 wires (pieces of one net on one track merged) found none of 64 nm
+shorter than 640 nm among the first base's 13 pieces, so that base met the
+rule by chance; the first clean build had 5 of 15, and its drc check
+flagged four of them (The first clean build, below). The
+rule now takes 160 nm on M6 and M7 (CLK_5W2S), which both the table and
+the deck allow. Since any M6 or M7 wire wider than 33 nm asks 72 nm of
+spacing in the technology file, a 96 nm wire, the smallest that the deck
+alone allows, would keep the same two tracks free on each side as 160 nm.
 
 Power recovery
 --------------
@@ -222,24 +236,175 @@ Route check markers on this ECO (``scripts/route_markers.py``): 22 among
 held nets, 18 inside one net's merged metal and 4 corner-spacing markers
 between two nets' via pads, as on release 1.2.
 
+The first clean build
+---------------------
+
+``make signoff`` with ``SIGNOFF_FLAGS=--record`` at commit 36c47a6 (the
+flow of f3fed19: placement G, CLK_2W2S at 64 nm on M6 and M7, and the pending
+list emptied), in an empty build folder at eight threads. It ended ``18
+passed, 2 failed`` in 152.5 minutes, with a CI trial beside it for part of
+the time. Every stage ran through:
+
+=========== ============== ======= ===================================================
+stage       setup, hold ps markers what happened
+=========== ============== ======= ===================================================
+4_gplace    n/a            n/a     converged at iteration 442, 9.9% overflow
+6_2_grt     -17.7, -7.0    0 ovfl  repair and the full global route after it, 172 hold
+                                   buffers, no GRT-0228
+6_3_route   -76.6, -11.2   0       18136 2170 1363 35 2 2 1 ... 1 0 over nineteen
+                                   iterations
+6_4_eco     +8.8, n/a      0       13 setup endpoints closed by 24 resizes, 30 slew
+                                   buffers in 8 nets, 97 hold buffers; 262 nets routed
+6_5_eco     n/a, +10.0     0       26 hold buffers, 73 nets routed
+6_6_vt      +11.9, +0.3    -       no swap needed
+6_7_recover +11.9, +0.3    -       1,410 of 1,589 SLVT cells to LVT; SLVT 179 of
+                                   57,789 cells (0.3%)
+=========== ============== ======= ===================================================
+
+Both sign-off runs failed on drc alone::
+
+   SIGNOFF FAIL ric (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL ric_eco (not signed off): 28 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults, record
+
+   fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+   at (222.67, 54.10) in ric, (222.36, 54.10) in ric, (187.66, 50.13) in ric and 1 more; stock blocks have none
+
+The four markers are the 64 nm ends of two short M6 pieces of the trunk
+rule, on ``clknet_clk_4_5`` (304 nm long) and ``clknet_clk_3_1`` (496 nm).
+The odb probe found three more such pieces (on ``clknet_clk_3_1``,
+``clknet_clk_4_6`` and ``clknet_clk_4_15``, 208 nm each). Every other check
+of both runs passed, lvs and the record's writing included. The rule was
+changed to 160 nm on M6 and M7 (CLK_5W2S, commit 9c1b0b3), and release 1.3
+was built again from an empty folder (The release build, below).
+
+Figures of this build, for comparison with the next: setup +11.9 ps at SS;
+hold +23.5, +10.8 and +0.3 ps at SS, TT and FF; register skew 67.0 ps,
+port skew 31.6 ps and clock-pin slew 44.0 ps at TT (sign-off); routed wire
+532.5 mm; total power at TT 118.55 mW, of it SRAMs 100.31, clock network
+5.20, registers 8.61, other logic 4.42 and leakage 3.05 mW; cell area
+8,481.5 um2 over 57,789 placed cells. The corner report gave register
+arrivals at SS from 402.1 to 477.1 ps (75.1 ps apart) and at FF 60.1 ps
+apart; L3 +90.6 ps on the base and +90.8 ps on the ECO. The own checks all
+passed: spares within 29.5 um of a free group, all 73 groups free in both
+revisions, 0 of 204,084 neighbour shapes closer than a clock rule, and 7
+GDS layers changed by the ECO, none outside the metal stack. ``make
+eco-clip`` used 4 spares of the clip field and no cell more, and routed 7
+nets in two attempts.
+
+The release build
+-----------------
+
+``make signoff`` with ``SIGNOFF_FLAGS=--record`` at commit 9c1b0b3 (the
+trunk rule CLK_5W2S at 160 nm on M6 and M7, and the pending list empty), in
+an empty build folder at eight threads, with a CI trial of the same commit
+beside it for its first quarter of an hour. It ended ``20 passed, 0 failed`` in
+169.6 minutes. Only the clock rule changed against the first clean build, and the
+placement stages' logs give the same figures:
+
+=========== ============== ======= ===================================================
+stage       setup, hold ps markers what happened
+=========== ============== ======= ===================================================
+4_gplace    n/a            n/a     converged at iteration 442, 9.9% overflow
+6_1_cts     n/a            n/a     27 nets on CLK_5W2S, 72 on CLK_2S
+6_2_grt     -45.1, -20.1   0 ovfl  repair and the full global route after it, no
+                                   GRT-0228
+6_3_route   -117.1, -7.4   0       18025 2125 1191 50 0 over five iterations
+6_4_eco     +5.0, +10.0    0       29 setup endpoints closed by 48 resizes (29 of them
+                                   threshold swaps), 33 slew buffers in 11 nets, 145
+                                   hold buffers; 416 nets routed
+6_5_eco     +6.7, +10.0    0       five slow leaves split, 32 hold buffers, 85 nets
+                                   routed
+6_6_vt      +3.7, -10.3    -       no swap needed
+6_7_recover +3.7, -10.3    -       1,392 of 1,607 SLVT cells to LVT; SLVT 215 of
+                                   58,788 cells (0.4%)
+=========== ============== ======= ===================================================
+
+The figures of 6_4_eco and 6_5_eco are those that their repair ends on. The
+-10.3 ps from 6_6_vt on is the stage sessions' hold with the scan enable
+free at SS and FF, as in the first base; both sign-off modes hold
+``scan_en`` by case analysis, and sign-off's hold is +6.7 ps at FF.
+
+Sign-off::
+
+   SIGNOFF PASS ric: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ric_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Both runs wrote their figures to runs/signoff.csv. Setup +3.7 ps at SS;
+hold +26.6, +14.3 and +6.7 ps at SS, TT and FF; register skew 75.0 ps, port
+skew 33.7 ps and clock-pin slew 43.0 ps at TT; IR drop 1.35%; routed wire
+535.5 mm; 58,788 placed cells, 8,555.6 um2. Power at TT (``make
+power-split``): total 118.62 mW, SRAMs 100.31, clock network 5.21,
+registers 8.61, other logic 4.48, leakage 3.05 mW.
+
+Own checks in the same ``make signoff``, all passed: scan, reset4,
+floorplan, register names, the corner report (L3 +90.0 ps on the base),
+``make check-l3`` (at least 72 ps), ``make check-spares`` (73 groups
+complete and free, every cell within 29.5 um of one), ``make
+check-clock-rules`` on both revisions (99 planned nets, 27 on CLK_5W2S and
+72 on CLK_2S, 0 of 201,413 and 201,458 neighbour shapes closer than the
+rule), and on the ECO layout scan, reset4, floorplan, the corner report (L3
++90.1 ps), spares, the layer comparison (7 of 43 layers changed, M1 to M4
+and V1 to V3, none outside the metal stack) and the route check's
+self-test. ``make eco-clip`` used 4 spares of the clip field and no cell
+more (0 added, removed, moved or resized; 4 nets added, 7 rerouted), held
+59,719 nets with 4,764 keepouts around the ruled clock wires, and routed
+in three attempts (2, then 1, then 0 markers at routed nets).
+
+Trunk rule wire by layer: 2,734 um, M4 1,383, M5 1,055, M6 249, M7 3;
+CLK_2S 3,719 um, M4 1,945, M5 1,476, M6 178, M7 2 (``make
+check-clock-rules``).
+
+Clock and hold (``make clock-report-6_final``, ``make
+clock-report-hold``): register arrivals at SS from 398.8 to 479.7 ps (80.9
+ps apart, mean 430.6 ps) and at FF from 265.9 to 333.7 ps (67.7 ps apart);
+2,603 hold buffers, 950 of them on SRAM inputs and 1,374 on register D
+inputs, 1,304 added at the clock tree stage, 1,122 at the global route, 145
+and 32 in the ECO rounds. The count at the global route is not that of
+placement trial G (1,402 there, runs/placement_converged.rst), which was
+taken with the clock rules first planned (twice the width on M4 to M7);
+the trial's global route stage added 98 after the same 1,304 of the clock
+tree stage, this build's adds 1,122 (H's first base: 2,358 at the tree
+stage, 105 at the global route). Why the global route now asks so many
+more was not looked into. So the placement G that the flow took for its
+hold buffers gives 2,603 against H's 2,919, not the half that the trial
+promised.
+
+An odb probe of the trunk rule's M6 and M7 wires found 17 pieces, none
+of them at an even multiple of the minimum width. The DRC check of the
+scratch route flagged 8 markers among held nets only, which sign-off's
+deck passes; they were not sorted by ``scripts/route_markers.py``.
+
+Then, on that build and at commit 397a371, which commits the recorded
+figures, ``signoff run --release`` ran for each revision with its own output
+folder, both at six jobs side by side, in about 31 minutes::
+
+   SIGNOFF PASS ric: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ric_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+On the same build ``make views`` built the views of both revisions at two
+jobs, beside the release runs.
+
 Not run
 -------
 
-* The next base build, with placement G (``PLACE_DENSITY = 0.70``,
-  ``PLACE_PAD = 1``), to which the flow now points: G has been run to the
-  global route only.
-* ``signoff run --release``, ``make views`` and a clean ``make signoff`` of
-  release 1.3: the base of this record is not the release's.
-* The reproducer tests/cases/clock_rules/rect_only_repro.tcl ran once, on the
-  first ruled base's global-route database, and gave the same 185 markers;
-  a case of four cells did not reproduce the fault.
+* The reproducer tests/cases/clock_rules/rect_only_repro.tcl ran once, on
+  the first ruled base's global-route database, and gave the same 185
+  markers; a case of four cells did not reproduce the fault. It has not run
+  on the release build's database, where it now finds the trunk rule under
+  its new name.
 * The route's release of a net after a DRT-1231 stop has still run only on
   a stand-in stop.
-* No layer assignment steers the CLK_2W2S nets to M6 and M7, so 87% of
-  their wire (2,402 of 2,812 um) runs on M4 and M5 at the layer's width
+* No layer assignment steers the trunk rule's nets to M6 and M7, so 89% of
+  their wire (2,438 of 2,734 um) runs on M4 and M5 at the layer's width
   with double spacing.
+* Why the global route stage adds 1,122 hold buffers in the release build
+  against 98 in placement trial G was not looked into.
+* ``scripts/route_markers.py`` was not run on the release build's ECO route.
+* Only the drc check's own windows were read (108 of the die's 540 in each
+  run); no other seed was drawn.
 
 A CI trial of f3fed19 (``.ci/run`` on a fresh clone with an empty home
 folder) passed 11 of 11 in 13.6 minutes; its global placement, now trial
 G's, ended without a divergence revert (final placement area 10,300.08 um2,
-as in the trial).
+as in the trial). A CI trial of 9c1b0b3, the commit of the release build,
+passed 11 of 11 in 15.3 minutes, beside that build.
