@@ -33,8 +33,11 @@ if {$mode eq "func"} {
   # Functional mode holds the scan enable and test mode low.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-  # Scan shift holds the scan enable and test mode high.
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # Scan shift holds test mode high and leaves the scan enable free, so that
+  # its paths to every scan flop's SE and every clock gate are timed with its
+  # port budget, and both the shift paths (SI) and the capture paths (D) are
+  # timed at the shift clock.
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # Port drive and load

@@ -126,10 +126,9 @@ report_port_registers
 # period of 10 ns, so its setup is left out of this session only. Hold is met
 # with 10 ps to spare at every corner, since the block's hold reads a little
 # worse in the chip's flat timing.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 
 detailed_placement
 optimize_mirroring

@@ -111,8 +111,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
 # Repair
 # As in the earlier stages, the scan enable is freed for hold repair on the
 # shift paths and its setup is left out of this session.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable
 # Setup is repaired with 5 ps to spare, since the reroute after the repair
 # moves the slack: the third pass's second round ended its repair at +0.1 ps
 # and was routed at -6.7 ps.
@@ -135,7 +134,7 @@ global_route -congestion_iterations 50 -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering \
   -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 
 # Only new and resized cells move: the others are locked while the new ones
 # are legalized.

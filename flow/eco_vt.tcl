@@ -45,8 +45,7 @@ report_worst_slack -min
 # their cells.
 # The scan enable is freed, as in the other repair sessions, so that the
 # hold check below also covers the shift paths.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable
 proc worst_hold {} {
   set worst ""
   foreach corner {slow fast} {

@@ -28,10 +28,9 @@ report_tns
 # Repair on routed wires
 # Scan shift paths keep their hold repair, as in the clock tree stage.
 repair_design -slew_margin 10 -cap_margin 10
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 detailed_placement
 check_placement
 global_connect

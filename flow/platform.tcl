@@ -60,6 +60,31 @@ proc read_constraints {} {
   }
 }
 
+# The scan enable in the repair sessions
+# Functional constraints hold scan_en at 0. The sessions free it, so that
+# hold repair covers the shift paths (QN to SI) and the enable's own paths to
+# every SE pin and clock gate, which sign-off times in the shift mode. Its
+# setup is left out of the sessions: it settles within a shift period of
+# 10 ns.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# Hold repair with the given margin in ps, and 20 ps more on the scan
+# enable's paths. Repair reaches them only through the long nets of the
+# enable's buffer tree, and on the extracted layout after the last repair
+# round they have read up to 20 ps worse than that round's figure, a loss that
+# no other path shows. For the repair only, the enable's minimum input delay
+# is moved 20 ps earlier on the reference that the constraints chose
+# ($::core), and then set back to the constraints' 0.
+proc repair_hold {margin} {
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}$::core -min -20 $scan_enable
+  repair_timing -hold -hold_margin $margin -verbose
+  set_input_delay {*}$::core -min 0 $scan_enable
+}
+
 # Cells that repair may not use: the platform's congestion list, scan-less
 # flops and the clock gates, which come only from the RTL.
 proc set_dont_use_cells {} {

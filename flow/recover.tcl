@@ -36,8 +36,7 @@ foreach inst [$block getInsts] {
 
 # The scan enable is freed, as in the other repair sessions, so that the
 # hold check below also covers the shift paths; its setup is left out.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable
 # The worst path of a corner, in ps. After many cell swaps in one session
 # sta::worst_slack_scene gave -1411.8 ps at SS where report_checks gave the
 # same worst path at +9.5 ps, so the paths are asked for directly.

@@ -36,6 +36,10 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $sdc
 file delete $sdc
+# The scan enable is left free, so that the model has its setup and hold
+# arcs to the clocks, and those of the scan inputs and outputs, which the
+# functional constraints would remove with it.
+unset_case_analysis [get_ports scan_en]
 
 write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $::env(VIEW_CELL) $::env(VIEW_OUT)
 report_worst_slack -max

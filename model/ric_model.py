@@ -294,6 +294,7 @@ class Block:
         self.copy = None
         self.held = None
         self.held_start = None
+        self.switch_time = None
         self.target = None
         self.move_count = 0
         self.move_side = 0
@@ -658,8 +659,13 @@ class Block:
         self.target = (c, lag)
         self.move_count = 0
         self.event(t, 'request', candidate=c, lag=lag, source=source)
-        if self.copy is not None or self.held_start is not None:
+        # A request in the switch cycle counts as arriving while the switch is
+        # pending: it is held and starts with the switch's held-start delay.
+        in_switch = self.switch_time == t
+        if self.copy is not None or self.held_start is not None or in_switch:
             self.held = (c, lag)
+            if in_switch and self.held_start is None:
+                self.held_start = t + self.readings.held_start_delay
             self.event(t, 'held', candidate=c, lag=lag)
         else:
             self.start_copy(t, c, lag)
@@ -699,6 +705,7 @@ class Block:
         self.active_lag = copy['lag']
         self.switches = (self.switches + 1) & 0xFFFF
         self.copy = None
+        self.switch_time = t
         self.event(t, 'switch', candidate=copy['candidate'], lag=copy['lag'], half=self.active)
         if self.held is not None:
             self.held_start = t + self.readings.held_start_delay

@@ -237,8 +237,10 @@ module ric_replica_store #(
 
   // Handoff requests
   // A detection requests a handoff when it names a new candidate or a lag
-  // more than one sample from the target, or after move_hits consecutive
-  // detections one sample to the same side. A force in the same cycle wins.
+  // more than one sample from the target, or when at least move_hits
+  // consecutive detections have been one sample to the same side. The count
+  // is compared with "at least", since software may lower the field or turn
+  // it on after the count has passed it. A force in the same cycle wins.
   assign lag_distance = decision_lag - target_lag;
   assign same_candidate = target_valid && decision_candidate == target_candidate;
   assign step_up = lag_distance == 11'd1;
@@ -246,7 +248,7 @@ module ric_replica_store #(
   assign detection_new = decision && decision_detected && !same_candidate
                       || decision && decision_detected && same_candidate && lag_distance != 11'd0 && !detection_step;
   assign move_count_next = move_count != 4'd0 && move_up == step_up ? move_count + 4'(move_count != 4'd15) : 4'd1;
-  assign detection_moved = detection_step && move_hits != 4'd0 && move_count_next == move_hits;
+  assign detection_moved = detection_step && move_hits != 4'd0 && move_count_next >= move_hits;
   assign request = force_go || detection_new || detection_moved;
   assign request_candidate = force_go ? force_candidate : decision_candidate;
   assign request_lag = force_go ? force_lag : decision_lag;
@@ -279,7 +281,8 @@ module ric_replica_store #(
   // A request that finds a copy, a pending switch or a held request waiting
   // to start is held, and replaces any held one. The held request starts
   // eight cycles after the switch, and a request in that same cycle is held
-  // behind it.
+  // behind it. A request in the switch cycle itself is held, since the switch
+  // is still pending in it, and loads the restart count like one held before.
   assign handoff_busy = copy_active || switch_pending || restart_count != 4'd0;
   assign start_held = restart_count == 4'd1;
   assign start_new = request && !handoff_busy;
@@ -295,7 +298,7 @@ module ric_replica_store #(
       end else if (start_held) begin
         request_held <= 1'b0;
       end
-      if (switch_now && request_held) begin
+      if (switch_now && (request_held || request)) begin
         restart_count <= 4'd8;
       end else if (restart_count != 4'd0) begin
         restart_count <= restart_count - 4'd1;
