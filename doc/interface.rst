@@ -65,7 +65,7 @@ any other valid sample                       ``in_i``, ``in_q`` unchanged
 
 A sample is accepted when the engine is running and its antenna equals the
 slot counter (specification, section Time base). With ``CTRL.ENABLE`` low
-every sample passes unchanged. While ``rst_n`` is low ``out_valid`` is low and
+every sample passes unchanged. While the core reset acts ``out_valid`` is low and
 all other outputs on ``clk`` are 0.
 
 Throughput is one sample per cycle with no back-pressure, and the latency is
@@ -133,15 +133,19 @@ moves. Both handoff counters wrap.
   after its sweep, so a write of ``DETECT`` should land before the sweep
   ends. ``MU_SHIFT``
   takes effect on a sample within eight cycles of the write, and
-  ``CAPTURE_SHIFT`` on the next time step. The sweep fields take effect when
+  ``CAPTURE_SHIFT`` from the time step in which the write lands. The sweep fields take effect when
   the next sweep begins.
 * A write of ``FORCE`` with ``GO`` = 1 requests a handoff to that candidate and
   lag. If a decision requests a handoff in the same cycle, the force is the
   newer request.
 * ``STATUS.ACTIVE_CANDIDATE`` and ``ACTIVE_LAG`` show the reference in the
-  active half; they are valid while ``REF_VALID`` is set.
+  active half; they are valid while ``REF_VALID`` is set. ``COPY_BUSY`` is set
+  while a copy runs, ``SWITCH_PENDING`` from the end of the copy until its
+  switch, and ``REQUEST_HELD`` from a hold until the held request's copy
+  starts.
 * ``DETECTION`` is updated at every decision, with ``DETECTED`` = 0 when no
-  candidate qualified. ``SWEEPS`` counts completed sweeps since the core reset.
+  candidate qualified. ``CANDIDATE`` and ``LAG`` read 0 when ``DETECTED`` is 0.
+  ``SWEEPS`` counts the sweeps decided since the core reset.
 * ``WEIGHT_I`` and ``WEIGHT_Q`` show W[ANTENNA][TAP] as the ring passed it
   most recently, sampled once per step. Read them while ``in_valid`` is low,
   or with the engine stopped, for a settled value. A TAP of TAPS or more
@@ -184,8 +188,9 @@ AHB read of a reference half during a copy or    returns the entry as it stands;
 while the engine reads it                        of the copy still hold the old reference
 AHB write to a history entry in the cycles       the order is free; a write lands before or
 where the tracker writes or reads that row       after the tracker's access, never merged
-FORCE while a copy runs or a switch is pending   held; it starts eight cycles after the switch,
-                                                 and replaces any request already held
+FORCE while a copy runs or a switch is pending   held, and replaces any request already held
+                                                 until that request's copy starts, eight cycles
+                                                 after the switch
 detection and FORCE in the same cycle            the force is kept as the newer request
 write of DETECT between the end of a sweep and   applies to that sweep's decision or only to
 its decision                                     the next; the order is free

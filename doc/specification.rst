@@ -54,8 +54,8 @@ sample reaches the input register, and every step that begins eight cycles
 after the alignment has been predicted with the aligned counter. The waiting state
 begins two cycles after the enable bit is set. Clearing ``CTRL.ENABLE`` returns
 the engine to the disabled state within four cycles of the write. A
-realignment moves the step boundaries, so the correlation results of the
-period in which it happens are not defined.
+realignment moves the step boundaries, so the results of the replays that run
+in the period in which it happens are not defined.
 
 A sample is accepted in cycle t when the engine is running, the sample is
 valid and its antenna equals slot(t). A valid sample whose antenna differs from
@@ -145,8 +145,8 @@ A sweep covers the lags ``LAG_START`` to ``LAG_START + 32 * P - 1`` (modulo
 2,048) in P periods, where P is ``SWEEP_PERIODS`` (1 to 64). Sweep k, counted
 from zero after ``rst_n``, uses periods 1 + kP to kP + P. Period q of the sweep
 (q = 0 to P - 1) replays with lag_base = ``LAG_START`` + 32q. ``LAG_START`` and
-``SWEEP_PERIODS`` are sampled when a sweep begins, so a write takes effect with
-the next sweep.
+``SWEEP_PERIODS`` are sampled in the first cycle of a sweep's first period, so
+a write takes effect with the next sweep.
 
 For each lane result the tracker computes the magnitude M = ``|R_I| + |R_Q|``
 (20 bits unsigned). It keeps, for each candidate, the best magnitude of the
@@ -154,7 +154,7 @@ sweep and its lag. Results are taken in the order of the sweep (period, then
 replay, then d), the first result starts the best, and a later one replaces it
 only when strictly larger.
 
-About 60 cycles into the period after a sweep the tracker writes each
+In cycles 56 to 64 of the period after a sweep the tracker writes each
 candidate's best into the history macro, at row k mod 32 and address 8 * row + c, as
 {1'b0, lag[10:0], magnitude[19:0]}. It then decides. Only rows written since
 ``rst_n`` count: a saturating count K of sweeps since reset (0 to 32) limits
@@ -196,8 +196,10 @@ between two neighbouring lags must not restart the filter every sweep.
 
 Only one handoff runs at a time. A request that arrives while a copy runs or a
 switch is pending is held, and a newer request replaces a held one. A held
-request starts its copy eight cycles after the pending switch, and a request
-that arrives in those eight cycles is held behind it. A request that arrives
+request starts its copy eight cycles after the pending switch, and until then
+a newer request replaces it. A request in the cycle that the copy starts is
+held behind it, and a request in the switch cycle itself counts as arriving
+while the switch is pending. A request that arrives
 with nothing pending starts its copy in the cycle it arrives. A force and a
 decision in the same cycle make one request, the force, because the force is
 the newer of the two. The move count restarts at every request.
@@ -363,8 +365,8 @@ reaches every core flop in the same cycle, so an interrupted read-merge-write
 either completes or never writes. The core reset clears the time base, the
 engine state, the reference-valid bit, the active half (half 0 becomes
 active), the copy, the held request, the target, the sweeps, the sweep count
-and every register field. It does not clear the macros. While ``rst_n`` is
-low the input bus is ignored and ``out_valid`` is low.
+and every register field. It does not clear the macros. While the core
+reset acts the input bus is ignored and ``out_valid`` is low.
 
 ``hresetn`` resets the AHB bridge directly, as a synchronous reset timed like
 the other AHB inputs. While it is low, ``hreadyout`` is high, ``hresp`` is
