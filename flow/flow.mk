@@ -171,12 +171,8 @@ $(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2
 	@mkdir -p $(RIC_REPORTS)
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_3_route.log flow/drt.tcl
 
-# Two rounds of timing ECO, the second on the first one's extracted wires.
-# Both split the slow clock leaves. The first round does it so that the
-# second round's hold repair reads every clock net on extracted wires: a
-# clock net whose pins a session changes has no extracted parasitics in that
-# session, so its sinks' clock arrives early there and their hold reads
-# better than it is. Each round edits and routes globally in
+# Two rounds of timing ECO, the second on the first one's extracted wires,
+# with the slow clock leaves split. Each round edits and routes globally in
 # one session, then routes in detail in sessions of their own
 # (flow/eco_route.sh). The detailed route keeps the wires of every net that
 # the round did not change, the clock's included, and falls back to routing
@@ -187,7 +183,7 @@ $(RIC_RESULTS)/eco.settings: ric-force
 	$(call ric_stamp,ECO_FULL_ROUTE=$(ECO_FULL_ROUTE))
 
 $(RIC_RESULTS)/6_4_eco.odb: $(RIC_RESULTS)/6_4_eco.inputs $(RIC_RESULTS)/eco.settings $(RIC_RESULTS)/6_3_route.odb
-	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco ECO_CLOCK_SLEW=55 \
+	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco \
 	  $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
 	$(RIC_ENV) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ROUTE_SPEF=$(RIC_RESULTS)/6_4_eco.spef flow/eco_route.sh \
 	  $(RIC_RESULTS)/6_4_eco_edit.odb $@ $(RIC_REPORTS)/6_4_eco_drc.rpt $(RIC_LOGS)/6_4_eco_route
