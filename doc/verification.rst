@@ -56,8 +56,10 @@ every ``hclk`` edge:
   (interface document, section AHB-Lite behaviour), and no other transfer
   longer than 200 cycles.
 
-In the directed runs the engine never runs with a valid reference, except at
-the end of ``handoff``, so every valid sample must leave unchanged. The bench
+In the directed runs the engine runs with a valid reference only in two places
+of ``handoff``, the replayed bursts of its first part and the end of its
+second part. Their outputs are not compared, and every other valid sample
+must leave unchanged. The bench
 predicts ``out_*`` from the reset timing of the specification: edge E is a
 reset edge when ``rst_n`` was sampled low at edge E - 2, and a sample taken
 at edge E appears after edge E + 2 when E, E + 1 and E + 2 are all normal
@@ -192,13 +194,16 @@ Runs
    * - handoff
      - four sweeps of one period each, computed from the specification for all
        eight candidates and 32 lags: history rows, ``DETECTION``, ``TARGET``
-       and the handoff that a detection starts; then, after a core reset,
-       copy alignment in both halves, switch timing, ``STATUS``, ``HANDOFFS``
-       and ``TARGET``, held and replaced requests, ``rst_n`` in mid-copy
-       followed by a full new copy, weight read-back while the engine runs
-       and after a disable; store writes moved over the start of twelve held
-       copies
-     - R1, R5, R7, R8, R13
+       and the handoff that a detection starts; six more sweeps in which the
+       path moves by one sample and then by another, with ``MOVE_HITS``
+       lowered from 4 to 1 and raised from 0 to 2 after two moves; then,
+       after a core reset, copy alignment in both halves, switch timing,
+       ``STATUS``, ``HANDOFFS`` and ``TARGET``, held and replaced requests,
+       ``rst_n`` in mid-copy followed by a full new copy, weight read-back
+       while the engine runs and after a disable; store writes moved over the
+       start of twelve held copies; forces moved over the switch cycle with
+       nothing else held
+     - R1, R5, R7, R8, R13, R15
 
 The first part of ``handoff`` keeps the stream silent except for one sample
 that aligns the time base and a burst of 64 steps of all eight antennas in
@@ -223,6 +228,21 @@ read and written, and each access must still end within the limit of the
 protocol checker. The forced copies include candidates 0 and 7, the first
 and the last slice.
 
+Six more sweeps test the move rule after a change of ``MOVE_HITS``, which
+the interface lets software write at any time. They replay the burst of the
+fourth sweep one sample later in three periods and two samples later in
+three more, with ``LAG_START`` moved by the same delay. Each replay therefore
+gives the fourth sweep's results with every lag moved by that delay, and the
+candidate of the fourth detection is found one sample from the target in
+every decision. With ``MOVE_HITS`` at 4 the first two decisions must not
+request a handoff. The field is then written as 1, and the third decision
+must request one to the new lag. The next two decisions run with
+``MOVE_HITS`` at 0, the field is then written as 2, and the third must
+request again. Each request is followed through its copy and switch as
+before. Only the bursts are valid, so the engine cancels nothing but the
+replays that come after the first switch, and their outputs are not
+compared. The replays add six periods, 98,304 cycles.
+
 In the second part entry n of a half must hold sample (n - lag + LEAD) mod
 2048 of the candidate, with LEAD = (TAPS - 1) / 2 rounded down and TAPS read
 from ``ID``. The bench loads 24 random words, the first and last two among
@@ -242,11 +262,33 @@ follow while the copy runs, and ``COPY_BUSY`` must still be set after them.
 Each copy is compared as in the second part, and every store entry that the
 run has written is read back at the end. This part adds about 250,000 cycles.
 
+The fourth part aims forces at the switch cycle. A request that arrives in
+that cycle is held, because the switch is still pending in it, and must
+start its copy eight cycles after the switch. It follows a core reset,
+since the alignment at the end of the second part moves the step
+boundaries against the bench's count of cycles. A force early in period 0
+copies, and in each of the following periods the bench forces the next copy
+while only that switch is pending, with a lag one above the last and the
+candidate alternating between 3 and 4. The force is issued so that the bus
+accepts it at a chosen ``hclk`` edge between nine and four ``clk`` cycles
+before the switch edge. The ``hclk`` edges move against the period from one
+period to the next, and each step takes the edge farthest from the accept
+times already used, until no gap between them is as long as a ``clk``
+cycle. The core cycle in which a force arrives only grows with its accept
+time, one cycle for each ``clk`` period, so the forces reach the core in
+every cycle of a window that includes the switch cycle for any crossing
+latency of four to nine cycles. After each switch ``STATUS`` must show the
+old copy active and the forced one pending with nothing held, ``HANDOFFS``
+one more copy and switch, ``TARGET`` the forced request and the inactive
+half the forced copy. The last forced copy must switch in at the next
+period. The part takes six to nine steps, depending on the phase of the
+clocks, and adds at most eleven periods, about 180,000 cycles.
+
 Clip ECO revision
 -----------------
 
 The directed runs set ``in_clip`` on one sample in sixteen, but the engine
-cancels there only at the end of ``handoff``, whose outputs are not compared.
+cancels there only in parts of ``handoff`` whose outputs are not compared.
 The model's case ``clip`` therefore drives clipped samples while the engine
 cancels: one sample in twelve at random, every sample of antenna 2 in the
 second of two bursts, and a blocker that saturates antenna 5 (the front end

@@ -1013,6 +1013,9 @@
   localparam int PERIOD_CYCLES = 16384;
   localparam int DECISION_STEP = 512;
   localparam int SWEEPS = 4;
+  // Replays of the last planned burst, delayed by one and then two samples
+  localparam int MOVE_SWEEPS = 6;
+  localparam int ALL_SWEEPS = SWEEPS + MOVE_SWEEPS;
 
   // Loop bounds kept in variables, so that Verilator does not unroll the
   // correlation into the generated code
@@ -1020,11 +1023,11 @@
   int candidate_count = 8;
   int lag_count = 32;
 
-  int lag_starts[SWEEPS];
+  int lag_starts[ALL_SWEEPS];
   int window_i[SWEEPS][BURST_STEPS];
   int window_q[SWEEPS][BURST_STEPS];
-  int history_magnitude[SWEEPS][8];
-  int history_lag[SWEEPS][8];
+  int history_magnitude[ALL_SWEEPS][8];
+  int history_lag[ALL_SWEEPS][8];
 
   function automatic int capture_value(int sum, int shift);
     int value;
@@ -1193,19 +1196,41 @@
     sweep_words_loaded = 1'b1;
   endtask
 
-  function automatic longint setting_cycle(int number);
-    if (number < SWEEPS)
-      return longint'(number) * PERIOD_CYCLES + 200;
-    return longint'(SWEEPS - 1) * PERIOD_CYCLES + (BURST_STEP + BURST_STEPS) * 8 + 64;
+  // Delay of a replayed burst against the last planned one, in samples
+  function automatic int move_delay(int sweep);
+    return sweep < SWEEPS ? 0 : sweep < SWEEPS + MOVE_SWEEPS / 2 ? 1 : 2;
   endfunction
+
+  function automatic longint setting_cycle(int number);
+    if (number < ALL_SWEEPS)
+      return longint'(number) * PERIOD_CYCLES + 200;
+    return longint'(ALL_SWEEPS - 1) * PERIOD_CYCLES
+           + (BURST_STEP + move_delay(ALL_SWEEPS - 1) + BURST_STEPS) * 8 + 64;
+  endfunction
+
+  // The replayed bursts after the first switch are cancelled, so their
+  // outputs are not compared
+  task automatic skip_cancelled_bursts(int first_period);
+    longint start;
+    for (int sweep = SWEEPS; sweep < ALL_SWEEPS; sweep++)
+      if (sweep >= first_period) begin
+        start = longint'(sweep) * PERIOD_CYCLES + (BURST_STEP + move_delay(sweep)) * 8;
+        wait_time_index(start - 8);
+        passthrough_check = 1'b0;
+        wait_time_index(start + BURST_STEPS * 8 + 16);
+        passthrough_check = 1'b1;
+      end
+  endtask
 
   // DETECT for the next decision, written before the sweep that it judges
   // ends. The specification does not say at which cycle between the end of
   // a sweep and its decision the tracker reads the field.
-  task automatic next_detect(int sweep, int hits_needed[SWEEPS], int threshold[SWEEPS]);
-    if (sweep >= SWEEPS)
+  task automatic next_detect(int sweep, int hits_needed[ALL_SWEEPS], int threshold[ALL_SWEEPS],
+                             int move_hits[ALL_SWEEPS]);
+    if (sweep >= ALL_SWEEPS)
       return;
-    register_write(DETECT_ADDRESS, 32'(hits_needed[sweep]) << 20 | 32'(threshold[sweep]));
+    register_write(DETECT_ADDRESS, 32'(move_hits[sweep]) << 26 | 32'(hits_needed[sweep]) << 20
+                   | 32'(threshold[sweep]));
     batch_finish();
     check(edge_count - first_normal_edge < longint'(sweep + 2) * PERIOD_CYCLES,
           $sformatf("DETECT for decision %0d written after its sweep ended", sweep));
@@ -1213,9 +1238,10 @@
 
   task automatic test_sweeps();
     int          shift;
-    int          threshold[SWEEPS];
-    int          hits_needed[SWEEPS];
-    int          winner[SWEEPS];
+    int          threshold[ALL_SWEEPS];
+    int          hits_needed[ALL_SWEEPS];
+    int          move_hits[ALL_SWEEPS];
+    int          winner[ALL_SWEEPS];
     int          ordered[$];
     int          target_candidate;
     int          target_lag;
@@ -1226,6 +1252,12 @@
     int          next_setting;
     int          planned[SWEEPS][8];
     int          peaks;
+    int          first_switch;
+    int          move_count;
+    logic        move_up;
+    logic        step_up;
+    logic        moved;
+    logic        running;
     logic [31:0] detection;
 
     // Stream silent except for one aligning sample and one burst per period
@@ -1282,28 +1314,73 @@
                threshold[sweep], winner[sweep]);
     end
     check(winner[0] < 0 && winner[1] < 0, "sweep plan lets a candidate qualify with one hit");
+    for (int sweep = 0; sweep < SWEEPS; sweep++)
+      move_hits[sweep] = 0;
+
+    // The move rule. The last burst comes back one sample later for three
+    // sweeps and two samples later for three more, so each replay gives the
+    // last planned sweep's results with every lag moved by that delay, and
+    // the same candidate is detected one sample from the target. MOVE_HITS is
+    // 4 for two decisions and then lowered to 1, and later 0 for two
+    // decisions and then set to 2, so each third decision must request.
+    for (int sweep = SWEEPS; sweep < ALL_SWEEPS; sweep++) begin
+      for (int step = 0; step < burst_steps; step++)
+        for (int antenna = 0; antenna < candidate_count; antenna++)
+          scripted_sample[longint'(sweep) * PERIOD_CYCLES + (BURST_STEP + move_delay(sweep) + step) * 8
+                          + antenna]
+            = scripted_sample[longint'(SWEEPS - 1) * PERIOD_CYCLES + (BURST_STEP + step) * 8 + antenna];
+      lag_starts[sweep] = (lag_starts[SWEEPS - 1] + move_delay(sweep)) % 2048;
+      for (int candidate = 0; candidate < candidate_count; candidate++) begin
+        history_magnitude[sweep][candidate] = history_magnitude[SWEEPS - 1][candidate];
+        history_lag[sweep][candidate] = (history_lag[SWEEPS - 1][candidate] + move_delay(sweep)) % 2048;
+      end
+      hits_needed[sweep] = 1;
+      threshold[sweep] = threshold[SWEEPS - 1];
+      winner[sweep] = decide(sweep, threshold[sweep], hits_needed[sweep]);
+    end
+    move_hits[SWEEPS] = 4;
+    move_hits[SWEEPS + 1] = 4;
+    move_hits[SWEEPS + 2] = 1;
+    move_hits[SWEEPS + 3] = 0;
+    move_hits[SWEEPS + 4] = 0;
+    move_hits[SWEEPS + 5] = 2;
+    check(winner[SWEEPS - 1] >= 0, "the last planned sweep detects no candidate");
+    first_switch = ALL_SWEEPS;
+    for (int sweep = ALL_SWEEPS - 1; sweep >= 0; sweep--)
+      if (winner[sweep] >= 0)
+        first_switch = sweep + 3;
+    fork
+      skip_cancelled_bursts(first_switch);
+    join_none
     register_write(DETECT_ADDRESS, 32'(hits_needed[0]) << 20 | 32'(threshold[0]));
     batch_finish();
 
     // Each decision lands at step 512 of the period after its sweep, and a
     // copy that it starts switches at the next period. Between them, each
-    // sweep's LAG_START is written in the period before it, and the engine
-    // stops after the last burst, before the first switch.
+    // new LAG_START is written in the period before its sweep, and the
+    // engine stops after the last burst.
     target_candidate = -1;
     target_lag = 0;
     copies = 0;
     switches = 0;
     active_half = 0;
+    move_count = 0;
+    move_up = 1'b0;
+    running = 1'b1;
     next_setting = 1;
-    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+    for (int sweep = 0; sweep < ALL_SWEEPS; sweep++) begin
       decision_cycle = longint'(sweep + 2) * PERIOD_CYCLES + DECISION_STEP * 8;
-      while (next_setting <= SWEEPS && setting_cycle(next_setting) < decision_cycle - 600) begin
+      while (next_setting <= ALL_SWEEPS && setting_cycle(next_setting) < decision_cycle - 600) begin
         wait_time_index(setting_cycle(next_setting));
-        if (next_setting < SWEEPS)
-          register_write(SWEEP_ADDRESS, 32'h1 << 16 | 32'(lag_starts[next_setting]));
-        else
+        if (next_setting == ALL_SWEEPS) begin
           register_write(CTRL_ADDRESS, 32'h0);
+          running = 1'b0;
+        end else if (lag_starts[next_setting] != lag_starts[next_setting - 1]) begin
+          register_write(SWEEP_ADDRESS, 32'h1 << 16 | 32'(lag_starts[next_setting]));
+        end
         batch_finish();
+        check(edge_count - first_normal_edge < longint'(next_setting + 1) * PERIOD_CYCLES,
+              $sformatf("setting for sweep %0d written after the sweep began", next_setting));
         next_setting++;
       end
       wait_time_index(decision_cycle - 600);
@@ -1321,8 +1398,25 @@
                     | 32'(history_lag[sweep][winner[sweep]]) << 16 | 32'(sweep + 1);
         batch_add(1'b0, DETECTION_ADDRESS, detection, '1, RESULT_OKAY);
       end
-      if (winner[sweep] >= 0 && (winner[sweep] != target_candidate
+
+      // Consecutive detections one sample to the same side of the target
+      moved = 1'b0;
+      if (winner[sweep] < 0 || winner[sweep] != target_candidate
+          || history_lag[sweep][winner[sweep]] == target_lag
+          || !near_lag(history_lag[sweep][winner[sweep]], target_lag)) begin
+        move_count = 0;
+      end else begin
+        step_up = history_lag[sweep][winner[sweep]] == (target_lag + 1) % 2048;
+        move_count = move_count > 0 && step_up == move_up ? move_count + 1 : 1;
+        move_up = step_up;
+        moved = move_hits[sweep] != 0 && move_count >= move_hits[sweep];
+        $display("decision %0d: move %0d to the same side, MOVE_HITS %0d", sweep, move_count,
+                 move_hits[sweep]);
+      end
+
+      if (winner[sweep] >= 0 && (winner[sweep] != target_candidate || moved
                                  || !near_lag(history_lag[sweep][winner[sweep]], target_lag))) begin
+        move_count = 0;
         target_candidate = winner[sweep];
         target_lag = history_lag[sweep][winner[sweep]];
         copies++;
@@ -1331,15 +1425,15 @@
                   32'h8000_0000 | 32'(target_candidate) << 28 | 32'(target_lag) << 16, '1,
                   RESULT_OKAY);
         batch_finish();
-        next_detect(sweep + 1, hits_needed, threshold);
+        next_detect(sweep + 1, hits_needed, threshold, move_hits);
         wait_time_index(decision_cycle + 2000);
         verify_half(1 - active_half, target_candidate, target_lag);
         wait_time_index(longint'(sweep + 3) * PERIOD_CYCLES + 300);
         active_half = 1 - active_half;
         switches++;
         batch_add(1'b0, STATUS_ADDRESS,
-                  status_value(active_half, target_candidate, target_lag, 1'b0, 1'b0), '1,
-                  RESULT_OKAY);
+                  status_value(active_half, target_candidate, target_lag, 1'b0, 1'b0)
+                  | 32'(running) << STATUS_RUNNING, '1, RESULT_OKAY);
         batch_add(1'b0, HANDOFFS_ADDRESS, 32'(switches) << 16 | 32'(copies), '1, RESULT_OKAY);
         batch_finish();
       end else begin
@@ -1348,7 +1442,7 @@
                   : 32'h8000_0000 | 32'(target_candidate) << 28 | 32'(target_lag) << 16, '1,
                   RESULT_OKAY);
         batch_finish();
-        next_detect(sweep + 1, hits_needed, threshold);
+        next_detect(sweep + 1, hits_needed, threshold, move_hits);
       end
     end
     check(sweep_words_loaded, "candidate words not all loaded");
@@ -1574,6 +1668,175 @@
     memory_verify_all();
   endtask
 
+  // Forces in the switch cycle
+  // A force that reaches the core in the switch cycle is held behind the
+  // switch. No transfer can be timed to a core cycle, so each period takes
+  // one hclk edge to accept the force, chosen against the switch edge and as
+  // far as it can be from the accept times already used, until no gap among
+  // them is as long as a clk cycle. The arrival cycle grows by one for each
+  // clk period of accept time, so one force lands in the switch cycle for
+  // any crossing latency of SWITCH_FORCE_LATEST to SWITCH_FORCE_EARLIEST
+  // cycles. A core reset comes first, because the alignment at the end of
+  // test_handoff moves the switch against the bench's count of cycles.
+  localparam int SWITCH_FORCE_EARLIEST = 9;
+  localparam int SWITCH_FORCE_LATEST = 4;
+  localparam int SWITCH_FORCE_STEP_LIMIT = 12;
+
+  function automatic real largest_gap(real accepted[$], real first, real last);
+    real points[$];
+    real gap;
+    points = accepted;
+    points.push_back(first);
+    points.push_back(last);
+    points.sort();
+    gap = 0.0;
+    for (int k = 1; k < points.size(); k++)
+      if (points[k] - points[k - 1] > gap)
+        gap = points[k] - points[k - 1];
+    return gap;
+  endfunction
+
+  function automatic real nearest_distance(real accepted[$], real first, real last, real point);
+    real distance;
+    distance = point - first < last - point ? point - first : last - point;
+    foreach (accepted[k])
+      if ((point > accepted[k] ? point - accepted[k] : accepted[k] - point) < distance)
+        distance = point > accepted[k] ? point - accepted[k] : accepted[k] - point;
+    return distance;
+  endfunction
+
+  task automatic test_switch_cycle_forces();
+    int           candidate;
+    int           lag;
+    int           half;
+    int           next_candidate;
+    int           next_lag;
+    int           copies;
+    int           switches;
+    int           steps;
+    int           id;
+    longint       switch_cycle;
+    longint       now_hclk;
+    longint       chosen_hclk;
+    real          clk_spacing;
+    real          hclk_spacing;
+    real          first;
+    real          last;
+    real          relative;
+    real          best_distance;
+    real          accepted[$];
+    realtime      now;
+    realtime      switch_time;
+    logic [31:0]  value;
+    ahb_request_t request;
+    ahb_outcome_t outcome;
+
+    watchdog_ns = $realtime + real'(SWITCH_FORCE_STEP_LIMIT + 3) * PERIOD_CYCLES * period_ns * 1.5;
+    core_reset(CORE_RESET_CYCLES);
+    registers_reset_model();
+    wait_core_ready();
+    check_reset_state();
+
+    // First copy, early in period 0, which switches at period 1
+    candidate = 3;
+    lag = random_below(2048);
+    half = 1;
+    force_handoff(candidate, lag);
+    copies = 1;
+    switches = 0;
+
+    // Edge spacings of both clocks as simulated, and the window of accept
+    // times against the switch edge
+    @(negedge clk);
+    now = $realtime;
+    @(negedge clk);
+    clk_spacing = $realtime - now;
+    @(negedge hclk);
+    now = $realtime;
+    @(negedge hclk);
+    hclk_spacing = $realtime - now;
+    first = -real'(SWITCH_FORCE_EARLIEST) * clk_spacing;
+    last = -real'(SWITCH_FORCE_LATEST) * clk_spacing;
+
+    steps = 0;
+    while (steps < SWITCH_FORCE_STEP_LIMIT && largest_gap(accepted, first, last) >= clk_spacing) begin
+      next_candidate = candidate == 3 ? 4 : 3;
+      next_lag = (lag + 1) % 2048;
+
+      // Only the switch of the last copy is pending
+      switch_cycle = ((edge_count - first_normal_edge) / PERIOD_CYCLES + 1) * PERIOD_CYCLES;
+      wait_time_index(switch_cycle - 1000);
+      batch_add(1'b0, STATUS_ADDRESS, 32'h1 << STATUS_SWITCH_PENDING,
+                32'h1 << STATUS_COPY_BUSY | 32'h1 << STATUS_SWITCH_PENDING | 32'h1 << STATUS_REQUEST_HELD,
+                RESULT_OKAY);
+      batch_finish();
+
+      // Switch edge and hclk grid of this period
+      wait_time_index(switch_cycle - 200);
+      switch_time = $realtime + real'(switch_cycle - core_cycle()) * clk_spacing - clk_spacing / 2.0;
+      @(negedge hclk);
+      now = $realtime;
+      now_hclk = ahb.hclk_count;
+
+      // The accept edge in the window farthest from the earlier ones
+      chosen_hclk = -1;
+      best_distance = 0.0;
+      for (longint edge_number = now_hclk + 2; ; edge_number++) begin
+        relative = now + real'(edge_number - now_hclk) * hclk_spacing - hclk_spacing / 2.0 - switch_time;
+        if (relative > last)
+          break;
+        if (relative >= first && (chosen_hclk < 0
+                                  || nearest_distance(accepted, first, last, relative) > best_distance)) begin
+          chosen_hclk = edge_number;
+          best_distance = nearest_distance(accepted, first, last, relative);
+        end
+      end
+      check(chosen_hclk >= 0, "no hclk edge inside the window of accept times");
+      relative = now + real'(chosen_hclk - now_hclk) * hclk_spacing - hclk_spacing / 2.0 - switch_time;
+      accepted.push_back(relative);
+
+      // The force, accepted at that edge
+      value = FORCE_GO | 32'(next_lag) << 16 | 32'(next_candidate);
+      request = ahb.transfer_request(1'b1, FORCE_ADDRESS, value, SIZE_WORD);
+      request.start_cycle = chosen_hclk - 1;
+      ahb.issue(request, id);
+      ahb.await(id, outcome);
+      register_model[FORCE_ADDRESS] = value & FORCE_MASK;
+      check(outcome.result == RESULT_OKAY && outcome.accept_cycle == chosen_hclk,
+            $sformatf("force of step %0d accepted at hclk %0d %s, planned at hclk %0d", steps,
+                      outcome.accept_cycle, result_name(outcome.result), chosen_hclk));
+      $display("switch force %0d: accepted %0.3f ns from the switch edge of cycle %0d", steps,
+               relative, switch_cycle);
+
+      // The old copy has switched in, and the forced one has run and waits
+      wait_time_index(switch_cycle + 1000);
+      copies++;
+      switches++;
+      batch_add(1'b0, STATUS_ADDRESS, status_value(half, candidate, lag, 1'b0, 1'b1), '1, RESULT_OKAY);
+      batch_add(1'b0, HANDOFFS_ADDRESS, 32'(switches % 65536) << 16 | 32'(copies % 65536), '1,
+                RESULT_OKAY);
+      batch_add(1'b0, TARGET_ADDRESS, 32'h8000_0000 | 32'(next_candidate) << 28 | 32'(next_lag) << 16,
+                '1, RESULT_OKAY);
+      batch_finish();
+      verify_half(1 - half, next_candidate, next_lag);
+      candidate = next_candidate;
+      lag = next_lag;
+      half = 1 - half;
+      steps++;
+    end
+    check(largest_gap(accepted, first, last) < clk_spacing,
+          $sformatf("accept times leave a gap of %0.3f ns after %0d steps", largest_gap(accepted, first, last),
+                    steps));
+
+    // The last forced copy switches in
+    switch_cycle = ((edge_count - first_normal_edge) / PERIOD_CYCLES + 1) * PERIOD_CYCLES;
+    wait_time_index(switch_cycle + 1000);
+    switches++;
+    batch_add(1'b0, STATUS_ADDRESS, status_value(half, candidate, lag, 1'b0, 1'b0), '1, RESULT_OKAY);
+    batch_add(1'b0, HANDOFFS_ADDRESS, 32'(switches % 65536) << 16 | 32'(copies % 65536), '1, RESULT_OKAY);
+    batch_finish();
+  endtask
+
   task automatic run_directed(string name);
     start_directed();
     case (name)
@@ -1588,6 +1851,7 @@
         check_reset_state();
         test_handoff();
         test_copy_start_writes();
+        test_switch_cycle_forces();
       end
       default: fail($sformatf("unknown run %s", name));
     endcase
