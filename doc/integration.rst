@@ -160,14 +160,15 @@ Each timing model is written in an OpenROAD session with only its own
 corner's libraries and SPEF loaded, because with several corners in one
 session the fast model takes the slow clock-to-output and hides hold misses at
 the chip level. The models are timed in functional mode from the constraints
-without the input driving cell, since a model counts that cell into every arc.
+without the input driving cell, since a model counts that cell into every arc,
+and with ``scan_en`` left free.
 They include the block's own derates. Each has the clock-to-output arcs of
 every output, setup and hold arcs of the inputs, and the clock tree's shortest
 and longest insertion delays. The arcs count from the clock pin, so they
 include the insertion delay. ``rst_n`` has a setup arc only, because its hold
-check is false. ``scan_en``, ``test_mode`` and ``htrans[0]`` have no arcs,
-because the first two are held by case analysis in functional mode and the
-last is not read. VDD and VSS appear as inputs without arcs, as OpenROAD
+check is false. Because ``scan_en`` is free, the models have its setup and
+hold arcs to ``clk``, and those of the scan inputs and outputs. ``test_mode``
+and ``htrans[0]`` have no arcs, because neither is read. VDD and VSS appear as inputs without arcs, as OpenROAD
 writes them.
 
 Every port meets a flop before any SRAM, so no arc of the models runs through
@@ -193,9 +194,10 @@ Chip integration uses the views as follows:
   The SRAMs have no layout in the platform and stay empty cells in the GDS.
 - The Liberty at SS and FF times the chip's paths to and from the block, with
   the chip's own drivers and loads on the ports.
-- The netlist and the SPEF time the block flat in the chip, for example in
-  scan shift with the ``shift`` constraints, where the models have no arcs on
-  the scan enable.
+- The netlist and the SPEF time the block flat in the chip. The ``shift``
+  constraints hold ``test_mode`` high and leave ``scan_en`` free, so flat
+  timing with them checks the scan enable's paths to every scan flop and
+  clock gate as well as the shift and capture paths.
 - The netlist is the block's source for chip LVS and gate-level simulation.
 
 ``make views`` builds a revision's layout first where it is missing, and
