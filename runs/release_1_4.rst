@@ -97,13 +97,14 @@ stage       setup, hold ps what happened
 6_2_grt     -64.6, -10.3   193 hold buffers for 117 endpoints, then the full
                            global route
 6_3_route   -103.2, -5.3   0 violations
-6_4_eco     n/a            55 cells resized (40 threshold swaps), 56 hold
-                           buffers for 48 endpoints; 279 nets to route
+6_4_eco     +8.3, +5.7     55 cells resized (40 threshold swaps), 56 hold
+                           buffers for 48 endpoints; 279 nets routed, 0
+                           violations after the sixth iteration
 =========== ============== ===================================================
 
 The figures are the flow's own, at SS and FF with the scan enable free, at
-the end of each session (6_3_route's on its extracted wires, as the next
-round reads them).
+the end of each session; those of 6_3_route and 6_4_eco are on their extracted
+wires, as the next round reads them.
 
 Not run
 -------
