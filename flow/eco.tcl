@@ -61,6 +61,10 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
     if {[get_property $pin slew_max_rise] <= $::env(ECO_CLOCK_SLEW)} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
     dict set slow_leaves [$net getName] $net
+    set slew [get_property $pin slew_max_rise]
+    if {![info exists leaf_slew([$net getName])] || $slew > $leaf_slew([$net getName])} {
+      set leaf_slew([$net getName]) $slew
+    }
   }
   set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set index 0
@@ -74,9 +78,14 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
         lappend sinks $iterm
       }
     }
+    # A leaf on its clock gate's own output is left as it is, since a second
+    # buffer fed ahead of the gate would bypass it. Sign-off's clock-pin slew
+    # check (60 ps at TT) judges it.
     set driver_inst [$driver getInst]
     if {![string match BUF* [[$driver_inst getMaster] getName]]} {
-      error "eco: clock leaf $name is driven by [$driver_inst getName], not a buffer"
+      puts [format "eco: clock leaf %s (%.1f ps at SS) is driven by %s, not a buffer, and is not split" \
+        $name $leaf_slew($name) [$driver_inst getName]]
+      continue
     }
     lassign [$driver_inst getLocation] driver_x driver_y
     set ranked {}

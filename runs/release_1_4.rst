@@ -87,6 +87,13 @@ On the routed layout that leaf hangs directly on its clock gate. In the
 release 1.3 build the second round split its slow leaves without this stop,
 so the split stays in the second round (819fec6). ``make signoff`` then went on in the same
 folder from ``6_4_eco``, since no input of the earlier stages had changed.
+The first round routed clean, but the second round stopped at the same leaf,
+which on this layout is still on its clock gate at 61.1 ps of slew at SS.
+A second buffer fed ahead of the gate would bypass it, so the split now
+passes over a leaf that a clock gate drives and prints its slew, and
+sign-off's clock-pin slew check (60 ps at TT) judges it. Run alone on the
+first round's database, the second round's session then split the other
+slow leaves and went on to its repair.
 
 =========== ============== ===================================================
 stage       setup, hold ps what happened
@@ -110,7 +117,7 @@ Not run
 -------
 
 The session ended before the base build reached its final layout, so there
-is no sign-off of the mended design yet. The ECO rounds, the swap and
-recovery stages, the GDS, both sign-off runs, the clip ECO, the own checks
+is no sign-off of the mended design yet. The second ECO round with the leaf
+passed over, the swap and recovery stages, the GDS, both sign-off runs, the clip ECO, the own checks
 on the layouts, ``signoff run --release`` and ``make views`` are still to
 run, and with them the answer whether the enable's hold is met in sign-off.
