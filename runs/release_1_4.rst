@@ -92,8 +92,10 @@ which on this layout is still on its clock gate at 61.1 ps of slew at SS.
 A second buffer fed ahead of the gate would bypass it, so the split now
 passes over a leaf that a clock gate drives and prints its slew, and
 sign-off's clock-pin slew check (60 ps at TT) judges it. Run alone on the
-first round's database, the second round's session then split the other
-slow leaves and went on to its repair.
+first round's database, the second round's session then split the four
+other slow leaves, resized or added 29 cells (24 hold buffers) and ended its
+hold repair at +10.0 ps, the scan enable's paths counted 20 ps early. Its
+route did not run.
 
 =========== ============== ===================================================
 stage       setup, hold ps what happened
