@@ -118,8 +118,19 @@ wires, as the next round reads them.
 Not run
 -------
 
-The session ended before the base build reached its final layout, so there
+A clean ``SIGNOFF_FLAGS=--record make signoff`` of a0c4e75 started in an
+empty build folder and had reached the global route stage when the session
+ended, which stopped it. Its stages so far repeat the first attempt's
+figures (global placement converged at iteration 441, 819 hold buffers at
+the clock tree stage), as the inputs of those stages are the same. So there
 is no sign-off of the mended design yet. The second ECO round with the leaf
-passed over, the swap and recovery stages, the GDS, both sign-off runs, the clip ECO, the own checks
-on the layouts, ``signoff run --release`` and ``make views`` are still to
-run, and with them the answer whether the enable's hold is met in sign-off.
+passed over, the swap and recovery stages, the GDS, both sign-off runs, the
+clip ECO, the own checks on the layouts, ``signoff run --release`` and
+``make views`` are still to run, and with them the answer whether the
+enable's hold is met in sign-off and whether the gate-driven leaf passes the
+clock-pin slew check. The integration notes still give release 1.1's clock
+arrivals, to be replaced by this layout's.
+
+CI trials (``.ci/run`` on a fresh clone with an empty home folder) of
+be6d2c6 and a0c4e75 passed 11 of 11, in 23.2 and 19.8 minutes beside a
+build.
