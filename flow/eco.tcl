@@ -141,6 +141,9 @@ free_scan_enable
 # swaps, gate cloning) are left out, since they were the first to stop.
 global_route -congestion_iterations 50 -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10
+# The libraries' slew limit of 320 ps, which sign-off checks, on the
+# extracted wires (repair_extracted_slew in flow/platform.tcl)
+repair_extracted_slew 320 10 $to
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering \
   -skip_pin_swap -skip_gate_cloning -verbose
 repair_hold 10

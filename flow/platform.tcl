@@ -85,6 +85,102 @@ proc repair_hold {margin} {
   set_input_delay {*}$::core -min 0 $scan_enable
 }
 
+# Slew on the extracted wires
+# repair_design judges a net on its own estimate of the wires, which the
+# routed sessions do not make, so it can find a net over the limit on the
+# extracted wires and change nothing. On the build of a0c4e75 both ECO rounds
+# left net6805, a BUFx6f driving 30 loads, at up to 373.8 ps on its far loads
+# against sign-off's 320 ps, and repair_design on that layout reported one
+# slew violation and resized nothing. Here every input pin is read on the
+# extracted wires, and the driver of each net over the limit less the
+# margin takes the smallest cell of its kind and threshold flavour that
+# brings the net under it, or the strongest if none does; where the wire
+# still keeps the net over, the loads over the target take a buffer of their
+# own. Flops, clock gates and clock nets are left alone. Returns the number
+# of cells resized or added; added buffers are named after the prefix.
+proc net_max_slew {net} {
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set slew [get_property $load slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+proc repair_extracted_slew {limit_ps margin_ps prefix} {
+  set target [expr {$limit_ps - $margin_ps}]
+  set nets [dict create]
+  foreach pin [get_pins -quiet */* -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $target} continue
+    if {[get_property $pin is_clock]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict set nets [get_full_name $net] $net
+  }
+  set changed 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "slew: net $name at [format %.1f [net_max_slew $net]] ps has no single cell driver, left"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {![regexp {^([A-Z0-9]+?)x([0-9p]+f?)_ASAP7_75t_(L|SL|R)$} $ref -> kind size flavour]
+        || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $kind]} {
+      puts "slew: net $name at [format %.1f [net_max_slew $net]] ps, driver $ref left"
+      continue
+    }
+    set before [net_max_slew $net]
+    set area [get_property [lindex [get_lib_cells */$ref] 0] area]
+    set candidates {}
+    foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$flavour] {
+      set other [get_name $lib_cell]
+      if {![regexp "^${kind}x\\d+f?_ASAP7_75t_$flavour\$" $other]} continue
+      set other_area [get_property $lib_cell area]
+      if {$other_area > $area} { lappend candidates [list $other_area $other] }
+    }
+    set candidates [lsort -unique $candidates]
+    set chosen $ref
+    foreach candidate [lsort -real -index 0 $candidates] {
+      set chosen [lindex $candidate 1]
+      replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+      if {[net_max_slew $net] <= $target} break
+    }
+    if {$chosen ne $ref} {
+      incr changed
+      puts [format "slew: net %s from %.1f to %.1f ps, %s %s to %s" $name $before [net_max_slew $net] \
+        [get_full_name $cell] $ref $chosen]
+    }
+    if {[net_max_slew $net] <= $target} continue
+    # The wire still sets the slew: the loads over the target take a buffer
+    # of their own, placed at their centre.
+    set far {}
+    set x 0.0
+    set y 0.0
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      if {[get_property $load slew_max] <= $target} continue
+      lappend far $load
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {$x / [llength $far] / $micron}]
+    set y [expr {$y / [llength $far] / $micron}]
+    incr ::slew_buffer_count
+    set buffer ${prefix}_slew_buffer_$::slew_buffer_count
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$flavour] 0] -net $name \
+      -load_pins $far -location [list $x $y] -buffer_name $buffer -net_name ${prefix}_slew_net
+    incr changed
+    puts [format "slew: net %s, %d loads over %.0f ps to a new buffer on %s at (%.1f, %.1f) um; now %.1f and %.1f ps" \
+      $name [llength $far] $target [get_full_name [get_nets -of_objects [lindex $far 0]]] $x $y [net_max_slew $net] \
+      [net_max_slew [get_nets -of_objects [lindex $far 0]]]]
+  }
+  return $changed
+}
+set ::slew_buffer_count 0
+
 # Cells that repair may not use: the platform's congestion list, scan-less
 # flops and the clock gates, which come only from the RTL.
 proc set_dont_use_cells {} {

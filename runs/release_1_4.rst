@@ -115,22 +115,118 @@ The figures are the flow's own, at SS and FF with the scan enable free, at
 the end of each session; those of 6_3_route and 6_4_eco are on their extracted
 wires, as the next round reads them.
 
+The release build
+-----------------
+
+``SIGNOFF_FLAGS=--record make signoff`` at a0c4e75, in an empty build
+folder at eight threads, with a CI trial of 808cc3d beside it for its first
+twenty minutes. The base reached its GDS in 198 minutes (``final`` step,
+11,884 s). The stages repeat the first attempt's figures up to 6_4_eco,
+as their inputs are the same:
+
+=========== ============== ===================================================
+stage       setup, hold ps what happened
+=========== ============== ===================================================
+4_gplace    n/a            converged at iteration 441
+6_1_cts     +2.1, +8.6     819 hold buffers
+6_2_grt     -64.6, -10.3   193 hold buffers
+6_3_route   -103.2, -5.3   0 violations
+6_4_eco     +8.3, +5.7     146 cells new or resized (47 slew buffers in 25
+                           nets, 56 hold buffers), 279 nets routed, 0
+                           violations after the sixth iteration
+6_5_eco     +8.3, -1.4     four slow leaves split (``force_clock``, 61.1 ps at
+                           SS, passed over), 1 slew buffer, 24 hold buffers;
+                           hold repair ended at +10.0 ps; 57 nets routed, 0
+                           violations after the fourth iteration
+6_6_vt      +8.3, -1.4     no swap needed
+6_7_recover +8.5, -1.4     1,446 SLVT cells to LVT; SLVT 193 of 57,181 cells
+                           (0.3%)
+=========== ============== ===================================================
+
+The figures of 6_4_eco are those that the next round read on its extracted
+wires; those of 6_5_eco on are the stage sessions' at SS and FF on the
+final extracted wires, with the scan enable free.
+
+Sign-off fails on three checks, the same in both revisions::
+
+   SIGNOFF FAIL ric (not signed off): 25 passed; failed: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* ``slack``: hold -1.4 ps at FF in both modes, on one shift path,
+  ``u_capture.capture_word[93]$_DFF_P_/QN`` to
+  ``u_capture.capture_word[111]$_DFF_P_/SI`` (1 of 18,361 endpoints in
+  ``func``, 1 of 26,641 in ``shift``). The capturing flop is one of the nine
+  sinks that the second round moved from leaf ``clknet_clk_gate20_1_5`` to
+  the new buffer ``clkbuf_split_0``, while the launching flop stayed on the
+  old leaf. The round repairs hold in the same session as the split, and
+  there the new clock net has no extracted wire, so the buffer's delay on
+  its routed wire comes later than the session saw: the round ended hold
+  at +10.0 ps and the routed layout reads -1.4 ps. The next two shift paths,
+  at +3.3 and +4.0 ps, end on flops of the split leaf ``clknet_split_3``.
+* ``electrical``: 8 pins over the 320 ps slew limit at every corner and in
+  both modes, worst ``_58123_/B`` at 373.8 ps at SS. All eight are loads of
+  ``net6805``, which a BUFx6f placement buffer drives to 30 loads. The
+  driver and its loads are the same from 6_3_route on, and an OpenROAD
+  session on 6_7_recover with the extracted wires reports the same eight
+  pins, so both ECO rounds left the net as routed. Their ``repair_design``
+  runs after a global route and warns that it has no estimated parasitics
+  and uses wire load models (EST-0027); why it passed over this net while
+  it mended 25 others in the first round was not found.
+* ``routing``: 5 M6 spacing markers where two default-rule nets run beside
+  trunk nets on CLK_5W2S, ``net5720`` beside ``clknet_clk_1_0`` at (160.26,
+  71.22) um and ``net6641`` beside ``clknet_clk_4_7`` at (189.08, 79.41)
+  um. The check holds ruled nets to the LEF's spacing, not to their
+  rule's, so these are spacing markers of the LEF beside the trunk rule's
+  160 nm wire. The sign-off DRC deck passes (0 markers), and the routes of
+  the stages reported 0 violations. Which stage laid these wires was not
+  looked into.
+
+Met in the same run: setup +8.5 ps at SS; hold +18.3 and +6.8 ps at SS and
+TT; clock-pin slew 44.6 ps at TT against 60 (``force_clock`` on its gate
+included); register skew 64.7 ps; port skew 29.3 ps in ``func``; IR drop
+1.35%; DRC 0 markers; LVS, equivalence, crossings, gate-level simulation
+of all twelve runs, coverage and mutants passed. 57,181 placed cells,
+8,431.6 um2, 541.0 mm of routed wire, 118.54 mW at TT.
+
+The scan enable is timed in the ``shift`` mode of this run: its worst hold
+is +41.6 ps at FF (+66.4 at TT, +109.4 at SS) on ``spare_g55_flop/SE``, over
+8,280 endpoints, and its worst setup +5.78 ns at SS, on a clock gate's SE
+(``sta.tsv`` of the run's shift timing).
+
+Mends after the build
+---------------------
+
+The slew miss: ``repair_design``, run on this layout's ``6_7_recover``
+database with its extracted wires read, reported "Found 1 slew violations"
+and changed no cell, and the eight pins stayed at up to 373.8 ps. The ECO
+rounds now run ``repair_extracted_slew`` (``flow/platform.tcl``) after it,
+which reads every input pin's slew on the extracted wires. On the same
+database it gave::
+
+   slew: net net6805 from 373.8 to 350.3 ps, place6805 BUFx6f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+   slew: net net6805, 8 loads over 310 ps to a new buffer on t_slew_net10353 at (286.9, 16.5) um; now 221.8 and 14.7 ps
+
+after which ``report_check_types -max_slew -violators`` listed no pin, and
+a second pass changed nothing. The strongest driver alone leaves the net at
+350.3 ps, so the wire sets the slew and the far loads take a buffer of their
+own. The new net is read without wires, as it has none yet. Neither this
+session nor a build has routed the change. The swap-back stage
+(``6_7_recover``) trades SLVT cells for LVT by setup slack alone and does
+not read slew, so it could still slow a driver over the limit after the
+last repair; on this layout the driver was LVT from the route on.
+
+@TRIAL@
 Not run
 -------
 
-A clean ``SIGNOFF_FLAGS=--record make signoff`` of a0c4e75 started in an
-empty build folder and had reached the global route stage when the session
-ended, which stopped it. Its stages so far repeat the first attempt's
-figures (global placement converged at iteration 441, 819 hold buffers at
-the clock tree stage), as the inputs of those stages are the same. So there
-is no sign-off of the mended design yet. The second ECO round with the leaf
-passed over, the swap and recovery stages, the GDS, both sign-off runs, the
-clip ECO, the own checks on the layouts, ``signoff run --release`` and
-``make views`` are still to run, and with them the answer whether the
-enable's hold is met in sign-off and whether the gate-driven leaf passes the
-clock-pin slew check. The integration notes still give release 1.1's clock
-arrivals, to be replaced by this layout's.
+Since the base failed sign-off, ``signoff run --release`` and ``make
+views`` were not run, the integration notes keep release 1.1's clock
+arrivals, and the figures that the ``--record`` runs wrote to
+runs/signoff.csv were not committed: that file keeps release 1.3's. No fix
+of the three misses has been run yet; the causes above point to splitting
+the slow leaves in the first ECO round, which the passed-over gate leaf now
+allows, so that the second round repairs hold on their extracted wires, and
+to a slew repair that reads the extracted wires.
 
 CI trials (``.ci/run`` on a fresh clone with an empty home folder) of
 be6d2c6 and a0c4e75 passed 11 of 11, in 23.2 and 19.8 minutes beside a
-build.
+build, and of 808cc3d, 11 of 11 in 19.1 minutes beside this build.

@@ -76,4 +76,7 @@ rel-13a 36c47a6 3       final +11.9    0        +0.3 FF  0      4 (drc) 57,789  
 clip13a 36c47a6 3       eco   +11.9    0        +0.3 FF  0      4 (drc) 57,789           8,481      release_1_3.rst
 route14 d4853c8 3       route -103.2   -1,363.8 -5.3     0      0 (drt) n/a              n/a        release_1_4.rst
 eco-14a 819fec6 3       eco   +8.3     0        +5.7     0      0 (drt) n/a              n/a        release_1_4.rst
+eco-14b a0c4e75 3       eco   +8.3     0        -1.4 FF  0      0 (drt) n/a              n/a        release_1_4.rst
+rel-14a a0c4e75 3       final +8.5     0        -1.4 FF  0      0 (drc) 57,181           8,432      release_1_4.rst
+clip14a a0c4e75 3       eco   +8.5     0        -1.4 FF  0      0 (drc) 57,181           8,432      release_1_4.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
