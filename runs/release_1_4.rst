@@ -177,8 +177,35 @@ Sign-off fails on three checks, the same in both revisions::
   um. The check holds ruled nets to the LEF's spacing, not to their
   rule's, so these are spacing markers of the LEF beside the trunk rule's
   160 nm wire. The sign-off DRC deck passes (0 markers), and the routes of
-  the stages reported 0 violations. Which stage laid these wires was not
-  looked into.
+  the stages reported 0 violations. Both nets were rerouted by the first
+  ECO round: an odb probe counts 208 and 193 wire shapes on them in
+  6_3_route and 154 and 147 from 6_4_eco on, while the two trunk nets keep
+  theirs. The markers were not looked for in 6_3_route itself.
+
+The own checks in the same ``make signoff`` ended ``15 passed, 5 failed``:
+the two sign-off runs, ``make check-l3`` and ``make check-clock-rules`` on
+both revisions failed.
+
+* ``make check-l3``: the L3 update error inputs keep 61.8 ps of setup at SS
+  on the base, against the 72 ps that the base must hold for the clip ECO
+  (release 1.3: +90.0 ps). The clip ECO's own figure on its layout is
+  62.4 ps, above its 60 ps. Why the margin fell by 28 ps was not looked
+  into; the RTL change is outside that loop.
+* ``make check-clock-rules``: 2 of 197,690 neighbour shapes closer than the
+  rule, on the same two net pairs as sign-off's routing markers:
+  ``clknet_clk_1_0`` 0.032 um from ``net5720`` on M6 at (131.020, 71.232)
+  and ``clknet_clk_4_7`` 0.032 um from ``net6641`` at (188.044, 79.424),
+  where the rule asks 0.064 um. The ECO layout gives the same two.
+
+Passed: scan, reset4, floorplan, register names, the corner report, spares
+(73 groups complete and free, every cell within 29.7 um of one), and on the
+ECO layout scan, reset4, floorplan, the corner report, spares, the layer
+comparison (13 of 43 layers differ, none outside the metal stack) and the
+route check's self-test. ``make eco-clip`` used 4 spares of the clip field
+and no cell more (0 added or removed; 4 nets added, 11 touched) and routed
+in three attempts. The corner report's clock arrivals at SS: flops 392.6 to
+465.4 ps (mean 426.0), macros 376.8 to 478.4 ps; at FF flops 257.7 to
+315.0 ps.
 
 Met in the same run: setup +8.5 ps at SS; hold +18.3 and +6.8 ps at SS and
 TT; clock-pin slew 44.6 ps at TT against 60 (``force_clock`` on its gate
@@ -214,18 +241,25 @@ session nor a build has routed the change. The swap-back stage
 not read slew, so it could still slow a driver over the limit after the
 last repair; on this layout the driver was LVT from the route on.
 
-@TRIAL@
+The hold miss: a copy of this build's folder up to 6_3_route was run on
+again with the slow leaves split in the first ECO round instead of the
+second (``ECO_CLOCK_SLEW=55`` on 6_4_eco), so that the second round repairs
+hold with the split leaves on extracted wires. The passed-over gate leaf now
+lets the first round split. The run was still in the first round's route
+when the session ended, so it decided nothing, and the change is not on
+main.
+
 Not run
 -------
 
 Since the base failed sign-off, ``signoff run --release`` and ``make
 views`` were not run, the integration notes keep release 1.1's clock
 arrivals, and the figures that the ``--record`` runs wrote to
-runs/signoff.csv were not committed: that file keeps release 1.3's. No fix
-of the three misses has been run yet; the causes above point to splitting
-the slow leaves in the first ECO round, which the passed-over gate leaf now
-allows, so that the second round repairs hold on their extracted wires, and
-to a slew repair that reads the extracted wires.
+runs/signoff.csv were not committed: that file keeps release 1.3's. No
+build has run a mend of the five misses yet. The slew repair is on main and
+was run in a session only; the split in the first round ran as far as the
+first round's route; the spacing markers beside the trunk rule in the first
+round's route and the L3 margin have no mend yet.
 
 CI trials (``.ci/run`` on a fresh clone with an empty home folder) of
 be6d2c6 and a0c4e75 passed 11 of 11, in 23.2 and 19.8 minutes beside a
