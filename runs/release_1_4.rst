@@ -245,9 +245,12 @@ The hold miss: a copy of this build's folder up to 6_3_route was run on
 again with the slow leaves split in the first ECO round instead of the
 second (``ECO_CLOCK_SLEW=55`` on 6_4_eco), so that the second round repairs
 hold with the split leaves on extracted wires. The passed-over gate leaf now
-lets the first round split. The run was still in the first round's route
-when the session ended, so it decided nothing, and the change is not on
-main.
+lets the first round split. The first round passed over ``force_clock``
+(61.2 ps at SS), split the same four leaves, added 67 hold buffers and
+routed with 0 violations; the second round's session read setup +8.3 ps
+and hold +0.6 ps on those extracted wires, with the scan enable free, at SS
+and FF. Its repair and route had not ended when the session did, so the run
+decided nothing about the final layout, and the change is not on main.
 
 Not run
 -------
