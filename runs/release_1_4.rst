@@ -266,4 +266,5 @@ round's route and the L3 margin have no mend yet.
 
 CI trials (``.ci/run`` on a fresh clone with an empty home folder) of
 be6d2c6 and a0c4e75 passed 11 of 11, in 23.2 and 19.8 minutes beside a
-build, and of 808cc3d, 11 of 11 in 19.1 minutes beside this build.
+build, of 808cc3d, 11 of 11 in 19.1 minutes beside this build, and of
+02651f5, with the slew repair, 11 of 11 in 20.5 minutes beside the rerun.
