@@ -249,8 +249,9 @@ lets the first round split. The first round passed over ``force_clock``
 (61.2 ps at SS), split the same four leaves, added 67 hold buffers and
 routed with 0 violations; the second round's session read setup +8.3 ps
 and hold +0.6 ps on those extracted wires, with the scan enable free, at SS
-and FF. Its repair and route had not ended when the session did, so the run
-decided nothing about the final layout, and the change is not on main.
+and FF. Its repair added 23 hold buffers, and its route had not ended when
+the session did, so the run decided nothing about the final layout, and the
+change is not on main.
 
 Not run
 -------
