@@ -129,9 +129,11 @@ moves. Both handoff counters wrap.
   at zero and passes samples through; setting it waits for the next valid
   sample to align the slot counter.
 * ``STEP`` and the detection fields may be written at any time. A decision
-  reads the detection fields while it reads the history, early in the period
-  after its sweep, so a write of ``DETECT`` should land before the sweep
-  ends. ``MU_SHIFT``
+  takes one copy of the three detection fields in the cycle before the
+  tracker writes its sweep's row into the history, early in the period after
+  the sweep, and its hit count, selection and move rule use only that copy.
+  A write of ``DETECT`` that lands later applies only to the next decision,
+  so it should land before the sweep ends. ``MU_SHIFT``
   takes effect on a sample within eight cycles of the write, and
   ``CAPTURE_SHIFT`` from the time step in which the write lands. The sweep fields take effect when
   the next sweep begins.

@@ -156,7 +156,10 @@ only when strictly larger.
 
 In cycles 56 to 64 of the period after a sweep the tracker writes each
 candidate's best into the history macro, at row k mod 32 and address 8 * row + c, as
-{1'b0, lag[10:0], magnitude[19:0]}. It then decides. Only rows written since
+{1'b0, lag[10:0], magnitude[19:0]}. It then decides. In the cycle before
+that write it takes one copy of ``DETECT_THRESHOLD``, ``DETECT_HITS`` and
+``MOVE_HITS``, and the decision, its move rule included, uses only that copy,
+so a write of ``DETECT`` applies to all of a decision or to none of it. Only rows written since
 ``rst_n`` count: a saturating count K of sweeps since reset (0 to 32) limits
 the rows to the newest min(K, 32), because the history macro is not cleared.
 For each candidate,

@@ -105,6 +105,7 @@ module ric #(
   logic decision_detected;
   logic [2:0] decision_candidate;
   logic [10:0] decision_lag;
+  logic [3:0] decision_move_hits;
   logic detected;
   logic [2:0] detection_candidate;
   logic [10:0] detection_lag;
@@ -293,6 +294,7 @@ module ric #(
     .sweep_periods(sweep_periods),
     .detect_threshold(detect_threshold),
     .detect_hits(detect_hits),
+    .move_hits(move_hits),
     .result_valid(result_valid),
     .result_i(result_i),
     .result_q(result_q),
@@ -308,6 +310,7 @@ module ric #(
     .decision_detected(decision_detected),
     .decision_candidate(decision_candidate),
     .decision_lag(decision_lag),
+    .decision_move_hits(decision_move_hits),
     .detected(detected),
     .detection_candidate(detection_candidate),
     .detection_lag(detection_lag),
@@ -328,7 +331,7 @@ module ric #(
     .decision_detected(decision_detected),
     .decision_candidate(decision_candidate),
     .decision_lag(decision_lag),
-    .move_hits(move_hits),
+    .decision_move_hits(decision_move_hits),
     .force_go(force_go),
     .force_candidate(force_candidate),
     .force_lag(force_lag),

@@ -15,6 +15,7 @@ module ric_peak_tracker (
   input  logic [5:0]  sweep_periods,
   input  logic [19:0] detect_threshold,
   input  logic [5:0]  detect_hits,
+  input  logic [3:0]  move_hits,
   input  logic        result_valid,
   input  logic [19:0] result_i,
   input  logic [19:0] result_q,
@@ -30,6 +31,7 @@ module ric_peak_tracker (
   output logic        decision_detected,
   output logic [2:0]  decision_candidate,
   output logic [10:0] decision_lag,
+  output logic [3:0]  decision_move_hits,
   output logic        detected,
   output logic [2:0]  detection_candidate,
   output logic [10:0] detection_lag,
@@ -91,6 +93,8 @@ module ric_peak_tracker (
   logic [10:0] best_lag [8];
 
   phase_t phase;
+  logic [19:0] decision_threshold;
+  logic [5:0] decision_hits;
   logic own_slot;
   logic [7:0] step_count;
   logic [4:0] row;
@@ -330,6 +334,19 @@ module ric_peak_tracker (
     end
   end
 
+  // Detection fields of the decision
+  // DETECT may be written at any time, so the decision takes one copy of its
+  // three fields when the tracker starts on the sweep's row, and the hit
+  // count, the selection and the move rule use only that copy. A write then
+  // applies to all of a decision or to none of it.
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && sweep_end) begin
+      decision_threshold <= detect_threshold;
+      decision_hits <= detect_hits;
+      decision_move_hits <= move_hits;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (phase == SELECT && step_count == 8'd8) begin
       decision_candidate <= winner_found ? winner : 3'd0;
@@ -339,8 +356,8 @@ module ric_peak_tracker (
 
   // The SELECT phase runs nine cycles, the last one only to publish.
   assign qualified = step_count[3] == 1'b0
-                  && best_magnitude[step_count[2:0]] > detect_threshold
-                  && hits[step_count[2:0]] >= detect_hits;
+                  && best_magnitude[step_count[2:0]] > decision_threshold
+                  && hits[step_count[2:0]] >= decision_hits;
 
   // Decision, in the first cycle of step 512
   assign decision = phase == READY && n == 11'd512;
@@ -390,7 +407,7 @@ module ric_peak_tracker (
 
   assign distance = compare_entry[30:20] - best_lag[compare_candidate];
   assign hit = compare_counted
-            && compare_entry[19:0] > detect_threshold
+            && compare_entry[19:0] > decision_threshold
             && (distance == 11'd0 || distance == 11'd1 || distance == 11'h7FF);
 
   always_ff @(posedge clk) begin

@@ -21,7 +21,7 @@ module ric_replica_store #(
   input  logic                 decision_detected,
   input  logic [2:0]           decision_candidate,
   input  logic [10:0]          decision_lag,
-  input  logic [3:0]           move_hits,
+  input  logic [3:0]           decision_move_hits,
   input  logic                 force_go,
   input  logic [2:0]           force_candidate,
   input  logic [10:0]          force_lag,
@@ -237,10 +237,12 @@ module ric_replica_store #(
 
   // Handoff requests
   // A detection requests a handoff when it names a new candidate or a lag
-  // more than one sample from the target, or when at least move_hits
-  // consecutive detections have been one sample to the same side. The count
-  // is compared with "at least", since software may lower the field or turn
-  // it on after the count has passed it. A force in the same cycle wins.
+  // more than one sample from the target, or when at least MOVE_HITS
+  // consecutive detections have been one sample to the same side. MOVE_HITS
+  // is the decision's copy, which the tracker took with the other DETECT
+  // fields. The count is compared with "at least", since software may lower
+  // the field or turn it on after the count has passed it. A force in the
+  // same cycle wins.
   assign lag_distance = decision_lag - target_lag;
   assign same_candidate = target_valid && decision_candidate == target_candidate;
   assign step_up = lag_distance == 11'd1;
@@ -248,7 +250,7 @@ module ric_replica_store #(
   assign detection_new = decision && decision_detected && !same_candidate
                       || decision && decision_detected && same_candidate && lag_distance != 11'd0 && !detection_step;
   assign move_count_next = move_count != 4'd0 && move_up == step_up ? move_count + 4'(move_count != 4'd15) : 4'd1;
-  assign detection_moved = detection_step && move_hits != 4'd0 && move_count_next >= move_hits;
+  assign detection_moved = detection_step && decision_move_hits != 4'd0 && move_count_next >= decision_move_hits;
   assign request = force_go || detection_new || detection_moved;
   assign request_candidate = force_go ? force_candidate : decision_candidate;
   assign request_lag = force_go ? force_lag : decision_lag;
