@@ -127,6 +127,7 @@ report_port_registers
 # with 10 ps to spare at every corner, since the block's hold reads a little
 # worse in the chip's flat timing.
 free_scan_enable
+keep_l3_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_hold 10
 

@@ -121,6 +121,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
 # As in the earlier stages, the scan enable is freed for hold repair on the
 # shift paths and its setup is left out of this session.
 free_scan_enable
+keep_l3_margin
 # Setup is repaired with 5 ps to spare, since the reroute after the repair
 # moves the slack: the third pass's second round ended its repair at +0.1 ps
 # and was routed at -6.7 ps.

@@ -44,7 +44,7 @@ $(ECO_RESULTS)/eco_patch.txt: $(ECO_RESULTS)/1_synth.v $(ECO_BASE)/6_final.odb f
 	grep '^eco_clip_patch: [0-9]' $(ECO_LOGS)/eco_patch.log
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_patch.txt $(ECO_BASE)/6_final.odb flow/eco_clip.tcl \
-    flow/eco_clip_finish.tcl flow/eco_route_metal.tcl flow/eco_route_metal_scratch.tcl flow/eco_route_metal_check.tcl \
+    flow/eco_clip_finish.tcl flow/eco_route_metal.tcl flow/eco_route_metal_scratch.tcl flow/held_wires.tcl flow/eco_route_metal_check.tcl \
     flow/platform.tcl
 	$(ECO_ENV) ECO_BASE=$(ECO_BASE) $(OPENROAD) -log $(ECO_LOGS)/6_edit.log flow/eco_clip.tcl
 	$(ECO_ENV) ECO_THREADS=$(ECO_THREADS) ROUTE_IN=$(ECO_RESULTS)/6_edit.odb ROUTE_OUT=$@ \

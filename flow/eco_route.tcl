@@ -4,6 +4,7 @@
 # them, or with ROUTE_FULL=1 every signal net. Clock wires stay in every
 # attempt.
 source $::env(ROOT)/flow/platform.tcl
+source $::env(ROOT)/flow/held_wires.tcl
 if {[info exists ::env(ECO_THREADS)]} {
   set_thread_count $::env(ECO_THREADS)
 }
@@ -125,13 +126,53 @@ if {[info exists ::env(ROUTE_FULL)] && $::env(ROUTE_FULL) eq "1"} {
 }
 puts "eco_route: $cleared more wires removed"
 
-set unrouted 0
+set unrouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr unrouted }
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
 }
-puts "eco_route: $unrouted nets without wires"
+puts "eco_route: [llength $unrouted] nets without wires"
+set channel [open $::env(ROUTE_NETS) w]
+puts $channel [join $unrouted \n]
+close $channel
+
+# Ruled clock wires held
+# The router keeps a new wire only at the layer's spacing from a kept wire
+# of a net with a non-default rule: on the build of a0c4e75 the first round
+# routed two nets 32 nm from trunk wires on M6, where the trunk rule asks
+# 64 nm, and sign-off's routing check failed on it. Each ruled net's wire is
+# therefore held as special boxes with keepouts around them
+# (flow/held_wires.tcl), as in the metal-only route, and put back after the
+# route. The router does not judge corner spacing against special boxes, so
+# a check in a session of its own follows (flow/eco_route.sh).
+set held {}
+set keepouts {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  lappend held $net [hold_wire $net]
+  lappend keepouts {*}[rule_keepouts $net]
+}
+puts "eco_route: [expr {[llength $held] / 2}] ruled nets held, [llength $keepouts] keepouts around them"
+
+# Keepouts of the layer's spacing around each marker that an earlier
+# attempt's check found at a routed net
+set tech [[ord::get_db] getTech]
+set marked 0
+if {[info exists ::env(ROUTE_MARKERS)] && [file exists $::env(ROUTE_MARKERS)]} {
+  set channel [open $::env(ROUTE_MARKERS)]
+  while {[gets $channel line] >= 0} {
+    if {$line eq ""} continue
+    lassign $line layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    lappend keepouts [odb::dbObstruction_create $block $layer [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+      [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+    incr marked
+  }
+  close $channel
+}
+puts "eco_route: $marked keepouts at earlier markers"
 
 # An incremental route that has not converged in 20 passes is given up for
 # the full route.
@@ -165,6 +206,13 @@ if {$violations == 0 && [string trim $report] ne ""} {
 }
 puts "eco_route: $violations violations left"
 if {$violations > 0} { exit 4 }
+
+foreach {net wire} $held {
+  release_wire $net $wire
+}
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 if {[info exists ::env(ROUTE_FINISH)] && $::env(ROUTE_FINISH) ne ""} {
   source $::env(ROUTE_FINISH)

@@ -1,4 +1,4 @@
-# Rule check after the scratch route of flow/eco_route_metal.tcl, around the routed nets
+# Rule check of an ECO route around the routed nets (flow/eco_route_metal.tcl, flow/eco_route.sh)
 source $::env(ROOT)/flow/platform.tcl
 set_thread_count $::env(SCRATCH_THREADS)
 read_db $::env(SCRATCH_OUT)

@@ -20,54 +20,7 @@ while {[gets $channel name] >= 0} {
 }
 close $channel
 
-# Patches of a wire, in block coordinates
-# The decoder cannot hand out a patch from Tcl, so its offsets come from the
-# raw entries (a RECT opcode and three operands), in the decoder's order. A
-# patch is placed relative to the point before it.
-proc wire_patches {wire} {
-  set offsets {}
-  set length [$wire length]
-  for {set index 0} {$index < $length} {incr index} {
-    if {([$wire getOpcode $index] & 0x1f) == 14} {
-      lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-      incr index 3
-    }
-  }
-  if {![llength $offsets]} { return {} }
-
-  set patches {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer NULL
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-      set layer [$decoder getLayer]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
-      lassign [$decoder getPoint] x y
-    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y
-    } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
-      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-        set via [$decoder getTechVia]
-      } else {
-        set via [$decoder getVia]
-      }
-      if {[$layer getName] eq [[$via getBottomLayer] getName]} {
-        set layer [$via getTopLayer]
-      } else {
-        set layer [$via getBottomLayer]
-      }
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      lassign [lindex $offsets [llength $patches]] x0 y0 x1 y1
-      lappend patches [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-    }
-  }
-  if {[llength $patches] != [llength $offsets]} {
-    error "eco_route_metal: [[$wire getNet] getName] has [llength $offsets] patches, the decoder gave [llength $patches]"
-  }
-  return $patches
-}
+source $::env(ROOT)/flow/held_wires.tcl
 
 # Held nets
 # Each wire is detached and stands in as special boxes: its segments and

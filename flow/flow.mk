@@ -64,7 +64,8 @@ RIC_INPUTS_6_1_cts := flow/cts.tcl flow/clock_rules.tcl flow/clock_tree.tcl flow
   constraints/ric.sdc
 RIC_INPUTS_6_2_grt := flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_6_3_route := flow/drt.tcl flow/platform.tcl
-RIC_INPUTS_6_4_eco := flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/corners.tcl flow/platform.tcl \
+RIC_INPUTS_6_4_eco := flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/ruled_wires.tcl \
+  flow/eco_route_metal_check.tcl flow/corners.tcl flow/platform.tcl \
   constraints/ric.sdc
 RIC_INPUTS_6_5_eco := $(RIC_INPUTS_6_4_eco)
 RIC_INPUTS_6_6_vt := flow/eco_vt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
@@ -183,13 +184,13 @@ $(RIC_RESULTS)/eco.settings: ric-force
 	$(call ric_stamp,ECO_FULL_ROUTE=$(ECO_FULL_ROUTE))
 
 $(RIC_RESULTS)/6_4_eco.odb: $(RIC_RESULTS)/6_4_eco.inputs $(RIC_RESULTS)/eco.settings $(RIC_RESULTS)/6_3_route.odb
-	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco \
+	$(RIC_ENV) ECO_FROM=6_3_route ECO_TO=6_4_eco ECO_CLOCK_SLEW=55 \
 	  $(OPENROAD) -log $(RIC_LOGS)/6_4_eco.log flow/eco.tcl
 	$(RIC_ENV) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ROUTE_SPEF=$(RIC_RESULTS)/6_4_eco.spef flow/eco_route.sh \
 	  $(RIC_RESULTS)/6_4_eco_edit.odb $@ $(RIC_REPORTS)/6_4_eco_drc.rpt $(RIC_LOGS)/6_4_eco_route
 
 $(RIC_RESULTS)/6_5_eco.odb: $(RIC_RESULTS)/6_5_eco.inputs $(RIC_RESULTS)/eco.settings $(RIC_RESULTS)/6_4_eco.odb
-	$(RIC_ENV) ECO_FROM=6_4_eco ECO_TO=6_5_eco ECO_CLOCK_SLEW=55 \
+	$(RIC_ENV) ECO_FROM=6_4_eco ECO_TO=6_5_eco \
 	  $(OPENROAD) -log $(RIC_LOGS)/6_5_eco.log flow/eco.tcl
 	$(RIC_ENV) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ROUTE_SPEF=$(RIC_RESULTS)/6_5_eco.spef flow/eco_route.sh \
 	  $(RIC_RESULTS)/6_5_eco_edit.odb $@ $(RIC_REPORTS)/6_5_eco_drc.rpt $(RIC_LOGS)/6_5_eco_route

@@ -29,6 +29,7 @@ report_tns
 # Scan shift paths keep their hold repair, as in the clock tree stage.
 repair_design -slew_margin 10 -cap_margin 10
 free_scan_enable
+keep_l3_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_hold 10
 detailed_placement

@@ -71,6 +71,22 @@ proc free_scan_enable {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# Setup margin of the L3 update error inputs in the repair sessions
+# The clip ECO puts its gate ahead of these registers in metal only, so the
+# base must keep 72 ps of setup there at SS, the change's 60 ps and the 12 ps
+# that its gate costs (make check-l3). Left to chance, builds ended between
+# 61.8 and 106.3 ps. The repair sessions therefore time these registers with
+# 72 ps of clock uncertainty on top of the constraints' 30 ps, and with the
+# constraints' 8 ps for hold, since a pin's own uncertainty replaces the
+# clock's. Reports and sign-off time them plainly. Constraints read again
+# later in a session keep it.
+proc keep_l3_margin {} {
+  set clock_pins [get_pins u_nlms.l3_update_error_*/CLK]
+  if {[llength $clock_pins] != 32} { error "[llength $clock_pins] L3 update error registers, expected 32" }
+  set_clock_uncertainty -setup [expr {30 + 72}] $clock_pins
+  set_clock_uncertainty -hold 8 $clock_pins
+}
+
 # Hold repair with the given margin in ps, and 20 ps more on the scan
 # enable's paths. Repair reaches them only through the long nets of the
 # enable's buffer tree, and on the extracted layout after the last repair
