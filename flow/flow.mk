@@ -172,12 +172,14 @@ $(RIC_RESULTS)/6_3_route.odb: $(RIC_RESULTS)/6_3_route.inputs $(RIC_RESULTS)/6_2
 	@mkdir -p $(RIC_REPORTS)
 	$(RIC_ENV) $(OPENROAD) -log $(RIC_LOGS)/6_3_route.log flow/drt.tcl
 
-# Two rounds of timing ECO, the second on the first one's extracted wires,
-# with the slow clock leaves split. Each round edits and routes globally in
+# Two rounds of timing ECO, the second on the first one's extracted wires.
+# The first splits the slow clock leaves, so that the second repairs hold on
+# the split leaves' routed wires. Each round edits and routes globally in
 # one session, then routes in detail in sessions of their own
 # (flow/eco_route.sh). The detailed route keeps the wires of every net that
-# the round did not change, the clock's included, and falls back to routing
-# every signal net again when it stops or leaves violations.
+# the round did not change, the clock's included, holds the ruled clock
+# wires at their rule's spacing, and falls back to routing every signal net
+# again when it stops or leaves violations.
 # ECO_FULL_ROUTE=1 starts with the full route.
 ECO_FULL_ROUTE ?=
 $(RIC_RESULTS)/eco.settings: ric-force
