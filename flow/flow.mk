@@ -64,7 +64,7 @@ RIC_INPUTS_6_1_cts := flow/cts.tcl flow/clock_rules.tcl flow/clock_tree.tcl flow
   constraints/ric.sdc
 RIC_INPUTS_6_2_grt := flow/grt.tcl flow/corners.tcl flow/platform.tcl constraints/ric.sdc
 RIC_INPUTS_6_3_route := flow/drt.tcl flow/platform.tcl
-RIC_INPUTS_6_4_eco := flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/ruled_wires.tcl \
+RIC_INPUTS_6_4_eco := flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl \
   flow/eco_route_metal_check.tcl flow/corners.tcl flow/platform.tcl \
   constraints/ric.sdc
 RIC_INPUTS_6_5_eco := $(RIC_INPUTS_6_4_eco)
