@@ -155,6 +155,15 @@ foreach net [$block getNets] {
 }
 puts "eco_route: [expr {[llength $held] / 2}] ruled nets held, [llength $keepouts] keepouts around them"
 
+# With special nets in the design, the access points that the earlier route
+# stored crash the router when it writes its own back
+# (dbITerm::setAccessPoint), so they go.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+
 # Keepouts of the layer's spacing around each marker that an earlier
 # attempt's check found at a routed net
 set tech [[ord::get_db] getTech]
