@@ -56,14 +56,13 @@ every ``hclk`` edge:
   (interface document, section AHB-Lite behaviour), and no other transfer
   longer than 200 cycles.
 
-In the directed runs the engine runs with a valid reference only in two places
-of ``handoff``, the replayed bursts of its first part and the end of its
-second part. Their outputs are not compared, and every other valid sample
-must leave unchanged. The bench
-predicts ``out_*`` from the reset timing of the specification: edge E is a
-reset edge when ``rst_n`` was sampled low at edge E - 2, and a sample taken
-at edge E appears after edge E + 2 when E, E + 1 and E + 2 are all normal
-edges. Every other output, and every output of an invalid sample, is 0. The
+In the directed runs the engine meets valid samples with a valid reference
+only in two places of ``handoff``, the replayed bursts of its first part and
+the end of its second part. Their outputs are not compared, and every other
+valid sample must leave unchanged. The bench predicts ``out_*`` from the
+reset timing of the specification: edge E is a reset edge when ``rst_n`` was
+sampled low at edge E - 2, and a sample taken at edge E appears after edge
+E + 2 when E, E + 1 and E + 2 are all normal edges. Every other output, and every output of an invalid sample, is 0. The
 generated stream rotates the antennas, leaves about one cycle in eight
 invalid with random data on the other inputs, and sets ``in_clip`` on one
 sample in sixteen.
@@ -196,8 +195,10 @@ Runs
        eight candidates and 32 lags: history rows, ``DETECTION``, ``TARGET``
        and the handoff that a detection starts; six more sweeps in which the
        path moves by one sample and then by another, with ``MOVE_HITS``
-       lowered from 4 to 1 and raised from 0 to 2 after two moves; then,
-       after a core reset, copy alignment in both halves, switch timing,
+       lowered from 4 to 1 and raised from 0 to 2 after two moves;
+       ``DETECT`` written in the first cycles of the history read and in
+       step 271 before a decision, either order accepted; then, after a
+       core reset, copy alignment in both halves, switch timing,
        ``STATUS``, ``HANDOFFS`` and ``TARGET``, held and replaced requests,
        ``rst_n`` in mid-copy followed by a full new copy, weight read-back
        while the engine runs and after a disable; store writes moved over the
@@ -220,11 +221,13 @@ every candidate carries the best result once. The first two decisions need two h
 threshold: the first has only one row since the reset, and the lags of the
 second lie far from those of the first, so neither may detect. The last two need one hit over a threshold that the two largest
 results pass, and each detection is followed through its copy and switch.
-Every history entry of the four rows is compared. ``DETECT`` is written
-before the sweep that it judges ends, because the specification does not say
-at which cycle between the end of a sweep and its decision the field is
-read. During the first forced copy of the second part, every candidate is
-read and written, and each access must still end within the limit of the
+Every history entry of the four rows is compared. In these sweeps
+``DETECT`` is written before the sweep that it judges ends, so that each
+decision must use the new fields. A write between the end of a sweep and its
+decision may apply to that decision or only to the next (interface document,
+section Where requests meet), and the end of the first part aims two writes
+into that window. During the first forced copy of the second part, every
+candidate is read and written, and each access must still end within the limit of the
 protocol checker. The forced copies include candidates 0 and 7, the first
 and the last slice.
 
@@ -242,6 +245,49 @@ request again. Each request is followed through its copy and switch as
 before. Only the bursts are valid, so the engine cancels nothing but the
 replays that come after the first switch, and their outputs are not
 compared. The replays add six periods, 98,304 cycles.
+
+The first part ends with two writes of ``DETECT`` between the end of a sweep
+and its decision. Each decision must then use either all of the old fields
+(``DETECT_THRESHOLD``, ``DETECT_HITS`` and ``MOVE_HITS``) or all of the new
+ones, and the bench accepts both outcomes and nothing else. After a core
+reset, one burst is played in each of periods 0 to 3, under the lags of the
+first sweep, so that every candidate word it needs is already loaded. Its
+signs are matched by candidate 7 in full and by candidate 0, five lags
+later, in all I and half of the Q steps. The other candidates keep their
+words, and the bench computes every result as before. The level H lies
+below the result of candidate 0 and above those of the six other
+candidates.
+
+* Early write. ``DETECT`` holds threshold H / 2 with two hits and no moves.
+  After the first decision, which has one row and detects nothing, history
+  row 0 is written with candidates 0 and 7 at magnitude H and the lags of
+  the second sweep, and every other entry 0. The threshold H is then
+  accepted in cycle 66 of period 3, as the tracker starts to read the
+  history. With the old fields both candidates have two hits and 7 is
+  detected (a handoff to 7 follows). With the new fields the row 0 entries
+  do not count and nothing is detected. ``DETECTION``, ``TARGET`` and
+  ``HANDOFFS`` must match one of the two, so candidate 0 never wins.
+* Late write. ``DETECT`` is set back to H / 2, two hits and no moves, and
+  ``FORCE`` sets the target one sample below the lag of candidate 7. The
+  decision of the period in which the forced copy switches in gets a write
+  that changes every field (threshold 0xFFFFF, one hit, one move), accepted
+  in step 271, after the history read and before step 512. With the old
+  fields 7 is detected one sample above the target and the move rule is
+  off. With the new fields nothing can pass the threshold. In both cases
+  ``TARGET`` and ``HANDOFFS`` must stay as the force left them and no copy
+  may start.
+
+No transfer can be timed closer than an ``hclk`` period, so the core reset
+before this part is placed instead: a first reset measures the edges from
+the call to the first normal edge, and a second one starts at the one of the
+next eight ``clk`` edges that puts a rising ``hclk`` edge nearest to the
+middle of cycle 66 of period 3. The late write is accepted at the ``hclk``
+edge nearest to the middle of step 271. The run prints where both writes were accepted and which
+fields each decision used. When the early write's decision starts a copy,
+the force is held behind it and the late write moves one period later. Only
+the bursts and the aligning sample are valid, and all of them come before
+the first switch, so every output is compared. The part adds up to five and
+a half periods, about 90,000 cycles.
 
 In the second part entry n of a half must hold sample (n - lag + LEAD) mod
 2048 of the candidate, with LEAD = (TAPS - 1) / 2 rounded down and TAPS read
@@ -409,14 +455,18 @@ Not covered
 -----------
 
 * Wrapping of the ``HANDOFFS`` counters, sweeps of more than one period,
-  ``DETECT_HITS`` above 1 and the saturation of the sweep count at 32 in the
+  ``DETECT_HITS`` above 2 and the saturation of the sweep count at 32 in the
   directed runs, which would need many periods. The model's cases cover the
   multi-sweep rules.
 * AHB writes that meet a replay, a copy or a history access on the same
   entry. The order is free there, and no run aims a write at that cycle.
-* The cycle at which a decision reads ``DETECT``. The specification leaves it
-  open between the end of the sweep and step 512, and no run writes the
-  field inside that window.
+* ``DETECT`` writes between the end of a sweep and its decision at other
+  cycles. ``handoff`` writes the field at two points of that window: in cycle
+  66 of the period, where the tracker starts to read the history, and in step
+  271. It does not sweep the write over the history read or the cycles just
+  before step 512, and it changes every field only at the later point. The
+  design takes the old fields at both points, so the bench's path for a
+  decision that uses the new fields has not been run.
 * Metastability. Simulation has no delays, so a crossing shows one of its
   orders on each cycle. The sweeps move the reset by whole cycles, and the
   drifting clock phase varies the rest.

@@ -1223,8 +1223,8 @@
   endtask
 
   // DETECT for the next decision, written before the sweep that it judges
-  // ends. The specification does not say at which cycle between the end of
-  // a sweep and its decision the tracker reads the field.
+  // ends. A write after the sweep may apply to that decision or only to the
+  // next, and test_detect_writes aims two writes there.
   task automatic next_detect(int sweep, int hits_needed[ALL_SWEEPS], int threshold[ALL_SWEEPS],
                              int move_hits[ALL_SWEEPS]);
     if (sweep >= ALL_SWEEPS)
@@ -1446,6 +1446,386 @@
       end
     end
     check(sweep_words_loaded, "candidate words not all loaded");
+    stream_scripted = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // DETECT written between the end of a sweep and its decision
+  // ---------------------------------------------------------------------
+
+  // Such a write applies to that sweep's decision or only to the next, so a
+  // decision must use all of the old fields or all of the new ones. One
+  // write is accepted as the tracker begins to read the history, another in
+  // step 271, after the reads and before the decision in step 512.
+  localparam int EARLY_WRITE_PERIOD = 3;
+  localparam int EARLY_WRITE_CYCLE = 66;
+  localparam int LATE_WRITE_STEP = 271;
+  localparam int WRITE_BURSTS = 4;
+  localparam int WRITE_ALIGN_CYCLE = 1605;
+  localparam int STRONG_CANDIDATE = 7;
+  localparam int WEAK_CANDIDATE = 0;
+  localparam int WEAK_DELAY = 5;
+  localparam int DETECT_WRITE_PERIODS = 7;
+  localparam int THRESHOLD_LIMIT = 20'hF_FFFF;
+  // Keeps a timed accept away from both clk edges of its cycle
+  localparam real EDGE_MARGIN_NS = 0.15;
+
+  real     clk_spacing_ns;
+  real     hclk_spacing_ns;
+  realtime hclk_reference_time;
+  longint  hclk_reference_number;
+
+  function automatic logic [31:0] detect_value(int threshold, int hits, int moves);
+    return 32'(moves) << 26 | 32'(hits) << 20 | 32'(threshold);
+  endfunction
+
+  function automatic logic [31:0] detection_value(int winner, int sweep);
+    if (winner < 0)
+      return 32'(sweep + 1);
+    return 32'h8000_0000 | 32'(winner) << 28 | 32'(history_lag[sweep][winner]) << 16 | 32'(sweep + 1);
+  endfunction
+
+  function automatic logic [31:0] target_value(int candidate, int lag);
+    return 32'h8000_0000 | 32'(candidate) << 28 | 32'(lag) << 16;
+  endfunction
+
+  function automatic string fields_used(logic [31:0] detection, logic [31:0] old_detection,
+                                        logic [31:0] new_detection);
+    if (detection == old_detection)
+      return "the old fields";
+    if (detection == new_detection)
+      return "the new fields";
+    return "neither";
+  endfunction
+
+  // Edge spacings as simulated, and one rising hclk edge to count from
+  task automatic measure_clock_spacings();
+    realtime start;
+    @(negedge clk);
+    start = $realtime;
+    @(negedge clk);
+    clk_spacing_ns = $realtime - start;
+    @(negedge hclk);
+    start = $realtime;
+    @(negedge hclk);
+    hclk_spacing_ns = $realtime - start;
+    hclk_reference_time = $realtime - hclk_spacing_ns / 2.0;
+    hclk_reference_number = ahb.hclk_count;
+  endtask
+
+  function automatic void nearest_hclk_edge(realtime point, output longint number,
+                                            output realtime edge_time);
+    number = hclk_reference_number
+             + longint'($rtoi($floor((point - hclk_reference_time) / hclk_spacing_ns + 0.5)));
+    edge_time = hclk_reference_time + real'(number - hclk_reference_number) * hclk_spacing_ns;
+  endfunction
+
+  // Core reset placed so that a rising hclk edge falls near the middle of
+  // cycle 66 of period 3. No transfer can be timed closer than an hclk
+  // period, so the core's time base is moved instead. A first reset
+  // measures the edges from the call to the first normal edge, and the
+  // second starts at the clk edge, of the next eight, that centres the
+  // hclk edge best.
+  task automatic placed_core_reset();
+    longint  call_edge;
+    longint  delay;
+    longint  number;
+    realtime cycle_time;
+    realtime edge_time;
+    real     offset;
+    real     best_distance;
+    int      best_shift;
+    @(negedge clk);
+    call_edge = edge_count;
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_ready();
+    delay = first_normal_edge - call_edge;
+    measure_clock_spacings();
+
+    @(negedge clk);
+    best_shift = 0;
+    best_distance = clk_spacing_ns;
+    for (int shift = 0; shift < 8; shift++) begin
+      cycle_time = $realtime - clk_spacing_ns / 2.0
+                   + real'(shift + delay + longint'(EARLY_WRITE_PERIOD) * PERIOD_CYCLES + EARLY_WRITE_CYCLE)
+                     * clk_spacing_ns;
+      nearest_hclk_edge(cycle_time + clk_spacing_ns / 2.0, number, edge_time);
+      offset = edge_time - cycle_time - clk_spacing_ns / 2.0;
+      if ((offset < 0.0 ? -offset : offset) < best_distance) begin
+        best_distance = offset < 0.0 ? -offset : offset;
+        best_shift = shift;
+      end
+    end
+    check(best_distance < clk_spacing_ns / 2.0 - EDGE_MARGIN_NS,
+          "no reset start puts an hclk edge inside the cycle of the early DETECT write");
+    repeat (best_shift)
+      @(negedge clk);
+    call_edge = edge_count;
+    core_reset(CORE_RESET_CYCLES);
+    registers_reset_model();
+    wait_core_ready();
+    check(first_normal_edge == call_edge + delay,
+          $sformatf("first normal edge %0d after the placed reset, expected %0d", first_normal_edge,
+                    call_edge + delay));
+  endtask
+
+  // DETECT accepted at the hclk edge nearest to the middle of the given core
+  // cycle. The bus must be idle when this is called.
+  task automatic timed_detect_write(longint cycle, logic [31:0] value, output real accepted_cycle);
+    longint       number;
+    realtime      edge_time;
+    int           id;
+    ahb_request_t request;
+    ahb_outcome_t outcome;
+    wait_time_index(cycle - 200);
+    nearest_hclk_edge(first_normal_time + (real'(cycle) + 0.5) * clk_spacing_ns, number, edge_time);
+    request = ahb.transfer_request(1'b1, DETECT_ADDRESS, value, SIZE_WORD);
+    request.start_cycle = number - 1;
+    ahb.issue(request, id);
+    ahb.await(id, outcome);
+    register_model[DETECT_ADDRESS] = value & DETECT_MASK;
+    accepted_cycle = (outcome.accept_time - hclk_spacing_ns / 2.0 - first_normal_time) / clk_spacing_ns;
+    check(outcome.result == RESULT_OKAY && outcome.accept_cycle == number,
+          $sformatf("DETECT write accepted at hclk %0d %s, planned at hclk %0d", outcome.accept_cycle,
+                    result_name(outcome.result), number));
+  endtask
+
+  task automatic test_detect_writes();
+    int          lag_start;
+    int          strong_lag;
+    int          weak_lag;
+    int          forced_lag;
+    int          level;
+    int          largest_other;
+    int          result_magnitude[8];
+    int          result_lag[8];
+    int          late_period;
+    int          late_sweep;
+    int          copies;
+    int          old_winner;
+    int          new_winner;
+    logic        written[int];
+    logic        old_used;
+    logic [31:0] entry;
+    logic [31:0] detection;
+    logic [31:0] target;
+    logic [31:0] handoffs;
+    logic [31:0] status;
+    logic [31:0] old_detection;
+    logic [31:0] new_detection;
+    real         accepted_cycle;
+
+    watchdog_ns += real'(DETECT_WRITE_PERIODS) * PERIOD_CYCLES * period_ns * 1.5;
+
+    // One burst, the same in periods 0 to 3, under the lags of the first
+    // sweep above, so every candidate sample it needs is already loaded
+    scripted_sample.delete();
+    lag_start = lag_starts[0];
+    plan_burst(0, int'(STEP_RESET[11:8]));
+    for (int period = 1; period < WRITE_BURSTS; period++) begin
+      window_i[period] = window_i[0];
+      window_q[period] = window_q[0];
+      for (int line = BURST_STEP * 8; line < (BURST_STEP + BURST_STEPS) * 8; line++)
+        scripted_sample[longint'(period) * PERIOD_CYCLES + line] = scripted_sample[line];
+    end
+    scripted_sample[WRITE_ALIGN_CYCLE] = {1'b1, 1'b0, 3'(WRITE_ALIGN_CYCLE % 8), 32'h0034_0012};
+
+    // A strong aggressor on candidate 7 and a weaker one five lags later on
+    // candidate 0, matched in half of the Q signs
+    strong_lag = (lag_start + random_below(32 - WEAK_DELAY)) % 2048;
+    weak_lag = (strong_lag + WEAK_DELAY) % 2048;
+    forced_lag = (strong_lag + 2047) % 2048;
+    plan_peak(0, STRONG_CANDIDATE, strong_lag, BURST_STEPS);
+    plan_peak(0, WEAK_CANDIDATE, weak_lag, BURST_STEPS / 2);
+    for (int step = 0; step < burst_steps; step++) begin
+      written[((BURST_STEP + step - strong_lag + 2048) % 2048) / 4 + 512 * STRONG_CANDIDATE] = 1'b1;
+      written[((BURST_STEP + step - weak_lag + 2048) % 2048) / 4 + 512 * WEAK_CANDIDATE] = 1'b1;
+    end
+    foreach (written[key])
+      for (int part = 0; part < 2; part++) begin
+        for (int k = 0; k < 2; k++)
+          check(candidate_sample.exists((key / 512) * 2048 + (key % 512) * 4 + part * 2 + k),
+                $sformatf("sample %0d of candidate %0d was not loaded", (key % 512) * 4 + part * 2 + k,
+                          key / 512));
+        write_candidate_part(key / 512, key % 512, part,
+                             {candidate_sample[(key / 512) * 2048 + (key % 512) * 4 + part * 2 + 1],
+                              candidate_sample[(key / 512) * 2048 + (key % 512) * 4 + part * 2]});
+      end
+    batch_finish();
+
+    // Results of every sweep, and a level H between candidate 0 and the
+    // candidates without an aggressor
+    correlate(0, lag_start);
+    largest_other = 0;
+    for (int candidate = 0; candidate < candidate_count; candidate++) begin
+      result_magnitude[candidate] = history_magnitude[0][candidate];
+      result_lag[candidate] = history_lag[0][candidate];
+      if (candidate != STRONG_CANDIDATE && candidate != WEAK_CANDIDATE
+          && result_magnitude[candidate] > largest_other)
+        largest_other = result_magnitude[candidate];
+    end
+    level = (result_magnitude[WEAK_CANDIDATE] + largest_other) / 2;
+    $display("detect writes: candidate 7 %0d at lag %0d, candidate 0 %0d at lag %0d, others at most %0d",
+             result_magnitude[STRONG_CANDIDATE], result_lag[STRONG_CANDIDATE],
+             result_magnitude[WEAK_CANDIDATE], result_lag[WEAK_CANDIDATE], largest_other);
+    check(result_lag[STRONG_CANDIDATE] == strong_lag && result_lag[WEAK_CANDIDATE] == weak_lag
+          && result_magnitude[STRONG_CANDIDATE] > result_magnitude[WEAK_CANDIDATE]
+          && level > largest_other && level < result_magnitude[WEAK_CANDIDATE],
+          "detect write plan does not separate the two aggressors from the other candidates");
+
+    // Row 0 as written over AHB after the first decision, then three more
+    // sweeps with the same results
+    for (int sweep = 1; sweep < WRITE_BURSTS; sweep++)
+      for (int candidate = 0; candidate < candidate_count; candidate++) begin
+        history_magnitude[sweep][candidate] = result_magnitude[candidate];
+        history_lag[sweep][candidate] = result_lag[candidate];
+      end
+    for (int candidate = 0; candidate < candidate_count; candidate++) begin
+      if (candidate == STRONG_CANDIDATE || candidate == WEAK_CANDIDATE) begin
+        history_magnitude[0][candidate] = level;
+      end else begin
+        history_magnitude[0][candidate] = 0;
+        history_lag[0][candidate] = 0;
+      end
+    end
+
+    // With the old threshold H / 2 both aggressors have two hits and 7 is
+    // detected; with H the row 0 entries do not count and nothing is
+    old_winner = decide(1, level / 2, 2);
+    new_winner = decide(1, level, 2);
+    check(old_winner == STRONG_CANDIDATE && new_winner < 0,
+          $sformatf("detect write plan gives candidate %0d with H / 2 and %0d with H", old_winner,
+                    new_winner));
+
+    // Set-up after a reset that times the first write
+    placed_core_reset();
+    check_reset_state();
+    stream_scripted = 1'b1;
+    register_write(SWEEP_ADDRESS, 32'h1 << 16 | 32'(lag_start));
+    register_write(DETECT_ADDRESS, detect_value(level / 2, 2, 0));
+    register_write(CTRL_ADDRESS, 32'h1);
+    batch_finish();
+    check(core_cycle() < WRITE_ALIGN_CYCLE - 100, "detect write set-up ended after the aligning sample");
+
+    // The first decision has one row and needs two hits
+    wait_time_index(2 * PERIOD_CYCLES + DECISION_STEP * 8 + 600);
+    batch_add(1'b0, DETECTION_ADDRESS, 32'h1, '1, RESULT_OKAY);
+    for (int candidate = 0; candidate < candidate_count; candidate++)
+      batch_add(1'b0, history_address(candidate),
+                32'(result_lag[candidate]) << 20 | 32'(result_magnitude[candidate]), '1, RESULT_OKAY);
+    batch_finish();
+
+    // Row 0 rewritten: both aggressors at H where the second sweep finds
+    // them, every other entry 0
+    for (int candidate = 0; candidate < candidate_count; candidate++)
+      batch_add(1'b1, history_address(candidate),
+                32'(history_lag[0][candidate]) << 20 | 32'(history_magnitude[0][candidate]), '1,
+                RESULT_OKAY);
+    for (int candidate = 0; candidate < candidate_count; candidate++)
+      batch_add(1'b0, history_address(candidate),
+                32'(history_lag[0][candidate]) << 20 | 32'(history_magnitude[0][candidate]), '1,
+                RESULT_OKAY);
+    batch_finish();
+
+    // Threshold H accepted as the tracker begins to read the history
+    timed_detect_write(longint'(EARLY_WRITE_PERIOD) * PERIOD_CYCLES + EARLY_WRITE_CYCLE,
+                       detect_value(level, 2, 0), accepted_cycle);
+    $display("detect writes: threshold %0d accepted at cycle %0.2f of period %0d", level,
+             accepted_cycle - EARLY_WRITE_PERIOD * PERIOD_CYCLES, EARLY_WRITE_PERIOD);
+    check($rtoi($floor(accepted_cycle)) == EARLY_WRITE_PERIOD * PERIOD_CYCLES + EARLY_WRITE_CYCLE,
+          $sformatf("DETECT accepted at cycle %0.2f, planned in cycle %0d", accepted_cycle,
+                    EARLY_WRITE_PERIOD * PERIOD_CYCLES + EARLY_WRITE_CYCLE));
+
+    // Candidate 0 must never win: 7 with the old fields, nothing with the new
+    wait_time_index(3 * PERIOD_CYCLES + DECISION_STEP * 8 + 600);
+    read_okay(DETECTION_ADDRESS, detection);
+    read_okay(TARGET_ADDRESS, target);
+    read_okay(HANDOFFS_ADDRESS, handoffs);
+    old_detection = detection_value(old_winner, 1);
+    new_detection = detection_value(new_winner, 1);
+    old_used = detection == old_detection;
+    check(old_used || detection == new_detection,
+          $sformatf("DETECTION reads %08h after a DETECT write in the history read, expected %08h with the old fields or %08h with the new",
+                    detection, old_detection, new_detection));
+    check(target == (old_used ? target_value(STRONG_CANDIDATE, strong_lag) : 32'h0),
+          $sformatf("TARGET reads %08h with DETECTION %08h", target, detection));
+    check(handoffs == (old_used ? 32'h1 : 32'h0),
+          $sformatf("HANDOFFS reads %08h with DETECTION %08h", handoffs, detection));
+    $display("detect writes: decision 1 reads %s", fields_used(detection, old_detection, new_detection));
+    for (int candidate = 0; candidate < candidate_count; candidate++)
+      batch_add(1'b0, history_address(8 + candidate),
+                32'(result_lag[candidate]) << 20 | 32'(result_magnitude[candidate]), '1, RESULT_OKAY);
+    batch_finish();
+
+    // Old fields for the late write, and the target forced one sample below
+    // the strong lag. Behind a copy that the decision started, the force is
+    // held until the next switch and switches in one period later.
+    copies = int'(handoffs[15:0]);
+    late_period = copies > 0 ? 5 : 4;
+    register_write(DETECT_ADDRESS, detect_value(level / 2, 2, 0));
+    batch_finish();
+    force_handoff(STRONG_CANDIDATE, forced_lag);
+    copies++;
+    batch_add(1'b0, TARGET_ADDRESS, target_value(STRONG_CANDIDATE, forced_lag), '1,
+              RESULT_OKAY);
+    batch_finish();
+    check(core_cycle() < 4 * PERIOD_CYCLES - 2048, "force of the detect writes ended too late");
+
+    // A decision one sample above the target with MOVE_HITS 0 requests nothing
+    for (int sweep = 2; sweep < late_period - 2; sweep++) begin
+      wait_time_index(longint'(sweep + 2) * PERIOD_CYCLES + DECISION_STEP * 8 + 600);
+      check(decide(sweep, level / 2, 2) == STRONG_CANDIDATE,
+            $sformatf("detect write plan detects no aggressor in decision %0d", sweep));
+      batch_add(1'b0, DETECTION_ADDRESS, detection_value(STRONG_CANDIDATE, sweep), '1, RESULT_OKAY);
+      batch_add(1'b0, TARGET_ADDRESS, target_value(STRONG_CANDIDATE, forced_lag), '1,
+                RESULT_OKAY);
+      batch_add(1'b0, HANDOFFS_ADDRESS, 32'(copies - 1) << 16 | 32'(copies), '1, RESULT_OKAY);
+      batch_finish();
+    end
+
+    // The forced copy is active and nothing is pending
+    wait_time_index(longint'(late_period) * PERIOD_CYCLES + 1000);
+    batch_add(1'b0, STATUS_ADDRESS,
+              status_value(copies % 2, STRONG_CANDIDATE, forced_lag, 1'b0, 1'b0)
+              | 32'h1 << STATUS_RUNNING, '1, RESULT_OKAY);
+    batch_add(1'b0, HANDOFFS_ADDRESS, 32'(copies) << 16 | 32'(copies), '1, RESULT_OKAY);
+    batch_finish();
+
+    // Every field changed, accepted in step 271 after the history read
+    timed_detect_write(longint'(late_period) * PERIOD_CYCLES + LATE_WRITE_STEP * 8 + 3,
+                       detect_value(THRESHOLD_LIMIT, 1, 1), accepted_cycle);
+    $display("detect writes: every field accepted at cycle %0.2f of period %0d",
+             accepted_cycle - late_period * PERIOD_CYCLES, late_period);
+    check($rtoi($floor(accepted_cycle)) / 8 == late_period * PERIOD_CYCLES / 8 + LATE_WRITE_STEP,
+          $sformatf("DETECT accepted at cycle %0.2f, planned in step %0d", accepted_cycle,
+                    LATE_WRITE_STEP));
+
+    // Old fields: 7 one sample above the target, moves off. New fields:
+    // nothing detected. Either way the target stays and no copy starts.
+    late_sweep = late_period - 2;
+    wait_time_index(longint'(late_period) * PERIOD_CYCLES + DECISION_STEP * 8 + 600);
+    read_okay(DETECTION_ADDRESS, detection);
+    read_okay(TARGET_ADDRESS, target);
+    read_okay(HANDOFFS_ADDRESS, handoffs);
+    read_okay(STATUS_ADDRESS, status);
+    old_detection = detection_value(decide(late_sweep, level / 2, 2), late_sweep);
+    new_detection = detection_value(decide(late_sweep, THRESHOLD_LIMIT, 1), late_sweep);
+    old_used = detection == old_detection;
+    check(old_detection[31] && !new_detection[31], "late detect write plan does not tell the fields apart");
+    check(old_used || detection == new_detection,
+          $sformatf("DETECTION reads %08h after a DETECT write before step 512, expected %08h with the old fields or %08h with the new",
+                    detection, old_detection, new_detection));
+    check(target == target_value(STRONG_CANDIDATE, forced_lag),
+          $sformatf("TARGET reads %08h after a DETECT write before step 512, expected %08h from the force",
+                    target, target_value(STRONG_CANDIDATE, forced_lag)));
+    check(handoffs == (32'(copies) << 16 | 32'(copies)),
+          $sformatf("HANDOFFS reads %08h after a DETECT write before step 512, expected %08h",
+                    handoffs, 32'(copies) << 16 | 32'(copies)));
+    check((status & (32'h1 << STATUS_COPY_BUSY | 32'h1 << STATUS_SWITCH_PENDING
+                     | 32'h1 << STATUS_REQUEST_HELD)) == 32'h0,
+          $sformatf("STATUS reads %08h after a DETECT write before step 512, a copy is under way", status));
+    $display("detect writes: decision %0d reads %s", late_sweep,
+             fields_used(detection, old_detection, new_detection));
     stream_scripted = 1'b0;
   endtask
 
@@ -1845,6 +2225,7 @@
       "reset_sweep": test_reset_sweep();
       "handoff": begin
         test_sweeps();
+        test_detect_writes();
         core_reset(CORE_RESET_CYCLES);
         registers_reset_model();
         wait_core_ready();
