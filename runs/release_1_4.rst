@@ -326,4 +326,6 @@ with all of them had finished when this was written.
 CI trials (``.ci/run`` on a fresh clone with an empty home folder) of
 be6d2c6 and a0c4e75 passed 11 of 11, in 23.2 and 19.8 minutes beside a
 build, of 808cc3d, 11 of 11 in 19.1 minutes beside this build, and of
-02651f5, with the slew repair, 11 of 11 in 20.5 minutes beside the rerun.
+02651f5, with the slew repair, 11 of 11 in 20.5 minutes beside the rerun. The trial of bf53586, with the
+``DETECT`` copy, its test and the flow mends, passed 11 of 11 in 22.6
+minutes beside a build.
