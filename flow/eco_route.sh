@@ -8,7 +8,8 @@
 # Each route is checked in a session of its own around the routed nets
 # (flow/eco_route_metal_check.tcl), since the router does not judge corner
 # spacing against the ruled clock wires that it holds as special boxes. A
-# marker at a routed net becomes a keepout for the next attempt.
+# marker between a routed net and a ruled net becomes a keepout for the
+# next attempt; other markers at routed nets are listed.
 set -u
 in=$1 out=$2 drc=$3 log=$4
 rm -f "$out"
@@ -37,7 +38,7 @@ for attempt in 1 2 3 4; do
 
     found=$log.attempt$attempt.markers
     rm -f "$found"
-    SCRATCH_OUT=$out SCRATCH_NETS=$nets SCRATCH_CHECK=$log.attempt$attempt.check.rpt SCRATCH_MARKERS=$found \
+    SCRATCH_RULED_ONLY=1 SCRATCH_OUT=$out SCRATCH_NETS=$nets SCRATCH_CHECK=$log.attempt$attempt.check.rpt SCRATCH_MARKERS=$found \
         SCRATCH_THREADS=${ECO_THREADS:-${FLOW_THREADS:-8}} \
         openroad -no_init -no_splash -exit -log "$log.attempt$attempt.check.log" \
         "$ROOT/flow/eco_route_metal_check.tcl" > "$log.attempt$attempt.check.out" 2>&1

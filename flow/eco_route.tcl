@@ -142,16 +142,28 @@ close $channel
 # of a net with a non-default rule: on the build of a0c4e75 the first round
 # routed two nets 32 nm from trunk wires on M6, where the trunk rule asks
 # 64 nm, and sign-off's routing check failed on it. Each ruled net's wire is
-# therefore held as special boxes with keepouts around them
-# (flow/held_wires.tcl), as in the metal-only route, and put back after the
-# route. The router does not judge corner spacing against special boxes, so
-# a check in a session of its own follows (flow/eco_route.sh).
+# therefore held as special boxes, with keepouts along them
+# (flow/held_wires.tcl) where the guides of the nets to route pass, and put
+# back after the route. Kept wires elsewhere can lie at the layer's end-of-
+# line and corner spacing from a ruled wire, which the rule allows, and a
+# keepout there would make the router move them. The router does not judge
+# corner spacing against special boxes, so a check in a session of its own
+# follows (flow/eco_route.sh).
+set areas [dict create]
+foreach name $unrouted {
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    foreach key [area_keys [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      dict set areas $key 1
+    }
+  }
+}
 set held {}
 set keepouts {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
   lappend held $net [hold_wire $net]
-  lappend keepouts {*}[rule_keepouts $net]
+  lappend keepouts {*}[rule_keepouts $net $areas]
 }
 puts "eco_route: [expr {[llength $held] / 2}] ruled nets held, [llength $keepouts] keepouts around them"
 

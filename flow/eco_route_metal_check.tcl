@@ -42,6 +42,13 @@ drt::check_drc -output_file $::env(SCRATCH_CHECK) \
   -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 
 # A marker that names a routed net is new, and the rest come from the input.
+# With SCRATCH_RULED_ONLY=1 (the timing ECO route, flow/eco_route.sh) a new
+# marker counts only where it also names a net with a non-default rule,
+# since only the ruled wires were held from the router there. The other new
+# markers are listed and left to sign-off's routing check, as the router's
+# own check passed them.
+set ruled_only [expr {[info exists ::env(SCRATCH_RULED_ONLY)] && $::env(SCRATCH_RULED_ONLY) eq "1"}]
+set left 0
 set handle [open $::env(SCRATCH_CHECK)]
 set report [read $handle]
 close $handle
@@ -61,13 +68,30 @@ foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} $rep
     incr old
     continue
   }
+  if {$ruled_only} {
+    set beside_rule 0
+    foreach source [split $sources] {
+      if {![string match net:* $source]} continue
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} { set beside_rule 1 }
+    }
+    if {!$beside_rule} {
+      incr left
+      puts "eco_route_metal: check: left, $type on $layer at ($x0, $y0) - ($x1, $y1), $sources"
+      continue
+    }
+  }
   lappend new [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $micron)}}]]
   puts "eco_route_metal: check: $type on $layer at ($x0, $y0) - ($x1, $y1), $sources"
 }
-if {[regexp -all {violation type:} $report] != $old + [llength $new]} {
+if {[regexp -all {violation type:} $report] != $old + $left + [llength $new]} {
   error "eco_route_metal: [file tail $::env(SCRATCH_CHECK)] holds markers that were not read"
 }
-puts "eco_route_metal: check: [llength $new] markers at routed nets, $old among held nets only"
+if {$ruled_only} {
+  puts "eco_route_metal: check: [llength $new] markers between routed and ruled nets, $left more at routed nets left, $old among held nets only"
+} else {
+  puts "eco_route_metal: check: [llength $new] markers at routed nets, $old among held nets only"
+}
 if {[llength $new]} {
   set channel [open $::env(SCRATCH_MARKERS) w]
   puts $channel [join $new \n]

@@ -93,35 +93,73 @@ proc release_wire {net wire} {
 
 # Keepouts around a held net with a non-default rule
 # A special box stands as a plain shape, which the router keeps at the
-# layer's minimum spacing. Each box of a held net with a non-default rule
-# therefore gets an obstruction around it, as far beyond its edges as the
+# layer's minimum spacing. Each metal shape of a held net with a non-default
+# rule therefore gets four obstructions along its edges, as deep as the
 # rule's spacing exceeds the layer's, so that a new wire keeps the rule's
-# spacing from the ruled wire. Returns the obstructions.
-proc rule_keepouts {net} {
+# spacing from the ruled wire. They are strips and not one grown box: a box
+# that wide counts as wide metal (M4 asks 72 nm beside a shape over 25 nm
+# wide), and in the first build with a grown box the route's first pass
+# read 3,391 M4 spacing violations against wires kept at the rule's
+# spacing. A via's metal shapes are taken layer by layer. With a dict of
+# areas (area_key below), a shape gets its strips only where it meets one
+# on its layer. Returns the obstructions.
+proc rule_keepouts {net {areas ""}} {
   set block [ord::get_db_block]
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL"} { return {} }
-  set keepouts {}
+  set shapes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      # A via's box spans its cut, and it stands on both metal layers.
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getBlockVia] }
-        if {$via eq "NULL"} continue
-        set layers [list [$via getBottomLayer] [$via getTopLayer]]
-      } else {
-        set layers [list [$box getTechLayer]]
+      if {![$box isVia]} {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
       }
-      foreach layer $layers {
-        set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule eq "NULL"} continue
-        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-        if {$extra <= 0} continue
-        lappend keepouts [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] \
-          [expr {[$box yMin] - $extra}] [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      if {$via eq "NULL"} continue
+      lassign [$box getViaXY] x y
+      foreach via_box [$via getBoxes] {
+        set layer [$via_box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        lappend shapes [list $layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+          [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
       }
     }
   }
+  set keepouts {}
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$extra <= 0} continue
+    if {$areas ne ""} {
+      set near 0
+      foreach key [area_keys [$layer getName] [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
+          [expr {$x1 + $extra}] [expr {$y1 + $extra}]] {
+        if {[dict exists $areas $key]} { set near 1; break }
+      }
+      if {!$near} continue
+    }
+    foreach strip [list \
+        [list [expr {$x0 - $extra}] [expr {$y0 - $extra}] $x0 [expr {$y1 + $extra}]] \
+        [list $x1 [expr {$y0 - $extra}] [expr {$x1 + $extra}] [expr {$y1 + $extra}]] \
+        [list $x0 [expr {$y0 - $extra}] $x1 $y0] \
+        [list $x0 $y1 $x1 [expr {$y1 + $extra}]]] {
+      lappend keepouts [odb::dbObstruction_create $block $layer {*}$strip]
+    }
+  }
   return $keepouts
+}
+
+# Keys of the 2 um squares of a layer that a box in database units meets
+proc area_keys {layer x0 y0 x1 y1} {
+  set step [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keys {}
+  for {set x [expr {$x0 / $step}]} {$x <= $x1 / $step} {incr x} {
+    for {set y [expr {$y0 / $step}]} {$y <= $y1 / $step} {incr y} {
+      lappend keys "$layer,$x,$y"
+    }
+  }
+  return $keys
 }
