@@ -313,15 +313,54 @@ setup uncertainty, the constraints' 30 ps and the 72 ps that the base must
 keep (``keep_l3_margin``), and the constraints' 8 ps for hold, since a
 pin's own uncertainty replaces the clock's for both.
 
+The build of bf53586
+--------------------
+
+A clean ``SIGNOFF_FLAGS=--record make signoff`` of bf53586 (the ``DETECT``
+copy and the flow mends above) ran from synthesis through the detailed
+route; its stages to ``6_3_route`` were the same as those of an earlier
+start of the same commit, which was stopped at the route. The setup repair
+after the global route ended at +0.3 ps with the L3 margin held, and the
+global route after it read -47.4 ps (flow figures, the L3 update error
+inputs 72 ps harder than sign-off's). The detailed route ended with 0
+violations, and the first ECO round's session read -44.3 ps of setup and
+-4.4 ps of hold on the extracted wires, split two clock leaves, repaired
+setup to +6.6 ps and hold with 68 buffers, and left 227 nets to route.
+
+Its route then held the 98 ruled nets with one grown box around each shape
+and did not converge: 6,031, 4,623 and 4,591 violations in the first three
+passes, 3,391 of them M4 spacing. A box that wide counts as wide metal (M4
+asks 72 nm beside a shape over 25 nm wide), so every wire kept at the rule's
+spacing broke it. The build was stopped there. The keepouts are now strips
+along each edge, and only where a routed net's guide passes. Run by hand on
+that round's edited database (``flow/eco_route.sh``, 8 threads), the route
+went 2,074, 823, 774, 31, 0 in 20 minutes; its check then found 10 markers
+at routed nets on M3 (end-of-line keepout, corner spacing, one minimum
+width), none beside a ruled net, which the router's own check had passed.
+Such markers are now listed and left to sign-off's routing check. The
+strips were tried first on the flow's gcd example for ASAP7, with eight nets
+on a rule of double spacing on M4 to M7: 60 nets routed with 0 violations
+and no marker beside a ruled net.
+
+The scan enable's port net read 1,686.7 ps of slew at SS in that round's
+session, where it is free (``repair_extracted_slew`` found no single cell
+driving it and left it). Sign-off's electrical check of the a0c4e75 layout
+did not report it, and the shift timing met. The flow's slew repair before
+the ECO rounds runs with the enable held constant, so it never sees that
+net. It is listed here as a weakness and was not looked into further.
+
+The make on the mended route was started again from ``6_4_eco`` and stopped
+with the session, so no layout of main has reached sign-off.
+
 Not run
 -------
 
-Since the base failed sign-off, ``signoff run --release`` and ``make
-views`` were not run, the integration notes keep release 1.1's clock
-arrivals, and the figures that the ``--record`` runs wrote to
-runs/signoff.csv were not committed: that file keeps release 1.3's. The
-mends of the five misses were run as written above, and no build of main
-with all of them had finished when this was written.
+Since no layout of main has passed sign-off, ``signoff run --release``
+and ``make views`` were not run, the integration notes keep release 1.1's
+clock arrivals, and runs/signoff.csv keeps release 1.3's figures. The
+check that counts only markers beside ruled nets has not yet been seen to
+fail on a bad input. ``make sec`` at TAPS 3, 4 and 5 and ``make sec-eco``
+passed on bf53586 (68, 92, 112 and 72 s).
 
 CI trials (``.ci/run`` on a fresh clone with an empty home folder) of
 be6d2c6 and a0c4e75 passed 11 of 11, in 23.2 and 19.8 minutes beside a
