@@ -367,4 +367,5 @@ be6d2c6 and a0c4e75 passed 11 of 11, in 23.2 and 19.8 minutes beside a
 build, of 808cc3d, 11 of 11 in 19.1 minutes beside this build, and of
 02651f5, with the slew repair, 11 of 11 in 20.5 minutes beside the rerun. The trial of bf53586, with the
 ``DETECT`` copy, its test and the flow mends, passed 11 of 11 in 22.6
-minutes beside a build.
+minutes beside a build. The trial of 21736fc, with the route's
+strips and its check filter, passed 11 of 11 in 18.3 minutes.
