@@ -249,7 +249,9 @@ Findings
        of hold at FF against +9.2 ps incremental, and a metal-only change can
        add no buffer to win it back.
      - In metal-only mode there is no full-route fallback and no
-       precautionary rip-up, and a DRT-1231 stop adds only the net it names.
+       precautionary rip-up, and a DRT-1231 stop adds only the net it names,
+       as does a violation that the router's last pass leaves between a
+       routed net and a held net without a rule.
        Setup at SS and hold at SS, TT and FF are judged over the whole block.
      - The trial metal-only ECO on the release 1.1 base and the clip ECO on
        the base with spares: nets rerouted, ``make check-eco-wires`` (every

@@ -89,7 +89,9 @@ check-eco-wires-selftest: $(ECO_RESULTS)/6_final.odb scripts/compare_wires.py te
 
 # The route's DRC check must pass the clean scratch route and fail the same
 # route with a segment of a changed net over a held clock net, with a short
-# between the two (tests/cases/eco/route_check_selftest.sh).
+# between the two. In the timing ECO's ruled-only mode a short with a ruled
+# net must fail and one with a plain net must be left
+# (tests/cases/eco/route_check_selftest.sh).
 .PHONY: check-eco-route-selftest
 check-eco-route-selftest: $(ECO_RESULTS)/6_final.odb flow/eco_route_metal_check.tcl tests/cases/eco/route_check_selftest.sh \
     tests/cases/eco/make_bad_route.tcl

@@ -26,7 +26,8 @@ if {![llength $routed]} {
 # A stop with DRT-1231 at a pin of a held net releases that net alone: the
 # next attempt removes its wire and routes it with the changed nets. A rule
 # broken against a held net, which only the scratch session's check after the
-# route sees, becomes a keepout of the layer's spacing around the marker.
+# route sees, becomes a keepout of the layer's spacing around the marker, and
+# the router's own last violations are handled by router_left below.
 if {[info exists ::env(ROUTE_SCRATCH)]} {
   set scratch $::env(ROUTE_SCRATCH)
 } else {
@@ -66,6 +67,66 @@ proc session {script log} {
   return [list $status $output]
 }
 
+# Violations that the router's last pass leaves beside a routed net
+# The scratch session holds the other nets as special boxes, so the router
+# can keep a violation against a held wire that the check of the whole wires
+# does not flag, such as an end-of-line spacing at two pins of one cell,
+# and no reroute of the changed net alone clears it. A held net that such a
+# violation names is released, if it has no rule and is not a supply, and
+# routed with the changed nets in the next attempt; a violation that names
+# no such net becomes a keepout of the layer's spacing around it. Violations
+# among held nets only are left to the count after the loop.
+proc router_left {report_file routing} {
+  global block tech
+  set release {}
+  set keep {}
+  if {![file exists $report_file]} { return [list {} {}] }
+  set handle [open $report_file]
+  set report [read $handle]
+  close $handle
+  set micron [$block getDbUnitsPerMicron]
+  set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} $report]
+  if {[llength $markers] != [regexp -all -line {^\s*violation type:} $report]} {
+    puts "eco_route_metal: [file tail $report_file] holds violations that were not read"
+    exit 1
+  }
+  foreach marker $markers {
+    if {![regexp {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $marker -> sources x0 y0 x1 y1 layer]} {
+      puts "eco_route_metal: unread violation in [file tail $report_file]: $marker"
+      exit 1
+    }
+    set nets [lmap source [split [string trim $sources]] {
+      if {![string match net:* $source]} continue
+      string range $source 4 end
+    }]
+    set ours 0
+    set held {}
+    foreach name $nets {
+      if {$name in $routing} {
+        set ours 1
+      } else {
+        lappend held $name
+      }
+    }
+    if {!$ours} continue
+    set freed 0
+    foreach name $held {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
+      if {$name ni $release} { lappend release $name }
+      set freed 1
+    }
+    if {!$freed} {
+      set spacing [[$tech findLayer $layer] getSpacing]
+      lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $micron)}}] x0 y0 x1 y1
+      lappend keep [list $layer [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+        [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+    }
+  }
+  return [list $release $keep]
+}
+
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   set channel [open $scratch/nets.txt w]
   puts $channel [join [concat $routed $released] \n]
@@ -81,9 +142,21 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   if {$status == 0} {
     lassign [session eco_route_metal_check.tcl $log.check.out] status
   }
+  if {$status == 0} {
+    lassign [router_left $::env(ROUTE_DRC) [concat $routed $released]] release keep
+    if {[llength $release] || [llength $keep]} {
+      set status 6
+      foreach name $release {
+        lappend released $name
+        puts "eco_route_metal: $name released, named with a routed net in the router's last pass"
+      }
+      lappend keepouts {*}$keep
+    }
+  }
   puts "eco_route_metal: attempt $attempt, [llength $released] nets released, [llength $keepouts] keepouts,\
     status $status, [expr {[clock seconds] - $start}] s"
   if {$status == 0} break
+  if {$status == 6} continue
   if {$status == 5} {
     set channel [open $scratch/markers.txt]
     while {[gets $channel line] >= 0} {
