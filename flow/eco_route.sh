@@ -7,7 +7,8 @@
 # the session.
 # Each route is checked in a session of its own around the routed nets
 # (flow/eco_route_metal_check.tcl), since the router does not judge corner
-# spacing against the ruled clock wires that it holds as special boxes. A
+# spacing against the ruled clock wires that it holds as special boxes. The
+# routed nets there include every kept wire that the route changed. A
 # marker between a routed net and a ruled net becomes a keepout for the
 # next attempt; other markers at routed nets are listed.
 set -u

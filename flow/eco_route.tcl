@@ -205,6 +205,27 @@ if {[info exists ::env(ROUTE_FULL)] && $::env(ROUTE_FULL) eq "1"} {
 proc route {} {
   detailed_route -droute_end_iter $::end_iteration -verbose 1 -output_drc $::env(ROUTE_DRC)
 }
+
+# Kept wires that the route changes
+# The router may rewrite a kept wire beside its work, adding a patch: on the
+# build of 2877c69 it gave one net an M3 patch at a corner spacing from a
+# held ruled wire, which the check passed as a marker between kept nets and
+# sign-off's routing check failed. Each kept wire's entries are summed
+# before and after the route, and a net whose sum changed is checked with
+# the routed nets.
+proc wire_signature {wire} {
+  set length [$wire length]
+  set sum 0
+  for {set index 0} {$index < $length} {incr index} {
+    set sum [expr {($sum * 31 + [$wire getOpcode $index] * 7 + [$wire getData $index]) % 2147483647}]
+  }
+  return "$length $sum"
+}
+set kept [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  dict set kept [$net getName] [wire_signature [$net getWire]]
+}
 set route_messages ""
 if {[catch {tee -variable route_messages route} message]} {
   if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin]} {
@@ -230,6 +251,18 @@ if {$violations > 0} { exit 4 }
 
 foreach {net wire} $held {
   release_wire $net $wire
+}
+set changed {}
+dict for {name signature} $kept {
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne "NULL"} continue
+  if {[$net getWire] eq "NULL" || [wire_signature [$net getWire]] ne $signature} { lappend changed $name }
+}
+puts "eco_route: [llength $changed] kept wires changed by the route, checked with the routed nets"
+if {[llength $changed]} {
+  set channel [open $::env(ROUTE_NETS) a]
+  puts $channel [join $changed \n]
+  close $channel
 }
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
