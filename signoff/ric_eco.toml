@@ -61,6 +61,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched by location after placement and again along the clock leaves once the tree is built, one clock domain per chain"
 
+# Registers that synthesis moved
+# Yosys (memory_dff) takes the read of the hits array in the tracker's
+# selection into a read port with an address register of its own,
+# u_tracker.hits$rdreg[0], a copy of step_count[2:0] that the RTL does not
+# name. The winner's load enable reads the array through it, so the check
+# cannot prove winner's next state, and what winner feeds rests on the
+# random runs.
+[[retimed]]
+registers = ["u_tracker.winner"]
+reason = "synthesis reads the hits array in the selection through an address register of its own (u_tracker.hits$rdreg[0], a copy of step_count[2:0]), which the winner's load enable reads"
+
 # Unread inputs
 [[allow]]
 what = "unread_input"
