@@ -352,6 +352,73 @@ net. It is listed here as a weakness and was not looked into further.
 The make on the mended route was started again from ``6_4_eco`` and stopped
 with the session, so no layout of main has reached sign-off.
 
+The build of 2877c69
+--------------------
+
+A clean ``SIGNOFF_FLAGS=--record make signoff`` of 2877c69 started in an
+empty build folder at eight threads. Beside it, ``make final`` ran at the
+same thread count in the build folder of bf53586, whose stages to
+``6_3_route`` have the same inputs by content, from ``6_4_eco`` on. Both
+first ECO rounds read the same figures (setup -44.27 ps, hold -4.41 ps, the
+same two leaves split, 227 nets to route) and their first routes the same
+check, so the clean make was stopped in its first ECO round's second route,
+and the layout of the other folder stands for it below.
+
+That round routed at its second attempt, with one marker kept out (an M3
+corner spacing between a routed net and a ruled leaf net). The second
+round read +6.95 ps of setup and +7.78 ps of hold on the extracted wires,
+added 9 hold buffers and routed 14 nets at the first attempt. The swap-back
+moved 1,508 cells from SLVT to LVT (SLVT 219 of 57,891 cells, 0.4%) at
++7.1 ps of setup and +10.0 ps of hold at SS.
+
+``signoff run signoff/ric.toml --record`` (4 jobs) on that base ended
+``SIGNOFF FAIL ric: 24 passed; failed: rtl, routing, drc``:
+
+* ``routing``: 8 M3 Corner Spacing markers, each between a net that no
+  ECO route had on its list and a ruled clock net (CLK_2S or CLK_5W2S),
+  for example ``_08746_`` and ``clknet_clk_5_26`` at (185.247, 28.267) um;
+* ``drc``: the same kind as M3.S.6 (4 of them) and one V1.S.2 at
+  (244.08, 68.95) um;
+* ``rtl``: 229 of 8,358 registers' next states unproved, ``u_tracker.winner``
+  differing, with ``u_tracker.hits$rdreg[0][0]`` to ``[2]`` only in the
+  final netlist.
+
+Its figures: setup +7.1 ps and hold +10.0 ps at the worst corner, 118.57
+mW, 54,838 synthesized cells. The slack, electrical, corners, gatesim, bench,
+coverage, mutants, equiv, lvs and ir checks passed. The mutant check noted
+one survivor, 109: ``best_magnitude[step_count[2:0]] > decision_threshold``
+in ``u_tracker.qualified`` stuck at 1. It is listed here; the bench has no
+test for it yet.
+
+Routing. A fresh ``drt::check_drc`` around the first marker found it on
+every stage from ``6_4_eco`` on and not on ``6_3_route``. Both nets' wire
+shapes were the same on both stages, but the first round's route had
+rewritten the kept net ``_08746_`` with one more M3 patch, next to the
+ruled net's via, while that net was held as special boxes, against which
+the router does not judge corner spacing. The route's check counted a
+marker only where it named a routed net, so all eight stood among the 276
+it took as old. The ECO route now sums each kept wire's entries before and
+after the route and checks every net whose wire changed with the routed
+nets (4eef14b).
+
+Clip ECO. ``make eco-clip`` on that base ended with 4 violations that the
+router's last pass left twice, an M2 end-of-line spacing between the
+changed net ``eco_clip_net3`` and the held net ``_20140_`` at two pins of
+one OA21 cell; the check of the whole wires found no marker there, so no
+keepout could move it. A held net without a rule that such a violation
+names is now released and routed with the changed nets (cba7485). Rerun
+on the same base, the route released ``_20140_`` at the second attempt and
+routed clean at the third: 8 wires spliced, 0 violations.
+
+RTL. Synthesis (``memory_dff``) takes the read of ``hits`` in the
+selection into a read port with an address register of its own,
+``u_tracker.hits$rdreg[0]``, a copy of ``step_count[2:0]``, and the
+winner's load enable reads the array through it. The sign-off
+configurations now list ``u_tracker.winner`` as moved by synthesis
+(8e3f5ce). ``signoff run --only rtl`` on the same layout then passed 7 of 7
+items in 277 s, 27 of 26,883 points on random cycles. Why release 1.3's
+layout, with the same read, passed without the entry was not looked into.
+
 Not run
 -------
 

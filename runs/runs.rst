@@ -80,4 +80,5 @@ eco-14b a0c4e75 3       eco   +8.3     0        -1.4 FF  0      0 (drt) n/a     
 rel-14a a0c4e75 3       final +8.5     0        -1.4 FF  0      0 (drc) 57,181           8,432      release_1_4.rst
 clip14a a0c4e75 3       eco   +8.5     0        -1.4 FF  0      0 (drc) 57,181           8,432      release_1_4.rst
 route15 bf53586 3       route -44.3    -169.7   -4.4     0      0 (drt) n/a              n/a        release_1_4.rst
+rel-16a 2877c69 3       final +7.1     0        +10.0    0      8 (drt) 57,891           8,498      release_1_4.rst
 ======= ======= ======= ===== ======== ======== ======== ====== ======= ================ ========== ================
