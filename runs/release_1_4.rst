@@ -401,6 +401,23 @@ it took as old. The ECO route now sums each kept wire's entries before and
 after the route and checks every net whose wire changed with the routed
 nets (4eef14b).
 
+At 4eef14b, ``make final`` ran again from ``6_4_eco`` on a copy of that
+folder's stages to ``6_3_route``. The first round's route changed 113 kept
+wires; its check found 9 markers between them or routed nets and ruled
+nets, all 8 of sign-off's among them, and the second attempt, with those 9
+kept out, changed 114 and left none (25 minutes an attempt). The second
+round routed at its first attempt, with no kept wire changed. ``signoff run
+signoff/ric.toml --only routing,drc`` (10 jobs) on that base:
+
+* ``routing``: PASS, 5 of 5 items (770 s);
+* ``drc``: FAIL, 3 of 4 items, the same V1.S.2 marker at (244.08, 68.95)
+  um, in 108 of the die's 540 windows. The only V1 via of a routed net
+  within 0.2 um is one of ``clknet_clk_4_10``, a ruled net that every ECO
+  route holds. Which shape is the other one, and whether the marker is there
+  since the detailed route, was not looked into.
+
+The other checks were not run on that base, nor the clip ECO.
+
 Clip ECO. ``make eco-clip`` on that base ended with 4 violations that the
 router's last pass left twice, an M2 end-of-line spacing between the
 changed net ``eco_clip_net3`` and the held net ``_20140_`` at two pins of
@@ -424,10 +441,17 @@ Not run
 
 Since no layout of main has passed sign-off, ``signoff run --release``
 and ``make views`` were not run, the integration notes keep release 1.1's
-clock arrivals, and runs/signoff.csv keeps release 1.3's figures. The
-check that counts only markers beside ruled nets has not yet been seen to
-fail on a bad input. ``make sec`` at TAPS 3, 4 and 5 and ``make sec-eco``
-passed on bf53586 (68, 92, 112 and 72 s).
+clock arrivals, and runs/signoff.csv keeps release 1.3's figures. No clean
+``make signoff`` has run since the mends of The build of 2877c69, and the
+clip ECO's sign-off was not run on that build. ``make sec`` at TAPS 3, 4
+and 5 and ``make sec-eco`` passed on bf53586 (68, 92, 112 and 72 s).
+
+The route check's self-test (``make check-eco-route-selftest``) now also
+covers the ruled-only mode: a short with a ruled net must fail and one with
+a plain net must be listed as left and pass, while the full check fails it.
+It ran on the flow's gcd example for ASAP7 with eight ruled nets (16 s),
+and with each of two broken filters (never beside a rule, always beside
+one) it failed, as it must. It has not run on this block's layout.
 
 CI trials (``.ci/run`` on a fresh clone with an empty home folder) of
 be6d2c6 and a0c4e75 passed 11 of 11, in 23.2 and 19.8 minutes beside a
@@ -435,4 +459,5 @@ build, of 808cc3d, 11 of 11 in 19.1 minutes beside this build, and of
 02651f5, with the slew repair, 11 of 11 in 20.5 minutes beside the rerun. The trial of bf53586, with the
 ``DETECT`` copy, its test and the flow mends, passed 11 of 11 in 22.6
 minutes beside a build. The trial of 21736fc, with the route's
-strips and its check filter, passed 11 of 11 in 18.3 minutes.
+strips and its check filter, passed 11 of 11 in 18.3 minutes. The trial of d4d5ee6, with the mends of The build of 2877c69,
+passed 11 of 11 in 28.3 minutes beside a sign-off run.
