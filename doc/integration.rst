@@ -22,12 +22,10 @@ the mean clock arrival at its registers, so the chip's clock tree must balance
 ``clk`` at the block's pin against the front end's and the receiver's
 registers. In scan shift both clocks run at 100 MHz.
 
-On the release 1.1 layout the mean ``clk`` arrival at the registers, from
-the block's pin, is 447.7 ps at SS and 302.2 ps at FF, and the registers
-spread over 419.3 to 517.9 ps at SS and 281.9 to 355.3 ps at FF; the SRAM
-clock pins lie within 396.0 to 523.9 ps at SS. ``hclk`` reaches the
-bridge's registers at a mean of 105.3 ps at SS (runs/release_1_1.rst, on
-the final extracted wires, one corner a session). Both revisions share the
+On the release 1.3 layout the ``clk`` arrival at the registers, from the
+block's pin, has a mean of 430.6 ps at SS, and the registers spread over
+398.8 to 479.7 ps at SS and 265.9 to 333.7 ps at FF (runs/release_1_3.rst,
+The release build, on the final extracted wires). Both revisions share the
 tree.
 
 Resets
@@ -95,15 +93,12 @@ updated. The rule waits for the operator's field-trial approval, so the chip
 takes whichever revision the trial decides. Software and the register map are
 the same for both.
 
-From release 1.2 the clip ECO is metal only, so the two revisions share
-every base layer. A layer-by-layer comparison of their GDS files
-(``make compare-layers`` on the release 1.2 build, runs/release_1_2.rst)
-finds 9 of the 43 layers changed, M1 to M5 and the vias V1 to V4, and
-every other layer the same: well, fin, gate, gate cut, active, the selects,
-LIG, LISD, V0, the threshold layers and the cell boundaries, as well as M6
-to M9 and V5 to V8. A chip that has taped out the base therefore needs new
-masks for M1 to M5 and V1 to V4 only to take ``ric_eco``. In release 1.1 the
-ECO added and removed cells, and 16 base layers differed.
+The clip ECO is metal only, so the two revisions share every base layer. A
+layer-by-layer comparison of the GDS files of release 1.3 (``make
+compare-layers``, runs/release_1_3.rst, The release build) finds 7 of the
+43 layers changed, M1 to M4 and the vias V1 to V3, and none outside the
+metal stack. A chip that has taped out the base therefore needs new masks for M1 to
+M4 and V1 to V3 only to take ``ric_eco``.
 
 A later fix that nobody planned can be taken the same way. The base carries
 73 spare groups of ten cells and a tie, placed so that every standard cell
@@ -152,9 +147,7 @@ free along the west edge, so no chip wire crosses the block.
 ASAP7 has one extraction rule set, the platform's ``rcx_patterns.rules``. The
 views extract each layout once with it, so the three SPEF files of a revision
 are identical, and the corners differ only in their cell libraries. The
-sign-off run extracts with the same rules, and on the final layouts of both
-revisions of release 1.1 its SPEF and the views' were identical but for the
-date line.
+sign-off run extracts with the same rules.
 
 Each timing model is written in an OpenROAD session with only its own
 corner's libraries and SPEF loaded, because with several corners in one
@@ -182,11 +175,8 @@ by the timer, with the driving cell. Their port delays refer to the register
 nearest the mean clock arrival, which is found at SS on the extracted wires.
 
 The models' sessions time the block without that driving cell, which is the
-fastest an input can be driven. On the release 1.1 layouts the fast corner
-still reads +8.4 ps (``ric``) and +9.6 ps (``ric_eco``) of hold there,
-against sign-off's +8.7 and +10.1 ps with the constraints' BUFx2 on every
-input, so a strong chip driver costs at most 0.5 ps of hold margin inside
-the block.
+fastest an input can be driven, so their hold arcs hold for any chip
+driver.
 
 Chip integration uses the views as follows:
 
