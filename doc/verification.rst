@@ -276,6 +276,15 @@ candidates.
   off. With the new fields nothing can pass the threshold. In both cases
   ``TARGET`` and ``HANDOFFS`` must stay as the force left them and no copy
   may start.
+* Peak below the threshold. Period 4 plays only the first 32 of the 64
+  burst steps, so candidate 7 still peaks at its lag but at a lower
+  magnitude. The threshold W is the largest magnitude of any candidate in
+  that sweep, written with three hits and one move after decision 3 has
+  taken its fields. Candidate 7 then has four hits from the history alone
+  while no peak of the sweep passes W, so its decision must detect nothing,
+  and ``TARGET``, ``HANDOFFS`` and ``STATUS`` must stay as the force left
+  them. Output comparison is off during that burst, which the active
+  reference cancels.
 
 No transfer can be timed closer than an ``hclk`` period, so the core reset
 before this part is placed instead: a first reset measures the edges from
@@ -285,9 +294,9 @@ middle of cycle 66 of period 3. The late write is accepted at the ``hclk``
 edge nearest to the middle of step 271. The run prints where both writes were accepted and which
 fields each decision used. When the early write's decision starts a copy,
 the force is held behind it and the late write moves one period later. Only
-the bursts and the aligning sample are valid, and all of them come before
-the first switch, so every output is compared. The part adds up to five and
-a half periods, about 90,000 cycles.
+the bursts and the aligning sample are valid, and all of them but the
+period 4 burst come before the first switch, so every other output is
+compared. The part adds up to six and a half periods, about 106,000 cycles.
 
 In the second part entry n of a half must hold sample (n - lag + LEAD) mod
 2048 of the candidate, with LEAD = (TAPS - 1) / 2 rounded down and TAPS read

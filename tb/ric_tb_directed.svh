@@ -1024,8 +1024,8 @@
   int lag_count = 32;
 
   int lag_starts[ALL_SWEEPS];
-  int window_i[SWEEPS][BURST_STEPS];
-  int window_q[SWEEPS][BURST_STEPS];
+  int window_i[ALL_SWEEPS][BURST_STEPS];
+  int window_q[ALL_SWEEPS][BURST_STEPS];
   int history_magnitude[ALL_SWEEPS][8];
   int history_lag[ALL_SWEEPS][8];
 
@@ -1102,17 +1102,24 @@
     return distance <= 1 || distance == 2047;
   endfunction
 
+  // Rows since reset above the threshold and near the newest lag
+  function automatic int count_hits(int newest, int candidate, int threshold);
+    int hits;
+    hits = 0;
+    for (int row = 0; row <= newest; row++)
+      if (history_magnitude[row][candidate] > threshold
+          && near_lag(history_lag[row][candidate], history_lag[newest][candidate]))
+        hits++;
+    return hits;
+  endfunction
+
   // Decision after sweep number newest, over the rows written since reset
   function automatic int decide(int newest, int threshold, int hits_needed);
     int hits;
     int winner;
     winner = -1;
     for (int candidate = 0; candidate < candidate_count; candidate++) begin
-      hits = 0;
-      for (int row = 0; row <= newest; row++)
-        if (history_magnitude[row][candidate] > threshold
-            && near_lag(history_lag[row][candidate], history_lag[newest][candidate]))
-          hits++;
+      hits = count_hits(newest, candidate, threshold);
       if (history_magnitude[newest][candidate] > threshold && hits >= hits_needed
           && (winner < 0 || history_magnitude[newest][candidate] > history_magnitude[newest][winner]))
         winner = candidate;
@@ -1465,7 +1472,10 @@
   localparam int STRONG_CANDIDATE = 7;
   localparam int WEAK_CANDIDATE = 0;
   localparam int WEAK_DELAY = 5;
-  localparam int DETECT_WRITE_PERIODS = 7;
+  localparam int WEAK_SWEEP = 4;
+  localparam int WEAK_STEPS = 32;
+  localparam int WEAK_HITS = 3;
+  localparam int DETECT_WRITE_PERIODS = 8;
   localparam int THRESHOLD_LIMIT = 20'hF_FFFF;
   // Keeps a timed accept away from both clk edges of its cycle
   localparam real EDGE_MARGIN_NS = 0.15;
@@ -1601,6 +1611,7 @@
     int          result_lag[8];
     int          late_period;
     int          late_sweep;
+    int          weak_threshold;
     int          copies;
     int          old_winner;
     int          new_winner;
@@ -1629,6 +1640,14 @@
         scripted_sample[longint'(period) * PERIOD_CYCLES + line] = scripted_sample[line];
     end
     scripted_sample[WRITE_ALIGN_CYCLE] = {1'b1, 1'b0, 3'(WRITE_ALIGN_CYCLE % 8), 32'h0034_0012};
+
+    // First half of the same burst in period 4, the rest of the window zero
+    for (int step = 0; step < burst_steps; step++) begin
+      window_i[WEAK_SWEEP][step] = step < WEAK_STEPS ? window_i[0][step] : 0;
+      window_q[WEAK_SWEEP][step] = step < WEAK_STEPS ? window_q[0][step] : 0;
+    end
+    for (int line = BURST_STEP * 8; line < (BURST_STEP + WEAK_STEPS) * 8; line++)
+      scripted_sample[longint'(WEAK_SWEEP) * PERIOD_CYCLES + line] = scripted_sample[line];
 
     // A strong aggressor on candidate 7 and a weaker one five lags later on
     // candidate 0, matched in half of the Q signs
@@ -1697,6 +1716,22 @@
           $sformatf("detect write plan gives candidate %0d with H / 2 and %0d with H", old_winner,
                     new_winner));
 
+    // Sweep 4 finds every peak at or below a threshold W that the full
+    // sweeps pass, so candidate 7 has its hits from the history alone
+    correlate(WEAK_SWEEP, lag_start);
+    weak_threshold = 0;
+    for (int candidate = 0; candidate < candidate_count; candidate++)
+      if (history_magnitude[WEAK_SWEEP][candidate] > weak_threshold)
+        weak_threshold = history_magnitude[WEAK_SWEEP][candidate];
+    $display("detect writes: sweep %0d finds candidate 7 %0d at lag %0d, threshold %0d", WEAK_SWEEP,
+             history_magnitude[WEAK_SWEEP][STRONG_CANDIDATE], history_lag[WEAK_SWEEP][STRONG_CANDIDATE],
+             weak_threshold);
+    check(history_lag[WEAK_SWEEP][STRONG_CANDIDATE] == strong_lag
+          && weak_threshold < result_magnitude[STRONG_CANDIDATE]
+          && count_hits(WEAK_SWEEP, STRONG_CANDIDATE, weak_threshold) >= WEAK_HITS
+          && decide(WEAK_SWEEP, weak_threshold, WEAK_HITS) < 0,
+          "weak sweep plan does not give candidate 7 its hits below the threshold");
+
     // Set-up after a reset that times the first write
     placed_core_reset();
     check_reset_state();
@@ -1706,6 +1741,17 @@
     register_write(CTRL_ADDRESS, 32'h1);
     batch_finish();
     check(core_cycle() < WRITE_ALIGN_CYCLE - 100, "detect write set-up ended after the aligning sample");
+
+    // The reference switched in by then cancels the weak burst, so its
+    // outputs are not compared
+    fork
+      begin
+        wait_time_index(longint'(WEAK_SWEEP) * PERIOD_CYCLES + BURST_STEP * 8 - 8);
+        passthrough_check = 1'b0;
+        wait_time_index(longint'(WEAK_SWEEP) * PERIOD_CYCLES + (BURST_STEP + WEAK_STEPS) * 8 + 16);
+        passthrough_check = 1'b1;
+      end
+    join_none
 
     // The first decision has one row and needs two hits
     wait_time_index(2 * PERIOD_CYCLES + DECISION_STEP * 8 + 600);
@@ -1826,6 +1872,42 @@
           $sformatf("STATUS reads %08h after a DETECT write before step 512, a copy is under way", status));
     $display("detect writes: decision %0d reads %s", late_sweep,
              fields_used(detection, old_detection, new_detection));
+
+    // Threshold W with three hits and MOVE_HITS 1, written once decision 3
+    // has taken its copy. Hits alone must not detect, so nothing is
+    // detected and the forced target stays.
+    wait_time_index(longint'(WEAK_SWEEP + 1) * PERIOD_CYCLES + DECISION_STEP * 8 + 600);
+    register_write(DETECT_ADDRESS, detect_value(weak_threshold, WEAK_HITS, 1));
+    batch_finish();
+    check(core_cycle() < longint'(WEAK_SWEEP + 2) * PERIOD_CYCLES,
+          $sformatf("DETECT for decision %0d written after its sweep ended", WEAK_SWEEP));
+    wait_time_index(longint'(WEAK_SWEEP + 2) * PERIOD_CYCLES + DECISION_STEP * 8 + 600);
+    for (int candidate = 0; candidate < candidate_count; candidate++)
+      batch_add(1'b0, history_address(8 * WEAK_SWEEP + candidate),
+                32'(history_lag[WEAK_SWEEP][candidate]) << 20
+                | 32'(history_magnitude[WEAK_SWEEP][candidate]), '1, RESULT_OKAY);
+    batch_finish();
+    read_okay(DETECTION_ADDRESS, detection);
+    read_okay(TARGET_ADDRESS, target);
+    read_okay(HANDOFFS_ADDRESS, handoffs);
+    read_okay(STATUS_ADDRESS, status);
+    check(detection == detection_value(-1, WEAK_SWEEP),
+          $sformatf("DETECTION reads %08h after sweep %0d with every peak at or below the threshold %0d and %0d hits of candidate 7 in the history, expected %08h",
+                    detection, WEAK_SWEEP, weak_threshold,
+                    count_hits(WEAK_SWEEP, STRONG_CANDIDATE, weak_threshold),
+                    detection_value(-1, WEAK_SWEEP)));
+    check(target == target_value(STRONG_CANDIDATE, forced_lag),
+          $sformatf("TARGET reads %08h after sweep %0d with no peak above the threshold, expected %08h",
+                    target, WEAK_SWEEP, target_value(STRONG_CANDIDATE, forced_lag)));
+    check(handoffs == (32'(copies) << 16 | 32'(copies)),
+          $sformatf("HANDOFFS reads %08h after sweep %0d with no peak above the threshold, expected %08h",
+                    handoffs, WEAK_SWEEP, 32'(copies) << 16 | 32'(copies)));
+    check(status == (status_value(copies % 2, STRONG_CANDIDATE, forced_lag, 1'b0, 1'b0)
+                     | 32'h1 << STATUS_RUNNING),
+          $sformatf("STATUS reads %08h after sweep %0d with no peak above the threshold, expected %08h",
+                    status, WEAK_SWEEP,
+                    status_value(copies % 2, STRONG_CANDIDATE, forced_lag, 1'b0, 1'b0)
+                    | 32'h1 << STATUS_RUNNING));
     stream_scripted = 1'b0;
   endtask
 
