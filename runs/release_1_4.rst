@@ -436,15 +436,95 @@ configurations now list ``u_tracker.winner`` as moved by synthesis
 items in 277 s, 27 of 26,883 points on random cycles. Why release 1.3's
 layout, with the same read, passed without the entry was not looked into.
 
+The build of a96cedd
+--------------------
+
+A clean ``SIGNOFF_FLAGS=--record make signoff`` of a96cedd ran in an empty
+build folder at eight threads. ``make final`` took 12,282 s and repeated
+every figure of the base above: the first ECO round split the same two
+leaves and routed 227 nets at its second attempt (113 kept wires changed,
+9 markers beside ruled nets kept out), the second added 9 cells and routed
+14 nets at its first, and the swap-back moved 1,508 cells to LVT (SLVT 219
+of 57,891 cells, 0.4%) at +7.1 ps of setup and +10.0 ps of hold at SS.
+``make eco-clip`` used 4 spares of the clip field and no cell more,
+released ``_20140_`` at its second attempt and routed clean at its third
+(32 L3 update error inputs at +87.9 ps of setup, ``check_eco`` PASS).
+
+``signoff run signoff/ric.toml --record`` (8 jobs) ended::
+
+   SIGNOFF FAIL ric (not signed off): 26 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=================== ===============================================================
+item                figure
+=================== ===============================================================
+setup, SS           +7.1 ps (``func``); ``scan_en`` to the SE pins +6.03 ns (``shift``)
+hold, SS, TT, FF    +31.2, +17.3, +10.0 ps, the same in ``shift``
+clock-pin slew, TT  54.9 ps against 60 ps
+port skew, SS       24.7 ps on ``clk`` against 50.9 ps
+IR drop             1.16% VDD, 1.37% VSS
+power, TT           118.6 mW
+drc                 rule/V1.S.2, 1 marker at (244.08, 68.95) um, in 108 of 540 windows
+=================== ===============================================================
+
+The rtl check passed with the ``[[retimed]]`` entry for ``u_tracker.winner``
+(7 of 7 items), and the mutant check passed with survivor 109 noted. The
+bench now has a test for that mutant (71312bf, below). ``scan_en`` is timed
+in the ``shift`` mode, and no hold path of that mode is worse than +10.0 ps.
+
+``signoff run signoff/ric_eco.toml`` (6 jobs) ended ``SIGNOFF FAIL
+ric_eco (not signed off): 27 passed; failed: drc`` on the same V1.S.2
+marker, with ``frozen`` passed (0 cells added, removed, resized or moved,
+12 nets rerouted). The own checks in the same ``make signoff`` passed but
+for ``make check-clock-rules`` on both revisions: 9 places where a ruled
+clock net runs 0.024 um from another net on M4 or M5, against the 0.048 um
+of its rule, for example ``clknet_clk_2_0`` and ``_51660_`` at (57.093,
+63.840) um. Sign-off's routing check holds ruled nets to the LEF's
+spacing, so it passed them. Their cause was not looked into.
+
+V1 corner spacing. An odb probe listed every V1 cut of the layout, the
+cells' own pin and obstruction cuts included, and every pair closer than 23
+nm from corner to corner without a common projection. On ``6_3_route`` it
+found two, both between the router's access via to the CLK pin of an
+ICGx8DC gate and one of the V1 cuts that the gate's pin carries on the
+neighbouring M2 track:
+
+============================ ========= ======== ===========================================
+routed via, um               distance  x gap    gate
+============================ ========= ======== ===========================================
+(244.080, 68.922) clk_4_10   18.4 nm   4 nm     ``u_correlator.g_slice[4].u_result_gate``
+(289.260, 79.560) clk_5_39   20.6 nm   10 nm    ``u_store.u_even_stage_gate``
+============================ ========= ======== ===========================================
+
+The first is sign-off's marker. The second lies in none of the windows that
+the drc check drew. Both vias are the same on ``6_4_eco`` and
+``6_5_eco``, and no other pair came up at any stage. The technology LEF
+gives V1 18 nm of spacing, which both pairs keep, while the deck's V1.S.2
+asks 23 nm between cuts with M2 end caps. The detailed route now sets the
+V1 spacing rule to 23 nm before it routes (03ccccb), and the database
+keeps the value for the ECO routes and their checks. The same route from
+this build's ``6_2_grt`` with the rule, at four threads, ended at 0
+violations in 109 minutes with 518,434 um of wire and 635,000 vias
+(518,488 um and 635,221 without it), and the probe found no pair below 23
+nm. No full build has run with it, so the ECO rounds' timing on that route
+is not known.
+
+Mutant 109. The ``handoff`` run now plays a sweep with half of the burst
+after four full ones and writes a threshold at the sweep's highest peak,
+with three hits, so the history alone gives candidate 7 four hits. The
+decision must detect nothing, and ``TARGET``, ``HANDOFFS`` and ``STATUS``
+must stay. On a copy of the RTL with the mutant the run failed there
+(``DETECTION`` 84dd0005 where 00000005 is due, and a copy started), and on
+main it passed (785,955 checks, 765,993 cycles, 34,074 more than before).
+The mutant was applied by hand to the copy, not through the mutant check.
+
 Not run
 -------
 
 Since no layout of main has passed sign-off, ``signoff run --release``
-and ``make views`` were not run, the integration notes keep release 1.1's
-clock arrivals, and runs/signoff.csv keeps release 1.3's figures. No clean
-``make signoff`` has run since the mends of The build of 2877c69, and the
-clip ECO's sign-off was not run on that build. ``make sec`` at TAPS 3, 4
-and 5 and ``make sec-eco`` passed on bf53586 (68, 92, 112 and 72 s).
+and ``make views`` were not run, and runs/signoff.csv keeps release 1.3's
+figures. No full build of 03ccccb, with the V1 rule, has run. A CI trial
+of 03ccccb passed 11 of 11 in 29.4 minutes, ``make sec`` and ``make
+sec-eco`` among them (88 and 78 s).
 
 The route check's self-test (``make check-eco-route-selftest``) now also
 covers the ruled-only mode: a short with a ruled net must fail and one with
